@@ -32,8 +32,12 @@ POLY_WIDTH, POLY_OVERHANG = 2.0, 0.35
 FRONT_MARGIN = 1.6
 
 # Metal fill squares (size, pitch) in um, largest first; the large ones are the kit's metal filler pattern
-METAL_FILL = {"passes": [(3.5, 5.0), (1.2, 1.8)], "space": 0.42, "fill_space": 0.6, "trans_space": 1.0}
+METAL_FILL = {"passes": [(3.5, 5.0)], "space": 0.42, "fill_space": 0.6, "trans_space": 1.0,
+              "pieces": {"tile": 4.4, "width": 1.0, "area": 1.0}}
 TOP_FILL = {"passes": [(5.0, 8.0)], "space": 3.0, "fill_space": 3.0, "trans_space": 4.9}
+
+# Fill pieces are cut in blocks of this many fill pitches
+PIECE_BLOCK = 40
 SEAL_MARGIN = 5.0
 THREADS = 4
 
@@ -338,7 +342,34 @@ def fill_front(layout, frame, instances):
         f"GatPoly {poly.area() / 1e6:.0f} um2")
 
 
-def fill_metal(layout, frame, name, hard, passes, space, fill_space, trans_space):
+def fill_pieces(layout, top, obstacles, square, pitch, tile, width, area):
+    """Free metal cut into tiles centred on the squares' grid, at least width wide, for the gaps that squares miss."""
+    square, pitch, tile, width = (int(value * 1000) for value in (square, pitch, tile, width))
+    box = top.bbox()
+    tiles = grid(box.moved((square - tile) // 2, (square - tile) // 2), tile, pitch)
+
+    # Start the processing blocks in a gap between tiles, so that no tile is split
+    processor = db.TilingProcessor()
+    processor.threads = THREADS
+    processor.dbu = layout.dbu
+    block = PIECE_BLOCK * pitch
+    start = (square - pitch) // 2
+    processor.tile_origin((box.left + start) * layout.dbu, (box.bottom + start) * layout.dbu)
+    processor.tile_size(block * layout.dbu, block * layout.dbu)
+    processor.tiles(box.width() // block + 2, box.height() // block + 2)
+    processor.tile_border(4.0, 4.0)
+    processor.input("obstacles", obstacles)
+    processor.input("tiles", tiles)
+    pieces = db.Region()
+    processor.output("pieces", pieces)
+    half = width // 2
+    processor.queue(f"var free = (_tile - obstacles).sized(-{half}).sized({half}) & tiles; "
+                    f"_output(pieces, free.sized(-{half}).sized({half}).with_area({area * 1e6:.0f}, nil, false))")
+    processor.execute("fill pieces")
+    return pieces
+
+
+def fill_metal(layout, frame, name, hard, passes, space, fill_space, trans_space, pieces=None):
     top = layout.cell(DESIGN)
     number = METALS[name]
     clearance, fill_clearance = int(space * 1000), int(fill_space * 1000)
@@ -355,12 +386,19 @@ def fill_metal(layout, frame, name, hard, passes, space, fill_space, trans_space
     obstacles += flat(layout, top, layer_indexes(layout, TRANS)).sized(int(trans_space * 1000))
     obstacles += flat(layout, top, layer_indexes(layout, NOMETFILLER) + layer_indexes(layout, number, {NOFILL}))
 
-    # Fill with large squares, then with small ones in what is left
+    # Fill with large squares
     placed = db.Region()
     for size, pitch in passes:
         squares = clear_of(grid(top.bbox(), int(size * 1000), int(pitch * 1000)), obstacles)
         placed += squares
         obstacles += squares.sized(fill_clearance)
+
+    # Fill what the squares leave between wires with pieces of free metal
+    if pieces:
+        obstacles.merged_semantics = True
+        extra = fill_pieces(layout, top, obstacles, *passes[0], **pieces)
+        say(f"{name} fill pieces: {extra.count()}, {extra.area() / 1e6:.0f} um2")
+        placed += extra
     top.shapes(layout.layer(number, FILLER)).insert(placed)
     say(f"{name} fill: {placed.count()} squares, {placed.area() / 1e6:.0f} um2, {peak_memory()}")
 
