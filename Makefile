@@ -5,7 +5,7 @@ CORES ?= 8
 FLOW_BUILD ?= build/roskilde_nsc
 
 .PHONY: all ci function bench unit cases check-cases early faults signoff reset-sim netlist-sims netlist-self-tests \
-        own-checks check-final clock-skew electromigration gds-self-test
+        own-checks check-final clock-skew electromigration gds-self-test gatesim-sweep
 
 all: place
 
@@ -78,9 +78,16 @@ electromigration: final
 gds-self-test: gds
 	sh tests/scripts/gds_density_selftest.sh $(FLOW_BUILD)/roskilde_nsc.gds build/gds_selftest
 
+# The final netlist's bench from 20 power-up states, more than the sign-off run's three, and the sorting self-test
+gatesim-sweep:
+	tests/gatesim/seed_sweep.sh --self-test
+	for test in latency resets; do \
+	    tests/gatesim/seed_sweep.sh build/signoff/roskilde_nsc/gatesim/final/obj/bench $$test 1 20 || exit 1; \
+	done
+
 # The project's own checks after the sign-off run, each run even when another fails
 own-checks:
-	$(MAKE) -k reset-sim netlist-sims netlist-self-tests check-final clock-skew electromigration gds-self-test
+	$(MAKE) -k reset-sim netlist-sims netlist-self-tests check-final clock-skew electromigration gds-self-test gatesim-sweep
 
 # Continuous integration: function, unit benches, flow through placement, early sign-off, floorplan targets
 ci: function unit reset-sim check-floorplan early faults
