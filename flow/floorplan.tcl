@@ -173,15 +173,19 @@ place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
 place_io_terminals u_pad_*/pad
 remove_io_rows
 
-# Merge each port's pin shapes into one pin
-# The terminals come as two pins, on the pad's edge and on its bond pad, and the detailed router takes one pin a port.
+# Merge each port's pin shapes into one pin on Metal5
+# The terminals come as two pins on TopMetal2, on the pad's edge and on its bond pad, and the detailed router
+# takes one pin a port. Both pads' pins reach from Metal2 to TopMetal2, so the terminal is drawn on Metal5,
+# the top routing layer, and no signal net lies above it.
+set terminal_layer [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
     set pins [$bterm getBPins]
-    if {[llength $pins] < 2} continue
-    set kept [lindex $pins 0]
-    foreach pin [lrange $pins 1 end] {
+    if {![llength $pins]} continue
+    set merged [odb::dbBPin_create $bterm]
+    $merged setPlacementStatus [[lindex $pins 0] getPlacementStatus]
+    foreach pin $pins {
         foreach box [$pin getBoxes] {
-            odb::dbBox_create $kept [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            odb::dbBox_create $merged $terminal_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         }
         odb::dbBPin_destroy $pin
     }

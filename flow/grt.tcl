@@ -30,8 +30,17 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repair.rpt
+
+# Repair setup inside an incremental route, without new buffers
+# Outside an incremental route, the new buffers' nets had no routes until the hold step rerouted them, and
+# setup fell from -1.29 ns after repair to -3.08 ns at the end of the stage in run6. Buffering strung 401
+# sg13g2_buf_1 cells in chains of up to 30 on side paths, and remove_buffers on them crashes inside the
+# incremental route, so this repair sizes and swaps only.
+global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 20 -max_passes 5
+repair_timing -setup -setup_margin 0.05 -repair_tns 20 -max_passes 5 -skip_buffering
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_setup.rpt
 
 # Repair hold on placement parasitics, inside an incremental route
 # On global-route parasitics every hold buffer reroutes its nets, and the pass ran for over 35 minutes here.

@@ -26,8 +26,10 @@ lassign $corner_box corner_x0 corner_y0 corner_x1 corner_y1
 # Straps of 6 um at a 50 um pitch for each net hold the drop and current density at 1.25 times burst power,
 # and take 24% of each top layer, well under the 70% density limit with fill.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2} -starts_with POWER
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {20.0 20.0} -spacings {4.0 4.0} \
-    -core_offsets {4.0 4.0} -connect_to_pads
+# The ring stays 5 um clear of the pad cells, which end 40 um from the core. At 20 um wide it ran 8 um into
+# the signal pads, and a via stack from it to a row rail met a pad's own supply metal on Metal3.
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {15.0 15.0} -spacings {4.0 4.0} \
+    -core_offsets {1.0 1.0} -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 19.0 -pitch 50.0 -offset 10.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 19.0 -pitch 50.0 -offset 10.0 -extend_to_core_ring
