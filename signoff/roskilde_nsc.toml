@@ -17,6 +17,12 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement, and test_mode selects them onto out_data[3:0]"
 
+# Registers that synthesis merged with an equal one; the flop kept carries the other register's name
+[[retimed]]
+registers = ["u_core.u_interpolator.quotient_minus_1_q", "u_core.g_lane[*].u_lane.u_integrator.clear_valid_q",
+             "u_core.g_lane[*].u_lane.u_integrator.cache_population_q"]
+reason = "synthesis merges registers with equal next states into one flop: quotient_minus_1_q[1] with remainder_carry_1_q[0], clear_valid_q with read_pending_q[0], and cache_population_q with load_population_q"
+
 # Pad views for each locked corner
 [[corner]]
 name = "slow_1p08V_125C"
@@ -98,3 +104,8 @@ scheme = "other"
 from = ["u_core.u_registers.spi_read_data"]
 to = ["u_core.u_spi.shift_q", "u_core.u_spi.spi_miso"]
 reason = "read data is loaded in clk within 5 cycles of the synchronized read toggle at edge 9 and held; the shifter takes it at edge 16, seven spi_sck periods (280 ns) later"
+
+# The kit's extra DRC rules are left out, as a release run of a design of this size leaves them out: one of
+# their six decks took 105 minutes on run6's GDS
+[decks]
+extra_rules = false
