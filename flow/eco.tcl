@@ -11,7 +11,8 @@ file mkdir $build_dir/reports
 # Take the ring's rail connections out of the signal pads
 # The core ring runs 8 um inside the signal pads on the west side, and one of its via stacks to a row rail met a
 # pad's own supply metal on Metal3 (a VDD to VSS short at 312.16, 408.24 um). The rails keep their connections
-# to the straps across the core.
+# to the straps across the core. Vias up to TopMetal2 stay, since they join the ring to the pads' supply pins:
+# taking them out too cut 20 of those joins off in run6e.
 set pads {}
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_IOPad(In|Out|InOut)} [[$inst getMaster] getName]]} {
@@ -23,6 +24,8 @@ foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia]} continue
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            if {[[$via getTopLayer] getName] in {TopMetal2}} continue
             foreach pad $pads {
                 if {[$box xMin] < [$pad xMax] && [$box xMax] > [$pad xMin] && [$box yMin] < [$pad yMax] && [$box yMax] > [$pad yMin]} {
                     odb::dbSBox_destroy $box

@@ -100,8 +100,30 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.84 extracted (flow SDC)
      - 0
      - 0 routing violations; 3 antenna nets
+   * - run6e
+     - 20cad38
+     - run6's routes through the repair stage, final views and GDS with fill
+     - 93,678
+     - 1.43
+     - 3,983 x 3,165
+     - -1.36 extracted, sign-off scaling; -1.12 flow report
+     - -230.5; -75.6 flow report
+     - -0.04 extracted
+     - 0
+     - 0 routing violations; 6 antenna nets
+   * - run7
+     - 20cad38
+     - detailed routing (stopped in iteration 3)
+     - 93,678
+     - 1.43
+     - 3,983 x 3,165
+     - -0.28 placed, -1.17 after global routing
+     - -9.8 placed, -586.7 after global routing
+     - -0.73 after global routing
+     - 0
+     - not finished
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst`` and
-``run6_first_full_pass.rst``. The pictures ``run3_placed.png`` and
+``run6_first_full_pass.rst`` and ``run6e_repair_and_signoff.rst``. The pictures ``run3_placed.png`` and
 ``run6_global_routed.png`` show run3's placed and run6's globally routed database.

@@ -12,15 +12,15 @@ macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
 ![Globally routed design, run6 (bond pads, macros, power grid and the reserved northeast corner)](runs/run6_global_routed.png)
 
-**The design is not signed off.** The full-size design is synthesized, placed,
-clock-tree built, routed in detail without violations and written out as
-final views on its floorplan (run6, RTL of commit 20cad38). The sign-off
-command ran on its routes before antenna repair, with every check but DRC and
-LVS. Twenty checks pass, and size, antenna, gatesim, rtl, routing, electrical,
-slack and clocks are open in `signoff/pending`. DRC and LVS have not run,
-because the GDS of the final database misses the fill density limits on
-Metal2 and Metal3. `runs/run6_first_full_pass.rst`
-records the run and `runs/burndown.rst` gives the next step for each class.
+**The design is not signed off.** The full-size design is synthesized,
+placed, clock-tree built, routed, repaired on its extracted routes, routed
+again without violations and streamed to a GDS with seal ring and density fill
+that meets every density limit (run6e: run6's routes of the RTL of commit
+20cad38, repaired by the `eco` stage of commit a57b180). The whole sign-off run
+on run6e was started last and had not finished when this README was written;
+the checks that it had finished are in the table below, and DRC and LVS have
+not been judged on any GDS. `runs/run6e_repair_and_signoff.rst` records the
+runs and `runs/burndown.rst` gives the next step for each open class.
 
 ## Targets and measured results
 
@@ -33,15 +33,15 @@ records the run and `runs/burndown.rst` gives the next step for each class.
 | Bench runs | all pass, under 40 s together | 10 of 10 pass, 19 s | sign-off bench check, commit 59c85cb |
 | Mutants caught, all modules | 26 of 30 | 28 of 30 | sign-off mutants check, commit 59c85cb, and run6's sign-off run |
 | Mutants caught, control logic | 14 of 20 | 19 of 20, and 18 of 20 in run6's sign-off run | sign-off mutants check, commit 59c85cb |
-| Routing | no open or short, signals up to Metal5 | one VDD to VSS short on Metal3; the 49 signal ports counted on TopMetal2 | sign-off routing check on run6's routes |
+| Routing | no open or short, signals up to Metal5 | run6: one VDD to VSS short on Metal3 and the 49 signal ports counted on TopMetal2; the short's vias are taken out in run6e, and run7's flow draws the ring clear of the pads and the terminals on Metal5, neither judged yet | sign-off routing check on run6's routes |
 | Coverage, lines and branches | 90% | 99.56% and 99.44% | sign-off coverage check on the RTL of commit 20cad38 |
 | Standard cells | about 31,000 planned, 93,000 allowed | 93,678 (miss) | sign-off size check, run6 |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.28 ns | run6, `runs/run6_first_full_pass.rst` |
-| Setup WNS after global routing, func, slow | no negative slack | -1.29 ns after repair, -3.08 ns at the end of the stage | run6 |
-| Setup and hold in every mode, extracted | no negative slack | setup -3.81 ns, hold -0.96 ns (scan inputs), output hold -0.36 ns | sign-off slack check on run6's routes |
+| Setup WNS after global routing, func, slow | no negative slack | -3.08 ns (run6); -1.17 ns with setup repair inside an incremental route and without buffers (run7) | stage logs |
+| Setup and hold in every mode, extracted | no negative slack | run6: setup -3.79 ns, hold -0.97 ns; run6e after the repair stage: setup -1.36 ns (TNS -230), hold -0.04 ns | sign-off slack check on run6 (so7a); repair stage's report on run6e, extracted with the sign-off capacitance scaling |
 | Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run6's routes |
-| Bench on the routed netlist | every run from every start | fails from the second random start | sign-off gatesim check on run6's routes |
-| Static IR drop at 1.25 x burst | within the limit | pass | sign-off ir check on run6's routes |
+| Bench on the routed netlist | every run from every start | 20 of 20 runs pass on the synthesized and final netlists | sign-off gatesim check on run6e (so8), bench of commit f8e2550 |
+| Static IR drop at 1.25 x burst | within the limit | pass on run6; not computed on run6e, whose repair stage cut 20 pad straps off the grid | sign-off ir and grid checks on run6 and run6e (so8) |
 | Electromigration at 1.25 x burst | under 70% of the DC limits | 73.7% on two Metal1 rail segments | electromigration check on the sign-off run's currents, run6 |
 | Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off early run on run6's placed database |
 | SRAM clock pins against their registers | within 300 ps | -74 to +93 ps over the corners | clock skew check on run6's globally routed database, estimated parasitics |
@@ -49,9 +49,9 @@ records the run and `runs/burndown.rst` gives the next step for each class.
 | BIST on the netlist | pass on all 12 macros | 12 of 12 | BIST simulation on run6's final netlist |
 | Utilization, keep-outs, pads, macros, chains, layers | as planned | all pass, 56.0% of the L's free area | floorplan check on run6's final database |
 | No unknown control output after reset | none | none | four-state reset simulation on the RTL of commit 20cad38 |
-| Antennas | none | 151 nets on the first routes, 3 after two repair rounds | sign-off antenna check; routing stage, run6 |
-| Fill density of the final GDS | every layer within the kit's limits | Metal2 34.8% global, Metal2 and Metal3 windows down to 19.7% and 22.6%; every other layer passes | GDS stage on run6's final database |
-| DRC, LVS | clean | not run | |
+| Antennas | none | 3 nets on run6's routes, 6 on run6e's | sign-off antenna check on run6 and run6e |
+| Fill density of the final GDS | every layer within the kit's limits | every layer passes; Metal2 windows 33.1% to 49.0%, Metal3 30.4% to 56.3% | GDS stage on run6's and run6e's final databases |
+| DRC, LVS | clean | not judged: the kit's maximal deck found no error on run6's filled GDS, but the main deck and the LVS comparison did not finish | so7a (killed), so8 (not finished) |
 
 ## What is closed and what is open
 
@@ -66,22 +66,28 @@ GDS with seal ring and density fill. The project's own checks are written: scan
 shift, four-state reset and BIST simulations on a netlist, the floorplan targets,
 clock skew, electromigration and fill density, each with a planted fault.
 
+Closed in this pass: the fill density of the GDS, the gate-level bench from
+every power-up state (the bench judged the output port before reset), and a
+repair stage on the routed database that brought setup from -3.79 ns to
+-1.36 ns and hold from -0.97 ns to -0.04 ns.
+
 Open, with their causes in `signoff/pending`, `runs/` and the burn-down plan:
+- No whole sign-off run has finished on a filled GDS: the first was killed
+  for want of memory, and the one on run6e had not finished. DRC and LVS are
+  not judged.
 - The design is 678 cells over the sign-off size ceiling (93,678 against 93,000).
-- Setup misses by 3.81 ns and hold by 0.96 ns after routing. A chain of
-  single-drive buffers that the setup repair built on lane 3 and a long control
-  wire from the sequencer to lane 3 are the causes read so far.
-- The bench fails on the routed netlist from a random start, although the
-  netlist is proved equal to the synthesized one, which passes.
-- One VDD to VSS short on Metal3 by the southwest macro grid, and the signal
-  ports' terminals on the bond pads' TopMetal2, which the routing check counts
-  above Metal5.
-- Slew, capacitance and fanout limits, clock slew and port skew in `shift`,
-  antennas on the first routes and two Metal1 rail segments over 70% of the DC
-  limit.
-- The GDS of the final database misses the Metal2 and Metal3 density limits in
-  the central logic, so DRC and LVS have not run, and the sign-off run has not
-  been repeated on the final database.
+- Setup misses by 1.36 ns after the repair stage. Register clock arrivals
+  spread from 2.0 to 5.5 ns at the slow corner, and three clock-tree trials
+  did not narrow them.
+- The repair stage of commit a57b180 also took out the vias that join the
+  core ring to the signal pads' supply pins, so run6e's grid check fails and
+  its drop is not computed. The stage keeps them from the next commit on and
+  has not run since.
+- Slew, load and fanout limits on the rerouted nets, clock slew and port skew
+  in `shift`, 6 antenna nets, and the ports counted above Metal5 until a run
+  of commit 033fdf8 is routed.
+- The `rtl` check's merged registers are listed for it, and the check has not
+  run again.
 
 ## RTL freeze
 
@@ -92,6 +98,13 @@ test, and the commit that makes it names that reason.
 
 ## Known weaknesses
 
+- The bench judges the output port only from one `clk` edge after `rst_n`
+  first falls, so the port's behaviour from power-up to reset is not tested.
+- The repair stage routes every signal net again (about an hour), because the
+  router could not reuse its own wires into off-track SRAM and pad pins, and it
+  repairs slew and load on the old routes, so the new routes keep violations.
+- run6e's routes come from run6's global-route stage, not from the current
+  one of commit 033fdf8, and run7, which used it, did not finish routing.
 - Three mutants survive. The synapse wrapper's read capture stuck enabled
   (survivor 20) gives the same register contents as the original, because the
   kit's SRAM model changes its output only on a read. The `!fraction_load` term
@@ -127,15 +140,15 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | `make bench` | the lock, design and bench checks of the sign-off command |
 | `make unit` | the unit benches of the blocks |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/roskilde_nsc` |
-| `make final` | the clock trees, global and detailed routing and the final views, after `place` |
+| `make final` | the clock trees, global and detailed routing, the repair stage on the extracted routes and the final views, after `place` |
 | `make gds` | the GDS with seal ring and density fill |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the project's own checks |
-| `make own-checks` | four-state reset, scan shift and BIST simulations on the final netlist, floorplan targets on the final database, clock skew, electromigration and the fill density self-test |
+| `make own-checks` | four-state reset, scan shift and BIST simulations on the final netlist, floorplan targets on the final database, clock skew, electromigration, the fill density self-test and the gate-level bench from 20 power-up states |
 | `make cases` | regenerates the exponential table and every test case from the model |
 
 Each flow stage saves its database (`1_synth.odb` to `9_final.odb`) and runs
 again only when the content of its inputs changes. The stages pin their thread
-count (4, and 8 for detailed routing), so a run repeats exactly.
+count (4, and 14 for detailed routing and the repair stage), so a run repeats exactly.
 
 ## Layout of the repository
 
