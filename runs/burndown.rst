@@ -2,7 +2,7 @@
 Burn-down plan
 ================
 
-This plan orders what run6 left open by class, with the cause found so far and
+This plan orders what run6 and run6e left open by class, with the cause found so far and
 the next step for each. The figures come from run6's stage logs unless a line
 says otherwise. ``signoff/pending`` lists each open sign-off item with its
 figure.
@@ -10,16 +10,11 @@ figure.
 Function on the netlist
 -----------------------
 
-The bench fails on the routed netlist from the second random start in every
-run, with output words during ``rst_n`` and missing crossings, while the
-synthesized netlist passes from every start and the two netlists are proved
-equal register by register. What differs between them is the clock network
-(gates, trees, balance and trim buffers) and the scan stitching. Next step:
-rerun one failing run with the waveform on, find the first register that
-differs from the synthesized netlist's run, and check whether a gated clock
-from a random latch state or a zero-delay race through the clock tree causes
-it. The ``rtl`` check's 1,612 unmatched registers belong to the same
-diagnosis.
+Closed. The bench judged the output port before reset, so a power-up state
+with the reset synchronizer released failed on either netlist; it now arms one
+``clk`` edge after ``rst_n`` falls, and gatesim passes 20 of 20 runs on run6e.
+The ``rtl`` check's merged registers are listed as moved; the check has to run
+again, and its 1,606 unmatched registers are not yet explained.
 
 Size
 ----
@@ -123,3 +118,15 @@ routes. DRC and LVS were not run, because no passing GDS was made. Next step:
 a second fill pass of smaller squares on Metal2 and Metal3, then ``make gds``
 and the whole sign-off run on the final database, recorded with
 ``--record``.
+
+After run6e
+-----------
+
+The repair stage on the routed database (``run6e_repair_and_signoff.rst``)
+brought setup to -1.36 ns and hold to -0.04 ns, and cut 20 pad straps off the
+grid, which its current version no longer does. Next steps, in order: a whole
+sign-off run on a routed database of the current flow (ring clear of the pads,
+terminals on Metal5, setup repair without buffers, repair stage keeping the pad
+vias) with nothing else running beside it, since the sign-off process alone
+reached 18 GB; then a second repair round on the new routes for slew and load;
+then the clock spread, which three clock-tree trials did not narrow.

@@ -124,6 +124,6 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - not finished
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
-``run3_booth_placement.rst``, ``run5_engine_trials.rst`` and
+``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
 ``run6_first_full_pass.rst`` and ``run6e_repair_and_signoff.rst``. The pictures ``run3_placed.png`` and
 ``run6_global_routed.png`` show run3's placed and run6's globally routed database.
