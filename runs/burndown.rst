@@ -13,8 +13,8 @@ Function on the netlist
 Closed. The bench judged the output port before reset, so a power-up state
 with the reset synchronizer released failed on either netlist; it now arms one
 ``clk`` edge after ``rst_n`` falls, and gatesim passes 20 of 20 runs on run6e.
-The ``rtl`` check's merged registers are listed as moved; the check has to run
-again, and its 1,606 unmatched registers are not yet explained.
+The ``rtl`` check passes on run6e once the registers that synthesis merged
+are listed as moved.
 
 Size
 ----

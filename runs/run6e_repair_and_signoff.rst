@@ -60,8 +60,8 @@ latency run on the final netlist.
 The 6 registers that the ``rtl`` check found different are registers that
 synthesis merged with an equal twin (``quotient_minus_1_q[1]``,
 ``clear_valid_q`` and ``cache_population_q``). The sign-off configuration now
-lists them as moved. Whether that closes the check has not been seen, because
-no rtl check has run since.
+lists them as moved, and the check then passed on run6e, with 124 of 48,078
+compare points resting on 20,000 random cycles.
 
 Repair on the routed database
 -----------------------------
@@ -210,7 +210,8 @@ not finished when this record was written. Its finished checks:
    * - Check
      - run6e (so8, after 22 minutes)
    * - lock, design, bench, structure, placement, crossings, equiv, coverage,
-       gatesim (20 of 20), mutants, parasitics, corners, power, macros
+       gatesim (20 of 20), mutants, parasitics, corners, power, macros,
+       constrained, sdc, rtl (124 points on random cycles)
      - pass
    * - size
      - 93,678 cells against 93,000

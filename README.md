@@ -40,6 +40,7 @@ runs and `runs/burndown.rst` gives the next step for each open class.
 | Setup WNS after global routing, func, slow | no negative slack | -3.08 ns (run6); -1.17 ns with setup repair inside an incremental route and without buffers (run7) | stage logs |
 | Setup and hold in every mode, extracted | no negative slack | run6: setup -3.79 ns, hold -0.97 ns; run6e after the repair stage: setup -1.36 ns (TNS -230), hold -0.04 ns | sign-off slack check on run6 (so7a); repair stage's report on run6e, extracted with the sign-off capacitance scaling |
 | Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run6's routes |
+| Netlist equal to the RTL | proved | pass, 124 of 48,078 points on random cycles | sign-off rtl check on run6e (so8) |
 | Bench on the routed netlist | every run from every start | 20 of 20 runs pass on the synthesized and final netlists | sign-off gatesim check on run6e (so8), bench of commit f8e2550 |
 | Static IR drop at 1.25 x burst | within the limit | pass on run6; not computed on run6e, whose repair stage cut 20 pad straps off the grid | sign-off ir and grid checks on run6 and run6e (so8) |
 | Electromigration at 1.25 x burst | under 70% of the DC limits | 73.7% on two Metal1 rail segments | electromigration check on the sign-off run's currents, run6 |
@@ -69,7 +70,9 @@ clock skew, electromigration and fill density, each with a planted fault.
 Closed in this pass: the fill density of the GDS, the gate-level bench from
 every power-up state (the bench judged the output port before reset), and a
 repair stage on the routed database that brought setup from -3.79 ns to
--1.36 ns and hold from -0.97 ns to -0.04 ns.
+-1.36 ns and hold from -0.97 ns to -0.04 ns, and the `rtl` check, which passes
+on run6e once the registers that synthesis merged are listed as moved (124 of
+48,078 compare points rest on 20,000 random cycles rather than a proof).
 
 Open, with their causes in `signoff/pending`, `runs/` and the burn-down plan:
 - No whole sign-off run has finished on a filled GDS: the first was killed
@@ -86,8 +89,6 @@ Open, with their causes in `signoff/pending`, `runs/` and the burn-down plan:
 - Slew, load and fanout limits on the rerouted nets, clock slew and port skew
   in `shift`, 6 antenna nets, and the ports counted above Metal5 until a run
   of commit 033fdf8 is routed.
-- The `rtl` check's merged registers are listed for it, and the check has not
-  run again.
 
 ## RTL freeze
 
