@@ -229,3 +229,7 @@ not finished when this record was written. Its finished checks:
        stage's via removal
    * - ir
      - error: VSS is not in one piece
+   * - routing
+     - one VDD to VSS short on Metal3 at (312.16, 423.36) um, where the ring
+       still runs into the west pad row outside the signal pads, and the 49
+       ports on TopMetal2

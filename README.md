@@ -33,7 +33,7 @@ runs and `runs/burndown.rst` gives the next step for each open class.
 | Bench runs | all pass, under 40 s together | 10 of 10 pass, 19 s | sign-off bench check, commit 59c85cb |
 | Mutants caught, all modules | 26 of 30 | 28 of 30 | sign-off mutants check, commit 59c85cb, and run6's sign-off run |
 | Mutants caught, control logic | 14 of 20 | 19 of 20, and 18 of 20 in run6's sign-off run | sign-off mutants check, commit 59c85cb |
-| Routing | no open or short, signals up to Metal5 | run6: one VDD to VSS short on Metal3 and the 49 signal ports counted on TopMetal2; the short's vias are taken out in run6e, and run7's flow draws the ring clear of the pads and the terminals on Metal5, neither judged yet | sign-off routing check on run6's routes |
+| Routing | no open or short, signals up to Metal5 | run6e: one VDD to VSS short on Metal3 at (312.16, 423.36) um where the core ring runs into the west pad row, and the 49 signal ports counted on TopMetal2; run7's flow draws the ring clear of the pads and the terminals on Metal5, not yet routed | sign-off routing check on run6 and run6e (so8) |
 | Coverage, lines and branches | 90% | 99.56% and 99.44% | sign-off coverage check on the RTL of commit 20cad38 |
 | Standard cells | about 31,000 planned, 93,000 allowed | 93,678 (miss) | sign-off size check, run6 |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.28 ns | run6, `runs/run6_first_full_pass.rst` |
