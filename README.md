@@ -14,10 +14,10 @@ macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
 **The design is not signed off.** The full-size design is synthesized,
 placed, clock-tree built, routed, repaired on its extracted routes, routed
-again without violations and streamed to a GDS with seal ring and density fill
+again without router violations and streamed to a GDS with seal ring and density fill
 that meets every density limit (run6e: run6's routes of the RTL of commit
 20cad38, repaired by the `eco` stage of commit a57b180). The whole sign-off run
-on run6e was started last and had not finished when this README was written;
+on run6e (`signoff run` with `-D build=` naming run6e's folder) was started last and had not finished when this README was written;
 the checks that it had finished are in the table below, and DRC and LVS have
 not been judged on any GDS. `runs/run6e_repair_and_signoff.rst` records the
 runs and `runs/burndown.rst` gives the next step for each open class.
@@ -86,9 +86,12 @@ Open, with their causes in `signoff/pending`, `runs/` and the burn-down plan:
   core ring to the signal pads' supply pins, so run6e's grid check fails and
   its drop is not computed. The stage keeps them from the next commit on and
   has not run since.
+- One VDD to VSS short on Metal3 where the core ring runs into the west pad
+  row, and the ports counted above Metal5, until a run of commit 033fdf8 is
+  routed.
 - Slew, load and fanout limits on the rerouted nets, clock slew and port skew
-  in `shift`, 6 antenna nets, and the ports counted above Metal5 until a run
-  of commit 033fdf8 is routed.
+  in `shift`, 6 antenna nets, and two Metal1 rail segments at 73.7% of the DC
+  limit in run6 (the electromigration check has not run on run6e).
 
 ## RTL freeze
 
