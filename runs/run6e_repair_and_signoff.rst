@@ -229,6 +229,10 @@ not finished when this record was written. Its finished checks:
        stage's via removal
    * - ir
      - error: VSS is not in one piece
+   * - drc
+     - pass: the kit's main rules and density on the GDS with fill and seal
+       ring, extra rules left out; 934 markers where a bond pad meets its I/O
+       cell are not counted, as the check provides
    * - routing
      - one VDD to VSS short on Metal3 at (312.16, 423.36) um, where the ring
        still runs into the west pad row outside the signal pads, and the 49

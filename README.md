@@ -18,8 +18,8 @@ again without router violations and streamed to a GDS with seal ring and density
 that meets every density limit (run6e: run6's routes of the RTL of commit
 20cad38, repaired by the `eco` stage of commit a57b180). The whole sign-off run
 on run6e (`signoff run` with `-D build=` naming run6e's folder) was started last and had not finished when this README was written;
-the checks that it had finished are in the table below, and DRC and LVS have
-not been judged on any GDS. `runs/run6e_repair_and_signoff.rst` records the
+the checks that it had finished are in the table below. DRC passes on run6e's
+GDS, and LVS has not been judged. `runs/run6e_repair_and_signoff.rst` records the
 runs and `runs/burndown.rst` gives the next step for each open class.
 
 ## Targets and measured results
@@ -52,7 +52,8 @@ runs and `runs/burndown.rst` gives the next step for each open class.
 | No unknown control output after reset | none | none | four-state reset simulation on the RTL of commit 20cad38 |
 | Antennas | none | 3 nets on run6's routes, 6 on run6e's | sign-off antenna check on run6 and run6e |
 | Fill density of the final GDS | every layer within the kit's limits | every layer passes; Metal2 windows 33.1% to 49.0%, Metal3 30.4% to 56.3% | GDS stage on run6's and run6e's final databases |
-| DRC, LVS | clean | not judged: the kit's maximal deck found no error on run6's filled GDS, but the main deck and the LVS comparison did not finish | so7a (killed), so8 (not finished) |
+| DRC | clean | pass on run6e's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run6e (so8) |
+| LVS | clean | not judged: the comparison had not finished | so8 (not finished) |
 
 ## What is closed and what is open
 
@@ -76,8 +77,9 @@ on run6e once the registers that synthesis merged are listed as moved (124 of
 
 Open, with their causes in `signoff/pending`, `runs/` and the burn-down plan:
 - No whole sign-off run has finished on a filled GDS: the first was killed
-  for want of memory, and the one on run6e had not finished. DRC and LVS are
-  not judged.
+  for want of memory, and the one on run6e had not finished. DRC passes on
+  run6e's GDS, and LVS, clocks and the project's own checks on run6e are not
+  judged.
 - The design is 678 cells over the sign-off size ceiling (93,678 against 93,000).
 - Setup misses by 1.36 ns after the repair stage. Register clock arrivals
   spread from 2.0 to 5.5 ns at the slow corner, and three clock-tree trials
