@@ -202,8 +202,7 @@ did not run, so DRC and LVS are not judged.
 
 The whole sign-off run on run6e (out folder ``so8``, 10 cores, the kit's
 extra DRC rules left out as a release run of this size leaves them out) was
-stopped after an hour, during the LVS extraction, at the end of the working
-session. Its finished checks:
+stopped after an hour, during the LVS extraction. Its finished checks:
 
 .. list-table::
    :header-rows: 1

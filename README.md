@@ -17,8 +17,7 @@ placed, clock-tree built, routed, repaired on its extracted routes, routed
 again without router violations and streamed to a GDS with seal ring and density fill
 that meets every density limit (run6e: run6's routes of the RTL of commit
 20cad38, repaired by the `eco` stage of commit a57b180). The whole sign-off run
-on run6e (`signoff run` with `-D build=` naming run6e's folder) was started last and stopped after an hour, in the LVS extraction, at the end
-of the working session; the checks that it had finished are in the table below. DRC passes on run6e's
+on run6e (`signoff run` with `-D build=` naming run6e's folder) was started last and stopped after an hour, in the LVS extraction; the checks that it had finished are in the table below. DRC passes on run6e's
 GDS, and LVS has not been judged. `runs/run6e_repair_and_signoff.rst` records the
 runs and `runs/burndown.rst` gives the next step for each open class.
 
