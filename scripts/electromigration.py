@@ -162,7 +162,8 @@ def json_figures(path):
     figures = dict(report.get("figures", {}))
     for check in report.get("checks", {}).values():
         figures.update(check.get("figures", {}))
-    return figures
+    # A check's figure is a table with its value, the report's own figures are plain numbers
+    return {name: value.get("value") if isinstance(value, dict) else value for name, value in figures.items()}
 
 
 ORIENTATIONS = {
