@@ -130,3 +130,33 @@ terminals on Metal5, setup repair without buffers, repair stage keeping the pad
 vias) with nothing else running beside it, since the sign-off process alone
 reached 18 GB; then a second repair round on the new routes for slew and load;
 then the clock spread, which three clock-tree trials did not narrow.
+
+After run8
+----------
+
+The whole sign-off run on run8 (``run8_signoff.rst``) ran every group. The
+grid, drop and routing classes are closed on run8: no open or short, every
+signal up to Metal5, every strap joined, and the drop within its limit. What is
+left, by class, with the next step read from the reports:
+
+- Setup (-1.45 ns). The worst paths launch from registers behind a clock gate
+  and are captured on the ungated tree 1.3 ns earlier, through the smallest
+  placement buffers on long wires. Next steps: balance the gated subtrees at
+  the registers rather than at the gates (the clock item below), and let the
+  repair stage size up the placement buffers before it routes again.
+- Clocks (381 ps of clock slew, 1.73 ns of port skew in ``shift``, one SRAM
+  pin 374 ps off its registers). The leaf nets behind clock gates span up to
+  1,900 um of half-perimeter with 5 to 10 sinks each. Next step: cluster each
+  gate's registers in placement (a region for each gate's registers, or the
+  gate cloned per cluster of its registers before placement), so that each
+  leaf stays inside the 60 um cluster diameter that the tree builder is given.
+- Electrical (222 slew and 187 load misses). The repair stage repairs on the
+  old routes and then routes every net again. Next step: a second repair round
+  on the new routes, on the nets it changes only, once the router accepts the
+  SRAM and pad pin wires of an earlier session; and the reset network's
+  ``sg13g2_buf_1`` drivers sized up.
+- Electromigration (94.7% on Metal1 rail ends at the west core edge). Next
+  step: read the grid's straps near the rows' west end, and add one there that
+  takes the rails' current upward before it reaches the ring.
+- Antenna (7 nets). Next step: one more antenna round in the repair stage.
+- Size (678 cells over the ceiling): unchanged, as in the Size section.

@@ -113,7 +113,8 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 0 routing violations; 6 antenna nets
    * - run7
      - 20cad38
-     - detailed routing (stopped in iteration 3)
+     - detailed routing (finished with no violation; stopped in its first
+       antenna round)
      - 93,678
      - 1.43
      - 3,983 x 3,165
@@ -121,9 +122,24 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -9.8 placed, -586.7 after global routing
      - -0.73 after global routing
      - 0
-     - not finished
+     - 0 routing violations; 126 antenna nets
+   * - run8
+     - 20cad38
+     - run7's routes through the repair stage, final views and GDS with fill;
+       whole sign-off run
+     - 93,678
+     - 1.43
+     - 3,983 x 3,165
+     - -3.12 before repair, -1.45 after, extracted, sign-off scaling; -1.45
+       sign-off
+     - -524.5 before repair, -201.5 after
+     - -0.22 extracted and sign-off
+     - 0
+     - 0 routing violations; 7 antenna nets; sign-off DRC and LVS pass
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
-``run6_first_full_pass.rst`` and ``run6e_repair_and_signoff.rst``. The pictures ``run3_placed.png`` and
-``run6_global_routed.png`` show run3's placed and run6's globally routed database.
+``run6_first_full_pass.rst``, ``run6e_repair_and_signoff.rst`` and
+``run8_signoff.rst``. The pictures ``run3_placed.png``,
+``run6_global_routed.png`` and ``run8_final.png`` show run3's placed, run6's
+globally routed and run8's final database.
