@@ -153,7 +153,7 @@ left, by class, with the next step read from the reports:
 - Electrical (222 slew and 187 load misses). The repair stage repairs on the
   old routes and then routes every net again. Next step: a second repair round
   on the new routes, on the nets it changes only, once the router accepts the
-  SRAM and pad pin wires of an earlier session; and the reset network's
+  SRAM and pad pin wires that an earlier OpenROAD run drew; and the reset network's
   ``sg13g2_buf_1`` drivers sized up.
 - Electromigration (94.7% on Metal1 rail ends at the west core edge). Next
   step: read the grid's straps near the rows' west end, and add one there that
