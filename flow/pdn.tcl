@@ -30,7 +30,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2} -st
 # the signal pads, and a via stack from it to a row rail met a pad's own supply metal on Metal3.
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths {15.0 15.0} -spacings {4.0 4.0} \
     -core_offsets {1.0 1.0} -connect_to_pads
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The row rails end at the core edge and do not join the ring. Joined to it, each rail is a Metal1 path in
+# parallel with the TopMetal2 straps that carry the ring's current into the core: in run8 its segment between the
+# ring and the first strap of its net carried that share, and 94 VSS rail segments at the west edge reached up to
+# 94.7% of the DC limit at 1.25 times the burst load. Ending at the core edge, a rail carries only the current of
+# its own cells, which its via stacks take up to the straps.
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 19.0 -pitch 50.0 -offset 10.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 19.0 -pitch 50.0 -offset 10.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -75,6 +80,24 @@ foreach net [$block getNets] {
 puts "Supply shapes below TopMetal2 in the reserved corner: $intruders"
 if {$intruders} {
     error "The grid enters the reserved corner below TopMetal2"
+}
+
+# Check that no row rail reaches the ring
+set core_area [$block getCoreArea]
+set outside 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "Metal1"} continue
+            if {[$shape xMin] < [$core_area xMin] || [$shape xMax] > [$core_area xMax]} {
+                incr outside
+            }
+        }
+    }
+}
+puts "Metal1 rail shapes outside the core: $outside"
+if {$outside} {
+    error "Row rails run outside the core into the ring"
 }
 
 write_db $build_dir/4_pdn.odb

@@ -2,8 +2,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# About 31,000 cells planned; the ceiling is twice that
-cells = 62000
+# About 31,000 cells were planned; the first syntheses at the smallest multiplier setting measured about
+# 94,000 (integrators, parameter bank and input FIFO), so the estimate is corrected to that and the ceiling
+# is twice it
+cells = 188000
 
 # Slow 1.08 V 125 C for setup, fast for hold, typical for power
 [[corner]]
@@ -128,3 +130,9 @@ max = 14
 [[goal]]
 figure = "bench_burst_step_cycles"
 max = 10000
+
+# Outline at RTL freeze: 52% utilization of the L's free area, from the 2.08 mm2 of standard cells of the
+# routed database at RTL freeze, with the macros, halos and reserved corner as placed there
+[[goal]]
+figure = "die_area_um2"
+max = 13100000
