@@ -64,6 +64,18 @@ netlist-self-tests: final
 check-final: final
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/9_final.odb
 
+# Pad map, its table and the ring picture for the board, held to the floorplan's map, and the planted pad swap
+# Neither target runs the flow: each reads the database as it stands and fails when it is missing.
+PAD_MAP_DATABASE ?= $(FLOW_BUILD)/9_final.odb
+PAD_MAP_SCRATCH ?= build/pad_map_selftest
+.PHONY: pad-map pad-map-self-test
+
+pad-map:
+	python3 scripts/pad_map.py $(PAD_MAP_DATABASE) --csv doc/pad_map.csv --picture doc/pad_map.png --document doc/pad_map.rst
+
+pad-map-self-test:
+	sh tests/scripts/pad_map_selftest.sh $(PAD_MAP_DATABASE) $(PAD_MAP_SCRATCH)
+
 # Clock skew and insertion delay at every corner, and the planted early SRAM clock
 clock-skew: final
 	scripts/clock_skew.sh $(FLOW_BUILD)/9_final.odb build/signoff/roskilde_nsc/parasitics

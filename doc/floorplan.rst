@@ -574,6 +574,9 @@ means a receiver or buffer placed next to the die.
 The clock pads ``in_clk`` and ``out_clk`` sit in the middle of their groups,
 and ``clk`` sits between a core VSS and an IOVSS pad.
 
+The board's view of the ring, with pad numbers and bond pad positions, is in
+Roskilde-NSC pad map.
+
 Power grid
 ==========
 

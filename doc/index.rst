@@ -22,6 +22,9 @@ Roskilde-NSC is a 1,024-neuron spiking network simulator on IHP SG13G2 at
        the parameter map
    * - ``floorplan.rst``
      - floorplan, pad map, power grid sizing
+   * - `pad_map.rst <pad_map.rst>`_
+     - the board's pad map: pad numbers, bond pad positions and opening, pitch,
+       supplies, drive and load, use in test mode and the held sites
    * - ``design_review.rst``
      - findings of the design review, their fixes and the tests that cover
        them

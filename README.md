@@ -162,6 +162,7 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | `make gds` | the GDS with seal ring and density fill |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the project's own checks |
 | `make own-checks` | four-state reset, scan shift and BIST simulations on the final netlist, floorplan targets on the final database, clock skew, electromigration, the fill density self-test and the gate-level bench from 20 power-up states |
+| `make pad-map` | the board's pad map, its table and the ring picture from the final database, held to the floorplan's pad map; `make pad-map-self-test` swaps two pads in a copy and expects the failure |
 | `make cases` | regenerates the exponential table and every test case from the model |
 
 Each flow stage saves its database (`1_synth.odb` to `9_final.odb`) and runs
@@ -178,7 +179,7 @@ count (4, and 14 for detailed routing and the repair stage), so a run repeats ex
 | `tests/` | unit benches, generated cases, netlist simulations, planted faults |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis settings and the project's floorplan, scan, grid, placement, clock, routing, final and GDS stages |
-| `scripts/` | the floorplan check, clock skew, electromigration, netlist simulations and the layout picture |
+| `scripts/` | the floorplan check, clock skew, electromigration, netlist simulations, the layout picture and the pad map |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, numerics, floorplan and design review |
+| `doc/` | specification, interface, numerics, floorplan, pad map and design review |
 | `runs/` | the runs table, run records and the burn-down plan |
