@@ -5,7 +5,7 @@ CORES ?= 8
 FLOW_BUILD ?= build/roskilde_nsc
 
 .PHONY: all ci function bench unit cases check-cases early faults signoff reset-sim netlist-sims netlist-self-tests \
-        own-checks check-final clock-skew electromigration gds-self-test gatesim-sweep
+        own-checks check-final clock-skew electromigration gds-self-test gatesim-sweep area-report
 
 all: place
 
@@ -43,6 +43,13 @@ early: place
 # Plant the project's own faults in a copy and see the checks fail
 faults: place
 	signoff run $(CONFIG) --only faults -j $(CORES) --out build/signoff/faults
+
+# Cells and area of every unit from a synthesis that keeps the hierarchy, against the flat synthesis, and the parser's planted faults
+AREA_BUILD ?= build/area
+
+area-report:
+	python3 scripts/area_by_unit.py --build $(AREA_BUILD) --cores 2
+	python3 scripts/area_by_unit.py --build $(AREA_BUILD) --self-test
 
 # Four-state reset simulation of the RTL, and its planted fault
 reset-sim:

@@ -163,6 +163,7 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the project's own checks |
 | `make own-checks` | four-state reset, scan shift and BIST simulations on the final netlist, floorplan targets on the final database, clock skew, electromigration, the fill density self-test and the gate-level bench from 20 power-up states |
 | `make cases` | regenerates the exponential table and every test case from the model |
+| `make area-report` | synthesizes the design flat and with its hierarchy kept, and prints the cells and area of every unit against the flat total, into `build/area` |
 
 Each flow stage saves its database (`1_synth.odb` to `9_final.odb`) and runs
 again only when the content of its inputs changes. The stages pin their thread
@@ -178,7 +179,7 @@ count (4, and 14 for detailed routing and the repair stage), so a run repeats ex
 | `tests/` | unit benches, generated cases, netlist simulations, planted faults |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis settings and the project's floorplan, scan, grid, placement, clock, routing, final and GDS stages |
-| `scripts/` | the floorplan check, clock skew, electromigration, netlist simulations and the layout picture |
+| `scripts/` | the floorplan check, clock skew, electromigration, netlist simulations, the area by unit and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, numerics, floorplan and design review |
 | `runs/` | the runs table, run records and the burn-down plan |
