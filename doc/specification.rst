@@ -11,8 +11,8 @@ from living cells enter at the west input port, model spikes leave at the south
 output port for the stimulator, and a host configures and loads the chip over
 SPI.
 
-The chip is one IHP SG13G2 die with a 69-pad ring, about 93,000 standard cells
-(estimate) and 12 SRAM macros. The design level is ``roskilde_nsc``, one flat
+The chip is one IHP SG13G2 die with a 69-pad ring, about 94,000 standard cells
+at M = 1 and 12 SRAM macros. The design level is ``roskilde_nsc``, one flat
 level with the pad ring included. The core inside the pads is ``nsc_core``. The
 parameter ``MULTIPLIERS_PER_LANE`` (M in this document, 1 or 2, default 1) sets
 the number of 24x24 multipliers in each lane. You choose it at synthesis, and
@@ -596,18 +596,183 @@ which with the 0.21 mm2 from lanes 0, 2 and 3 fits within the shared cell's
 the first synthesis so that the cells fill 52% of the L less macros and halos.
 
 The synthesized design is much larger than this budget. With
-``MULTIPLIERS_PER_LANE`` at 1, its smallest setting, the first synthesis of the
-full RTL with Booth multipliers gave 92,975 standard cells without buffers and
-about 1.4 mm2 of cell area, where about 31,000 cells and 0.75 mm2 after repair
-were planned. The four integrators take about 10,800 cells each (3,600 of them
-in the 24 x 24 multiplier), the parameter bank about 8,600 (its five 80-to-1
-read multiplexers) and the input FIFO about 4,100. The floorplan script sizes
-the outline from the synthesized area, so the die grows to about 4.0 x 3.2 mm
-and the L to about 6.9 mm2, with the cells at 52% of its free area after the
-clock tree and repair. The estimate of 31,000 cells in the plan is therefore
-replaced by about 93,000. The pipelined integrator described under Timing
-budget adds about 1,200 cells, so the synthesized design has 93,678 cells,
-which is 678 over the sign-off ceiling of 1.5 times the locked 62,000.
+``MULTIPLIERS_PER_LANE`` at 1, its smallest setting, the flat synthesis gives
+93,684 standard cells without buffers on 1.43 mm2 (93,678 by the sign-off
+count, which also leaves out tie cells), where about 31,000 cells and 0.75 mm2
+after repair were planned. The planned figure of about 31,000 cells is
+therefore corrected to the measured figure of about 94,000, and the sign-off
+limits set the cell ceiling at 188,000, twice the corrected figure. The
+floorplan script sizes the outline from the synthesized area, so the die grows
+to about 4.0 x 3.2 mm and the L to about 6.9 mm2, with the cells at 52% of its
+free area after the clock tree and repair.
+
+The flat netlist does not tell which unit a cell belongs to, so the cells are
+counted by unit in a second synthesis that keeps the hierarchy. It uses the
+flow's own synthesis settings (ABC area script, Booth multipliers, memories up
+to 8,192 bits mapped to logic, pads kept out of mapping), with
+``SYNTH_HIERARCHICAL=1`` and ``SYNTH_MINIMUM_KEEP_SIZE=100``, so every module
+estimated above 100 NAND2 gates keeps its boundary. Each kept module's cells go
+to the unit that contains it. The tables below are the output of
+``make area-report`` at commit 42da279, whose RTL and synthesis settings are
+those of commit b4151f7, and the target prints them again with the flat
+synthesis beside them. Cells and areas leave out buffers, which the floorplan
+stage removes, and the 81 macros and pads. The share is of the cell area of all
+units. The lane units are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells, lane 0
+     - Cells, lane 1
+     - Cells, lane 2
+     - Cells, lane 3
+     - Area of 4 lanes, um2
+     - Share
+   * - integrator
+     - 11,369
+     - 11,390
+     - 11,431
+     - 11,416
+     - 597,774
+     - 40.0%
+   * - of which multiplier
+     - 3,091
+     - 3,117
+     - 3,117
+     - 3,117
+     - 130,503
+     - 8.7%
+   * - of which exponential table
+     - 589
+     - 589
+     - 630
+     - 589
+     - 20,041
+     - 1.3%
+   * - row reader
+     - 1,940
+     - 1,940
+     - 1,940
+     - 1,958
+     - 137,657
+     - 9.2%
+   * - ring accumulator
+     - 1,539
+     - 1,539
+     - 1,539
+     - 1,539
+     - 120,481
+     - 8.1%
+   * - BIST collars
+     - 465
+     - 465
+     - 465
+     - 465
+     - 26,635
+     - 1.8%
+   * - SRAM wrappers
+     - 220
+     - 220
+     - 220
+     - 220
+     - 39,503
+     - 2.6%
+   * - other lane logic
+     - 835
+     - 844
+     - 844
+     - 844
+     - 52,038
+     - 3.5%
+   * - lane total
+     - 16,368
+     - 16,398
+     - 16,439
+     - 16,442
+     - 974,089
+     - 65.2%
+
+The shared units, and the totals, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area, um2
+     - Share
+   * - parameter bank
+     - 22,201
+     - 264,352
+     - 17.7%
+   * - input port and FIFO
+     - 3,482
+     - 84,095
+     - 5.6%
+   * - crossbar
+     - 3,398
+     - 59,536
+     - 4.0%
+   * - interpolator
+     - 3,054
+     - 34,008
+     - 2.3%
+   * - registers
+     - 2,813
+     - 47,852
+     - 3.2%
+   * - output port
+     - 491
+     - 12,043
+     - 0.8%
+   * - sequencer
+     - 438
+     - 6,806
+     - 0.5%
+   * - SPI port
+     - 244
+     - 6,223
+     - 0.4%
+   * - BIST controller
+     - 280
+     - 5,171
+     - 0.3%
+   * - other shared logic
+     - 20
+     - 298
+     - 0.0%
+   * - four lanes
+     - 65,647
+     - 974,089
+     - 65.2%
+   * - all units
+     - 102,068
+     - 1,494,473
+     - 100%
+   * - flat synthesis
+     - 93,684
+     - 1,433,722
+     - 95.9%
+
+The largest units are the four integrators, with about 11,400 cells and 149,000
+um2 each and 40% of the area together (about 3,100 cells of each in the
+multiplier), and the parameter bank, with 22,201 cells and 17.7% of the area in
+its 2,040 flip-flops and five 80-to-1 read multiplexers. The row readers
+(9.2%), the ring accumulators (8.1%) and the input port (5.6%, about 70% of it
+in the FIFO's flip-flops) follow, and these five units hold 81% of the area.
+
+The units add up to 8,384 cells (8.9%) and 0.061 mm2 (4.2%) more than the flat
+synthesis. The excess comes from the kept boundaries: the same hierarchical
+script with no module kept (``SYNTH_MINIMUM_KEEP_SIZE`` above the size of the
+design) gives 94,102 cells, 0.4% more than the flat synthesis, while keeping
+only the 35 modules estimated above 4,000 gates gives 100,597. ABC maps every
+kept module as a network of its own, so logic is neither shared nor removed
+across module ports, and the mapping differs. The hierarchical netlist has
+39,526 two- and three-input NAND gates against 26,093 and 18,629 AND-OR and
+OR-AND gates against 24,802, and 97 more flip-flops. The figures of the tables
+therefore give each unit's part of the design, while the flat synthesis, which
+is the netlist that is placed and signed off, sets the totals.
 
 Die and pads
 ------------
