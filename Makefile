@@ -92,8 +92,14 @@ own-checks:
 # Continuous integration: function, unit benches, flow through placement, early sign-off, floorplan targets
 ci: function unit reset-sim check-floorplan early faults
 
+# Hand-off views from the final database and the GDS, then the views check on its planted faults
+.PHONY: views
+views: gds
+	python3 flow/views.py --build $(FLOW_BUILD)
+	python3 flow/views.py --build $(FLOW_BUILD) --self-test
+
 # The whole sign-off from a clean checkout, then the project's own checks
-signoff: gds
+signoff: gds views
 	signoff run $(CONFIG) -j $(CORES); status=$$?; \
 	$(MAKE) own-checks; checks=$$?; \
 	test $$status -eq 0 -a $$checks -eq 0

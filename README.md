@@ -160,6 +160,7 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/roskilde_nsc` |
 | `make final` | the clock trees, global and detailed routing, the repair stage on the extracted routes and the final views, after `place` |
 | `make gds` | the GDS with seal ring and density fill |
+| `make views` | the hand-off views in `build/roskilde_nsc/views`: GDS, abstract, netlists, and timing models, parasitics and constraints by corner and mode, each checked |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the project's own checks |
 | `make own-checks` | four-state reset, scan shift and BIST simulations on the final netlist, floorplan targets on the final database, clock skew, electromigration, the fill density self-test and the gate-level bench from 20 power-up states |
 | `make cases` | regenerates the exponential table and every test case from the model |
@@ -177,8 +178,8 @@ count (4, and 14 for detailed routing and the repair stage), so a run repeats ex
 | `model/` | the bit-exact reference model and the case generators |
 | `tests/` | unit benches, generated cases, netlist simulations, planted faults |
 | `constraints/` | SDC by mode |
-| `flow/` | synthesis settings and the project's floorplan, scan, grid, placement, clock, routing, final and GDS stages |
+| `flow/` | synthesis settings and the project's floorplan, scan, grid, placement, clock, routing, final, GDS and hand-off view stages |
 | `scripts/` | the floorplan check, clock skew, electromigration, netlist simulations and the layout picture |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, numerics, floorplan and design review |
+| `doc/` | specification, interface, numerics, floorplan, design review and the integration guide |
 | `runs/` | the runs table, run records and the burn-down plan |
