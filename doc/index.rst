@@ -25,3 +25,7 @@ Roskilde-NSC is a 1,024-neuron spiking network simulator on IHP SG13G2 at
    * - ``design_review.rst``
      - findings of the design review, their fixes and the tests that cover
        them
+   * - `integration.rst <integration.rst>`_
+     - user guide for the integrator: clocks, reset sequence, SPI and BIST
+       use, the reserved corner and held pad sites, hand-off views and port
+       timing
