@@ -292,6 +292,11 @@ parasitics of the same corner and propagates the clocks through the built tree.
 The models are of the ``func`` mode, which the ``bist`` mode matches in every
 constraint. ``shift`` has no model, since a tester times it from its SDC.
 
+The models time ``out_clk`` as an output with arcs from ``clk``, so that they
+keep the delay of the forwarded clock. To time the output port with a model,
+create ``out_clk`` at your level as a clock generated from ``clk`` at the
+model's ``out_clk`` pin, as the SDC files do at the chip's ports.
+
 The timing models and the SDC files leave out the board driver on the inputs.
 The sign-off constraints drive every input through an ``sg13g2_buf_8``, and a
 timing model counts an input's driving cell into every arc from that input,

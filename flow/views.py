@@ -150,6 +150,10 @@ def check_liberty(folder):
         missing = [port for port in PORTS if port not in pins]
         if missing:
             raise ViewError(f"{name} has no pin for {', '.join(missing)}")
+        forwarded = re.search(r'pin\("out_clk"\)\s*\{(.*?)\n    (?:pin|bus)\(', text, re.S)
+        related = set(re.findall(r'related_pin\s*:\s*"([^"]+)"', forwarded.group(1))) if forwarded else set()
+        if related != {"clk"}:
+            raise ViewError(f"{name} times out_clk from {', '.join(sorted(related)) or 'nothing'}, clk expected")
         delays[corner] = longest_delay(text)
 
     # A corner's delays must order as its cells do
@@ -317,6 +321,9 @@ def self_test(views):
          {"source": f"{DESIGN}_slow_1p08V_125C.lib"}),
         ("fast timing model with the slow corner's delays", "liberty", f"{DESIGN}_fast_1p32V_m40C.lib",
          {"content": slow_as_fast}),
+        ("typical timing model with out_clk timed from itself", "liberty", f"{DESIGN}_typ_1p20V_25C.lib",
+         {"content": re.sub(r'(pin\("out_clk"\).*?related_pin : )"clk"', r'\1"out_clk"',
+                            (views / f"{DESIGN}_typ_1p20V_25C.lib").read_text(), count=1, flags=re.S)}),
         ("slow parasitics without the capacitance scale", "spef", f"{DESIGN}_slow_1p08V_125C.spef",
          {"source": f"{DESIGN}_typ_1p20V_25C.spef"}),
         ("func constraints with the board's drivers", "sdc", f"{DESIGN}_func.sdc",

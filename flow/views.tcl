@@ -159,6 +159,11 @@ if {$step eq "timing"} {
     read_spef $views_dir/roskilde_nsc_$corner.spef
     report_worst_slack -max
     report_worst_slack -min
+
+    # Model out_clk as an output of clk
+    # With its generated clock in place, the model times out_clk from itself, an arc that readers drop
+    # (STA-1212), so the forwarded clock's delay from clk would be lost.
+    delete_generated_clock [get_clocks out_clk]
     write_timing_model -library_name roskilde_nsc_$corner -cell_name roskilde_nsc $views_dir/roskilde_nsc_$corner.lib
     puts "Timing model of $corner written"
 }
