@@ -73,10 +73,10 @@ reset synchronizer in each of ``clk`` and ``in_clk``. To start the chip:
 #. Load the network and the parameters with the engine stopped, then write
    ``CONTROL`` (0x01) with ``run`` set.
 
-Start an SPI frame only after ``rst_n`` has risen, because a frame in progress
-when ``rst_n`` falls is lost. The pad path of ``rst_n`` is constrained to 10 ns
-up to its synchronizers, with clock latency ignored and no hold check, so
-``rst_n`` may change at any time against the clocks. Two register bits reset
+An SPI frame is served when its first ``spi_sck`` edge comes after ``rst_n``
+has risen, and a frame in progress when ``rst_n`` falls is lost. The paths from
+the ``rst_n`` pad are constrained to 10 ns, with clock latency ignored and no
+hold check, so ``rst_n`` may change at any time against the clocks. Two register bits reset
 the engine (``CONTROL`` bit 1) or the input port (``CONTROL`` bit 2) alone,
 and their effects are given in the Roskilde-NSC interface document (section
 Resets).
