@@ -69,29 +69,125 @@ lappend late_sinks [list u_pad_out_clk [list $forward]]
 puts "Sinks taken off the core clock for the tree: [llength $late_sinks]"
 connect_supplies
 
-# Move each clock gate to the middle of its registers
-# The placer leaves a gate beside its enable logic, and its weak output then drives a long wire to the subtree.
-set gates_moved 0
+# Clone each clock gate per cluster of its registers
+# In run8 each gate's registers lay spread over their lane: the leaf nets behind the gates spanned up to 1,900 um
+# of half-perimeter, and gated registers were clocked 1.3 ns after the ungated ones they talk to. Each gate's
+# sinks are therefore split by halving along the longer side of their box until a group has at most 16 sinks and
+# spans at most 250 um of half-perimeter. The first group keeps the gate; each other group gets a copy of it that
+# shares its clock, enable and test enable, so that every register sees the same gated clock as before. Each gate
+# then stands at the middle of its group, and the tree builder gives each group a subtree of its own. Groups of 8
+# within 80 um took 4,733 copies and 5,208 subtree roots, which detailed placement could not fit into the input
+# FIFO (DPL-0036); groups of 16 within 250 um take about 1,600 copies.
+set group_size 16
+set group_span [expr {250 * $dbu}]
+
+# Split a list of sinks, each {iterm x y}, into groups
+proc split_sinks {sinks size span} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && $dx + $dy <= $span)} {
+        return [list $sinks]
+    }
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                   [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates $inst
+    }
+}
+set clones 0
+set largest_before 0
+set widest_before 0
+foreach inst $gates {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $sinks]} continue
+    set largest_before [expr {max($largest_before, [llength $sinks])}]
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set widest_before [expr {max($widest_before, $span)}]
+    set index 0
+    foreach group [split_sinks $sinks $group_size $group_span] {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach sink $group {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        set x [expr {int($sum_x / [llength $group])}]
+        set y [expr {int($sum_y / [llength $group])}]
+        if {$index == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$index"]
+            foreach pin {CLK GATE SCE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_clone_$index"]
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clones
+        }
+        $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+        $gate setPlacementStatus PLACED
+        incr index
+    }
+}
+puts [format "Clock gates: %d, clones added: %d; before cloning at most %d sinks and %.0f um of half-perimeter behind a gate" \
+    [llength $gates] $clones $largest_before [expr {double($widest_before) / $dbu}]]
+connect_supplies
+detailed_placement
+
+# Check the groups after legalization
+set largest_after 0
+set widest_after 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
-    set sum_x 0.0
-    set sum_y 0.0
     set count 0
+    set x0 1e18
+    set y0 1e18
+    set x1 -1e18
+    set y1 -1e18
     foreach iterm [$gated getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
     }
-    if {!$count} continue
-    $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
-    incr gates_moved
+    set largest_after [expr {max($largest_after, $count)}]
+    set widest_after [expr {max($widest_after, $x1 - $x0 + $y1 - $y0)}]
 }
-puts "Clock gates moved to their registers: $gates_moved"
-detailed_placement
+puts [format "After cloning: at most %d sinks and %.0f um of half-perimeter, gate included, behind a gate" \
+    $largest_after [expr {double($widest_after) / $dbu}]]
+if {$largest_after > $group_size} {
+    error "A clock gate drives more than $group_size sinks after cloning"
+}
 
 # Build the trees
 # The Liberty fanout limit of 8 holds on the clock too, so leaf clusters stay at 8.
@@ -137,12 +233,71 @@ if {![llength $leaves]} {
     error "The core clock's tree has no leaf buffer"
 }
 
+# Give the register that drives a pad, looking through buffers
+proc pad_register {pad} {
+    set net [pad_net $pad c2p]
+    for {set depth 0} {$depth < 10} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+            return $inst
+        }
+        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    error "No register drives $pad"
+}
+
+# Put the forwarded clock and the ungated output port registers on one leaf
+# The output port is timed against out_clk. Trimmed to the mean of its registers, most of them behind the data
+# gate, the forwarded clock left 0.36 ns after out_step's own clock at the fast corner in run8, a hold miss at the
+# port. On one leaf, out_step, out_valid and out_clk share their clock path, and the hold margin is the
+# registers' clock-to-output delay; the gated out_data registers launch later, which the 5 ns setup budget allows.
+proc port_leaf {forward} {
+    global block dbu
+    set registers [list [pad_register u_pad_out_step] [pad_register u_pad_out_valid]]
+    set leaf_net [[[lindex $registers 0] findITerm CLK] getNet]
+    set leaf [[$leaf_net getFirstOutput] getInst]
+    if {![regexp {^sg13g2_buf_} [[$leaf getMaster] getName]]} {
+        error "out_step's register is not clocked from a tree buffer"
+    }
+    set feed [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clk_port_buffer]
+    set net [odb::dbNet_create $block clk_port]
+    $net setSigType CLOCK
+    set pin_box [$forward getBBox]
+    set sum_x [$pin_box xCenter]
+    set sum_y [$pin_box yCenter]
+    foreach register $registers {
+        lassign [$register getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    $buffer setLocation [expr {int($sum_x / 3)}] [expr {int($sum_y / 3)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    foreach register $registers {
+        set pin [$register findITerm CLK]
+        $pin disconnect
+        $pin connect $net
+    }
+    $forward connect $net
+    puts [format "Output port leaf: out_clk, %s and %s on %s, fed by %s" [[lindex $registers 0] getName] \
+        [[lindex $registers 1] getName] [$buffer getName] [$feed getName]]
+}
+
 # Hang each late sink on the tree beside its nearest leaf buffer
 set buffer_master [$db findMaster sg13g2_buf_8]
 set index 0
 set late_buffers {}
 foreach entry $late_sinks {
     lassign $entry name pins
+    if {$name eq "u_pad_out_clk"} {
+        port_leaf [lindex $pins 0]
+        continue
+    }
     set pin_box [[lindex $pins 0] getBBox]
     set px [$pin_box xCenter]
     set py [$pin_box yCenter]
@@ -331,8 +486,8 @@ proc pin_arrival {instance names} {
 }
 
 # Trim each late sink to the registers it talks to
-# An SRAM's registers sit mostly behind clock gates, and the forwarded clock must leave with its data, so each
-# late sink is delayed by buffers ahead of its own, or fed from higher in the tree, until it is within 80 ps.
+# An SRAM's registers sit mostly behind clock gates, so each macro is delayed by buffers ahead of its own, or fed
+# from higher in the tree, until it is within 80 ps of them.
 set trim_added 0
 foreach entry $late_buffers {
     lassign $entry name pins buffer_name
@@ -341,18 +496,14 @@ foreach entry $late_buffers {
     foreach pin $pins {
         lappend pin_names [[$pin getMTerm] getName]
     }
-    if {$name eq "u_pad_out_clk"} {
-        set target [register_clock_mean {} [get_ports {out_valid out_step out_data*}]]
-    } else {
-        set outputs [get_pins -quiet -of_objects $instance -filter "direction==output"]
-        set inputs {}
-        foreach pin [get_pins -of_objects $instance -filter "direction==input"] {
-            if {[get_property $pin lib_pin_name] ni $pin_names} {
-                lappend inputs $pin
-            }
+    set outputs [get_pins -quiet -of_objects $instance -filter "direction==output"]
+    set inputs {}
+    foreach pin [get_pins -of_objects $instance -filter "direction==input"] {
+        if {[get_property $pin lib_pin_name] ni $pin_names} {
+            lappend inputs $pin
         }
-        set target [register_clock_mean $outputs $inputs]
     }
+    set target [register_clock_mean $outputs $inputs]
     if {$target eq ""} {
         error "No registers found around $name"
     }

@@ -1,18 +1,14 @@
 # Roskilde-NSC repair on the routed database
 
-source flow/setup.tcl
-open_stage $build_dir/8_route.odb
+# The routing stage sources this script once its detailed routes are written, so that the repair routes only
+# the nets it changes. In a session of its own the router cannot read back its wires into the off-track SRAM
+# and pad pins (DRT-1010), and the earlier repair stage therefore routed every signal net again, in about an
+# hour, on routes that it had not repaired.
 set db [ord::get_db]
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-file mkdir $build_dir/reports
 
 # Take the ring's rail connections out of the signal pads
-# The core ring runs 8 um inside the signal pads on the west side, and one of its via stacks to a row rail met a
-# pad's own supply metal on Metal3 (a VDD to VSS short at 312.16, 408.24 um). The rails keep their connections
-# to the straps across the core. Vias up to TopMetal2 stay, since they join the ring to the pads' supply pins:
-# taking them out too cut 20 of those joins off in run6e.
+# Vias up to TopMetal2 stay, since they join the ring to the pads' supply pins.
 set pads {}
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_IOPad(In|Out|InOut)} [[$inst getMaster] getName]]} {
@@ -38,10 +34,9 @@ foreach name {VDD VSS} {
 }
 puts "Supply vias taken out of signal pads: $removed"
 
-# Time the extracted routes
-# The global-route estimate missed long nets by up to half: the first sign-off run found 231 drivers over
-# 300 fF that the flow had passed. Repair therefore works on the routes' own extraction, with the wire
-# capacitance 12% higher at the slow corner and 12% lower at the fast one, as sign-off extracts them.
+# Extract the routes
+# Repair works on the routes' own extraction, with the wire capacitance 12% higher at the slow corner and 12%
+# lower at the fast one, as sign-off extracts them.
 define_process_corner -ext_model_index 0 X
 proc extract_routes {spef} {
     global platform_dir
@@ -53,133 +48,192 @@ proc extract_routes {spef} {
         read_spef -corner $corner $corner_spef
     }
 }
-extract_routes $build_dir/8_eco_before.spef
-puts "Before repair:"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/8_eco_before_electrical.rpt
 
-# Note each cell's place and size
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+# Give a net's pins as one sorted string
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [join [lsort $pins] " "]
 }
 
-# Take out the filler for the new cells
-remove_fillers
+# Tell whether a net carries routed signals
+proc routed_signal {net} {
+    return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
 
-# Repair slew, load and fanout, then setup, then hold
-repair_design -verbose
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 10 -verbose
-repair_timing -hold -hold_margin 0.03 -max_utilization 75 -verbose
+# Report timing and the electrical checks
+proc report_repair {label report} {
+    puts "$label:"
+    report_worst_slack -max
+    report_tns
+    report_worst_slack -min
+    report_tns -min
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set violations 0
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {\(VIOLATED\)} $line]} {
+            incr violations
+        }
+    }
+    close $stream
+    puts "$label: $violations slew, load and fanout violations (report $report)"
+}
 
 # Split clock buffers over the fanout limit
-# The tree builder left some subtree roots with 16 registers, against the Liberty limit of 8. A copy of the
-# buffer beside it takes the half of the sinks on its right, so the level and the insertion delay stay as they were.
-set split 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {![regexp {^sg13g2_buf_} [$master getName]]} continue
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list $x $iterm]
+# A copy of the buffer beside it takes the half of the sinks on its right, so the level and the insertion delay
+# stay as they were.
+proc split_clock_buffers {} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![regexp {^sg13g2_buf_} [$master getName]]} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $iterm]
+        }
+        if {[llength $sinks] <= 8} continue
+        set sinks [lsort -integer -index 0 $sinks]
+        set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+        $copy_net setSigType CLOCK
+        lassign [$inst getLocation] x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        [$copy findITerm X] connect $copy_net
+        foreach sink [lrange $sinks [expr {[llength $sinks] / 2}] end] {
+            set iterm [lindex $sink 1]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        incr split
     }
-    if {[llength $sinks] <= 8} continue
-    set sinks [lsort -integer -index 0 $sinks]
-    set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-    $copy_net setSigType CLOCK
-    lassign [$inst getLocation] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm X] connect $copy_net
-    foreach sink [lrange $sinks [expr {[llength $sinks] / 2}] end] {
-        set iterm [lindex $sink 1]
-        $iterm disconnect
-        $iterm connect $copy_net
+    puts "Clock buffers split: $split"
+}
+
+# Route the antennas that the new routes left
+proc repair_route_antennas {label} {
+    global build_dir
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        if {![check_antennas -report_file $build_dir/reports/${label}_antenna_$pass.rpt]} {
+            return
+        }
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        detailed_placement
+        filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+        connect_supplies
+        detailed_route -output_drc $build_dir/reports/${label}_drc_antenna_$pass.rpt -droute_end_iter 64 -verbose 1
     }
-    incr split
+    check_antennas -report_file $build_dir/reports/${label}_antenna.rpt
 }
-puts "Clock buffers split: $split"
-connect_supplies
 
-# Legalize only new and resized cells
-set moved_status [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    dict set moved_status $name 1
-}
-detailed_placement
-foreach name [dict keys $moved_status] {
-    [$block findInst $name] setPlacementStatus PLACED
-}
-check_placement -verbose
+# Repair one round on the extracted routes and route the changed nets
+proc repair_round {round} {
+    global build_dir
+    set block [ord::get_db_block]
+    extract_routes $build_dir/8_eco_${round}.spef
+    report_repair "Round $round before repair" $build_dir/reports/8_eco_${round}_electrical_before.rpt
 
-# Route every signal net again
-# Routing only the changed nets kept the other wires, but the router could not read its own wires back into
-# off-track SRAM and pad pins in a new session (DRT-1010), and with those nets unrouted too its first pass
-# grew past a million violations. A fresh route on the repaired placement avoids both.
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unrouted
-    }
-}
-puts "Nets unrouted: $unrouted"
-write_db $build_dir/8_eco_placed.odb
-
-# Route globally as the routing stage does
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-global_route -congestion_report_file $build_dir/reports/8_eco_congestion.rpt -congestion_iterations 50
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-connect_supplies
-
-# Route in detail
-detailed_route -output_drc $build_dir/reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
-connect_supplies
-write_db $build_dir/8_eco.odb
-
-# Repair the antennas that the new routes left
-if {[check_antennas -report_file $build_dir/reports/8_eco_antenna_1.rpt]} {
+    # Note each cell's place and size and each net's pins
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_placement
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        if {[routed_signal $net]} {
+            dict set pins_before [$net getName] [net_pins $net]
+        }
+    }
+
+    # Repair slew, load and fanout with a margin for the new routes, then setup, then hold
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -verbose
+    repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
+    split_clock_buffers
     connect_supplies
-    detailed_route -output_drc $build_dir/reports/8_eco_drc_1.rpt -droute_end_iter 64 -verbose 1
-    write_db $build_dir/8_eco.odb
+
+    # Legalize only new and resized cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # Unroute every net whose pins changed or whose cells moved or changed size
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [routed_signal $net]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![routed_signal $net]} continue
+        set name [$net getName]
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
+    set unrouted 0
+    foreach net [dict values $changed] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
+    }
+    puts "Round $round: [dict size $changed] nets changed, $unrouted of them unrouted"
+    global_route -end_incremental -congestion_report_file $build_dir/reports/8_eco_${round}_congestion.rpt
+
+    # Route the changed nets in detail
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose
+    connect_supplies
+    detailed_route -output_drc $build_dir/reports/8_eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1
+    repair_route_antennas 8_eco_$round
+    connect_supplies
+    if {![design_is_routed]} {
+        error "Round $round left unrouted nets"
+    }
 }
-check_antennas -report_file $build_dir/reports/8_eco_antenna.rpt
-if {![design_is_routed]} {
-    error "The design has unrouted nets"
-}
+
+# Repair in two rounds
+# The second round repairs what the first round's new routes changed.
+repair_round 1
+write_db $build_dir/8_eco.odb
+repair_round 2
+write_db $build_dir/8_eco.odb
 
 # Report the repaired routes
 extract_routes $build_dir/8_eco_after.spef
-puts "After repair:"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/8_eco_after_electrical.rpt
+report_repair "After repair" $build_dir/reports/8_eco_after_electrical.rpt
 puts "Repaired routes written"

@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
 set logic_count [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getType}] CORE]]
 puts [format "Logic: %d cells, %.0f um2, %d flops, scan adds %.0f um2" $logic_count $logic_area $flop_count $scan_growth]
 
-# Size the free area for 52% after the clock tree and repair, which add about 15%
-set free_area [expr {($logic_area + $scan_growth) * 1.15 / 0.52}]
+# Size the free area for 52% after the clock tree and repair
+# In run8 the cells grew 26% from the scan netlist (1.648 mm2) to the final database (2.076 mm2).
+set free_area [expr {($logic_area + $scan_growth) * 1.26 / 0.52}]
 
 # Find the macros and their lanes
 set halo 20.0
@@ -69,6 +70,13 @@ dict for {lane banks} $lane_macros {
     if {[dict size $banks] != 3} {
         error "Lane $lane has [dict keys $banks], expected state, ring and synapse"
     }
+}
+
+# Count the strip between each lane's synapse and ring banks once
+# The two banks stand one halo apart, so their halos cover the same strip.
+dict for {lane banks} $lane_macros {
+    set widths [lmap bank {synapse ring} {expr {double([[[dict get $banks $bank] getMaster] getWidth]) / $dbu}}]
+    set halo_area [expr {$halo_area - $halo * ([tcl::mathfunc::min {*}$widths] + 2 * $halo)}]
 }
 
 # Size the grid cells

@@ -15,6 +15,19 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
+# Repair setup on the placed wires with the tree built
+# The placement stage repaired against ideal clocks. Buffering is allowed here, ahead of any route, so that the
+# smallest placement buffers on long wires can be replaced before global routing, which reads about 0.6 ns worse.
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+
 # Route globally
 # Timing-driven ordering is off: its slack updates ran for over ten minutes here without finishing the first pass.
 set congestion_report $build_dir/reports/7_congestion.rpt
