@@ -162,8 +162,12 @@ proc repair_round {round} {
     }
 
     # Repair slew, load and fanout with a margin for the new routes, then setup, then hold
+    # The flow holds test_mode low by case analysis, and repair skips a constant net, which left 6.3 ns edges on
+    # the test multiplexers' selects. The case is lifted for this repair only.
     global_route -start_incremental
+    unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 10 -cap_margin 10 -verbose
+    set_case_analysis 0 [get_ports test_mode]
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -verbose
     repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
     split_clock_buffers

@@ -36,6 +36,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# Output pads into the board's load
+[[timing.macro_pin]]
+name = ["u_pad_out_clk/pad", "u_pad_out_valid/pad", "u_pad_out_step/pad", "u_pad_out_data_0/pad", "u_pad_out_data_1/pad", "u_pad_out_data_2/pad", "u_pad_out_data_3/pad", "u_pad_out_data_4/pad", "u_pad_out_data_5/pad", "u_pad_out_data_6/pad", "u_pad_out_data_7/pad", "u_pad_out_data_8/pad", "u_pad_out_data_9/pad", "u_pad_out_data_10/pad", "u_pad_out_data_11/pad", "u_pad_out_data_12/pad", "u_pad_out_data_13/pad", "u_pad_out_data_14/pad", "u_pad_out_data_15/pad", "u_pad_out_data_16/pad", "u_pad_out_data_17/pad", "u_pad_spi_miso/pad"]
+reason = "the 22 output pads are the kit's strongest, sg13g2_IOPadOut30mA, and drive the board's locked 2.5 pF with a 1.54 ns edge at the slow corner against the cell's 1.2 ns limit, which no output pad of the kit meets at that load; the pad's delay tables reach 30 pF, so the edge is timed within their range"
+
 # SRAM macros of the kit
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
