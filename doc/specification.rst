@@ -478,6 +478,80 @@ The register read word crosses back into ``spi_sck`` without a synchronizer,
 because it is loaded at edge 16 of a frame and has been stable since at least
 200 ns before (derived under Timing budgets).
 
+Clock tree targets
+------------------
+
+The ``clk`` tree is judged at every corner on the late rising arrivals from the
+``clk`` port, with the 5% derates of the constraints. A lane means the
+registers under ``u_core.g_lane[L].u_lane`` and the shared cell the rest of
+``u_core``, wherever placement puts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Figure
+     - Bound
+   * - SRAM clock pin less the mean of the ``clk`` registers on the macro's
+       other pins
+     - within 300 ps
+   * - clock at a capture register less the clock at its launch register, on
+       every timed ``func`` path whose two registers lie in one lane or both
+       in the shared cell
+     - within 300 ps either way
+   * - insertion delay at any register clock pin
+     - at most 4.35 ns
+   * - global skew of each lane, of the shared cell and of the whole core
+     - reported, not bounded
+
+The 300 ps bar equals the setup uncertainty of the constraints and is 2% of
+the period rounded up to it. It takes 0.3 ns of the core stage's 1.05 ns
+allowance for wire and clock skew (see Timing budgets) and leaves the rest to
+wire. Pairs whose registers lie in different cells are the crossbar hops and
+the shared control. Their skew is reported beside the others and left to the
+slack check of sign-off. Global skew is not bounded, because registers that
+share no timed path need no common edge.
+
+The insertion bound adds up the levels of the tree at the slow corner, from
+the kit's Liberty and the platform's clock wire (2.5 ohm and 0.145 fF a
+micrometre), with the 5% late derate. The tree builder halves the sinks at each
+level down to about 800 leaf buffers of 8 sinks, which takes 10 levels and the
+leaves, and it places a buffer at least every 300 um. A level is then an
+``sg13g2_buf_16`` into at most 300 um of wire and two buffer inputs, about
+0.2 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Stage
+     - Levels
+     - ns
+   * - ``clk`` port and pad, into the first wire segment
+     - 1
+     - 0.45
+   * - wire from the pad in the north row to the root at the centre of the
+       L, about 2,100 um in two buffered segments, the root buffer last
+     - 2
+     - 1.0
+   * - tree from the root to the leaf buffers
+     - 11
+     - 2.2
+   * - clock gate (``sg13g2_slgcp_1``) into its subtree
+     - 1
+     - 0.4
+   * - the gate's subtree, at most 16 sinks within 250 um
+     - 2
+     - 0.3
+   * - insertion delay at the farthest register
+     - 17
+     - 4.35
+
+Registers without a gate reach the same figure through the balance buffers at
+the root of their own tree. A register over the bound hangs on a level that is
+longer or more loaded than the tree builder's, such as a leaf buffer placed far
+from its driver.
+
 
 Resets
 ======

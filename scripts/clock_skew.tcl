@@ -7,6 +7,15 @@ set period 10.0
 # Hold SRAM clock pins to the sign-off bar for port registers, the larger of 2% of the period and 300 ps
 set sram_target [expr {max(0.02 * $period, 0.300)}]
 
+# Hold launch and capture registers within a lane or the shared cell to the same bar
+set pair_target $sram_target
+
+# Bound the clk insertion delay at every register, from the tree's levels across the L
+set insertion_limit 4.35
+
+# Search this many setup and this many hold paths to each endpoint for launch and capture pairs
+set paths_per_endpoint 4
+
 # Print one row of a table
 proc row {format args} {
     puts [format "  $format" {*}$args]
@@ -44,6 +53,18 @@ proc register_clock_pin {pin} {
 # Escape a hierarchical name for get_pins
 proc pin_pattern {name} {
     return [string map {[ \\[ ] \\]} $name]
+}
+
+# Give the cell of the L that a register belongs to: lane0 to lane3, shared for the rest of the core, or top
+proc register_grid_cell {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {^u_core\.g_lane\[([0-3])\]\.u_lane\.} $name -> lane]} {
+        return lane$lane
+    }
+    if {[string match u_core.* $name]} {
+        return shared
+    }
+    return top
 }
 
 if {[catch {
@@ -140,6 +161,7 @@ if {[catch {
     puts ""
     puts "Insertion delay at register clock pins, SRAMs aside (ns)"
     row "%-8s %9s %8s %8s %8s %8s" clock registers min mean max skew
+    set grid_cell_arrivals {}
     foreach clock {clk in_clk spi_sck} {
         set arrivals {}
         set unread 0
@@ -152,7 +174,9 @@ if {[catch {
             }
             lappend arrivals $arrival
             if {$clock eq "clk"} {
-                set clk_register([get_full_name $pin]) $arrival
+                set pin_name [get_full_name $pin]
+                set clk_register($pin_name) $arrival
+                dict lappend grid_cell_arrivals [register_grid_cell $pin_name] $arrival
             }
         }
         if {$unread} {
@@ -169,6 +193,40 @@ if {[catch {
     }
     if {![info exists clock_mean(clk)]} {
         error "clk reaches no register"
+    }
+
+    # Break the clk insertion delay down by cell
+    # Global skew is shown but not judged, because registers that share no timed path need no common edge.
+    puts ""
+    puts [format "clk insertion delay and global skew by cell, SRAMs aside (ns), insertion at most %.2f ns" \
+        $insertion_limit]
+    row "%-8s %9s %8s %8s %8s %8s  %s" cell registers min mean max skew verdict
+    set grid_cells {lane0 lane1 lane2 lane3 shared}
+    set all_arrivals {}
+    foreach grid_cell [concat $grid_cells top] {
+        if {[dict exists $grid_cell_arrivals $grid_cell]} {
+            lappend all_arrivals {*}[dict get $grid_cell_arrivals $grid_cell]
+        }
+    }
+    dict set grid_cell_arrivals all $all_arrivals
+    foreach grid_cell [concat $grid_cells top all] {
+        if {![dict exists $grid_cell_arrivals $grid_cell] || ![llength [dict get $grid_cell_arrivals $grid_cell]]} {
+            if {$grid_cell ne "top"} {
+                row "%-8s %9d" $grid_cell 0
+                lappend failures "clk reaches no register in $grid_cell"
+            }
+            continue
+        }
+        set arrivals [dict get $grid_cell_arrivals $grid_cell]
+        lassign [spread $arrivals] low mean high
+        set verdict ok
+        if {$high > $insertion_limit} {
+            set verdict "over target"
+            lappend failures [format "clk insertion delay in %s reaches %.3f ns (at most %.2f ns)" $grid_cell $high $insertion_limit]
+        }
+        row "%-8s %9d %8.3f %8.3f %8.3f %8.3f  %s" $grid_cell [llength $arrivals] $low $mean $high \
+            [expr {$high - $low}] $verdict
+        lappend figures ${grid_cell}_insertion_max_ns [format %.3f $high] ${grid_cell}_global_skew_ns [format %.3f [expr {$high - $low}]]
     }
 
     # Compare each SRAM's clock pins with the clk registers that feed it or capture from it
@@ -248,6 +306,119 @@ if {[catch {
     }
     puts [format "  worst SRAM clock pin offset: %+.0f ps" [expr {$worst * 1000}]]
     lappend figures sram_offset_ps [format %+.0f [expr {$worst * 1000}]]
+
+    # Collect the clk register pairs on timed paths
+    # The setup paths to an endpoint bring the launches that arrive late against it and the hold paths those that
+    # arrive early, so both are searched. Recovery paths into asynchronous resets count as timed paths.
+    set launch_pins {}
+    set pair_count {}
+    set other_ends 0
+    set unread 0
+    set path_total 0
+    set start_time [clock seconds]
+    foreach delay {max min} {
+        set paths [find_timing_paths -from [get_clocks clk] -to [get_clocks clk] -path_delay $delay \
+            -group_path_count 1000000 -endpoint_path_count $paths_per_endpoint -unique_paths_to_endpoint]
+        puts "clock_skew: [llength $paths] $delay paths from clk to clk"
+        incr path_total [llength $paths]
+        foreach path $paths {
+            set capture_pin [get_property $path endpoint_clock_pin]
+            set start [get_property $path startpoint]
+            if {$capture_pin eq "" || [get_property $start is_port]} {
+                incr other_ends
+                continue
+            }
+            set capture [get_full_name $capture_pin]
+            set start_name [get_full_name [get_cells -of_objects $start]]
+            if {![dict exists $launch_pins $start_name]} {
+                dict set launch_pins $start_name [register_clock_pin $start]
+            }
+            set launch_pin [dict get $launch_pins $start_name]
+            if {$launch_pin eq ""} {
+                incr other_ends
+                continue
+            }
+            set launch [get_full_name $launch_pin]
+
+            # Keep register pairs alone, because the SRAMs and clock gates are judged apart
+            if {![info exists clk_register($launch)] || ![info exists clk_register($capture)]} {
+                incr other_ends
+                continue
+            }
+            if {![info exists pair_pins($launch,$capture)]} {
+                set pair_pins($launch,$capture) [list $launch_pin $capture_pin]
+            }
+        }
+    }
+
+    # Take the capture clock less the launch clock of each pair
+    # Arrivals are read only after the path search, because reading one can free the timer's path objects.
+    foreach key [array names pair_pins] {
+        lassign $pair_pins($key) launch_pin capture_pin
+        set launch_arrival [clock_arrival $launch_pin]
+        set capture_arrival [clock_arrival $capture_pin]
+        if {$launch_arrival eq "" || $capture_arrival eq ""} {
+            incr unread
+            continue
+        }
+        set launch [get_full_name $launch_pin]
+        set capture [get_full_name $capture_pin]
+        set skew [expr {$capture_arrival - $launch_arrival}]
+        set grid_cell [register_grid_cell $launch]
+        if {$grid_cell ne [register_grid_cell $capture] || $grid_cell eq "top"} {
+            set grid_cell across
+        }
+        dict incr pair_count $grid_cell
+        if {![info exists earliest($grid_cell)] || $skew < [lindex $earliest($grid_cell) 0]} {
+            set earliest($grid_cell) [list $skew $launch $capture]
+        }
+        if {![info exists latest($grid_cell)] || $skew > [lindex $latest($grid_cell) 0]} {
+            set latest($grid_cell) [list $skew $launch $capture]
+        }
+    }
+    puts "clock_skew: [array size pair_pins] register pairs from $path_total paths in [expr {[clock seconds] - $start_time}] s;\
+        $other_ends paths at an SRAM, a clock gate or a port set aside"
+    if {!$path_total} {
+        lappend failures "no timed path from clk to clk"
+    }
+    if {$unread} {
+        lappend failures "$unread register pairs have no clock arrival at one end"
+    }
+
+    # Judge the pairs within each cell
+    # Pairs between cells are the crossbar and control hops, which are shown and left to sign-off's slack check.
+    puts ""
+    puts [format "Launch and capture clk registers on timed paths, capture less launch (ns), at most %.0f ps within a cell" \
+        [expr {$pair_target * 1000}]]
+    row "%-8s %8s %8s %8s  %s" cell pairs earliest latest verdict
+    foreach grid_cell [concat $grid_cells across] {
+        if {![dict exists $pair_count $grid_cell]} {
+            row "%-8s %8d" $grid_cell 0
+            if {$grid_cell ne "across"} {
+                lappend failures "no timed register pair within $grid_cell"
+            }
+            continue
+        }
+        set low [lindex $earliest($grid_cell) 0]
+        set high [lindex $latest($grid_cell) 0]
+        set worst [expr {abs($low) > abs($high) ? $earliest($grid_cell) : $latest($grid_cell)}]
+        set worst_pair($grid_cell) $worst
+        set verdict ok
+        if {$grid_cell eq "across"} {
+            set verdict "not judged"
+        } elseif {abs([lindex $worst 0]) > $pair_target} {
+            set verdict "over target"
+            lappend failures [format "%s: capture clock %+.0f ps from launch, %s to %s" $grid_cell \
+                [expr {[lindex $worst 0] * 1000}] [lindex $worst 1] [lindex $worst 2]]
+        }
+        row "%-8s %8d %+8.3f %+8.3f  %s" $grid_cell [dict get $pair_count $grid_cell] $low $high $verdict
+        lappend figures ${grid_cell}_pair_skew_ps [format %+.0f [expr {[lindex $worst 0] * 1000}]]
+    }
+    foreach grid_cell [concat $grid_cells across] {
+        if {![info exists worst_pair($grid_cell)]} continue
+        lassign $worst_pair($grid_cell) skew launch capture
+        puts [format "  worst pair in %s, %+.3f ns: launch %s, capture %s" $grid_cell $skew $launch $capture]
+    }
 
     # Collect the registers that capture from input ports
     # rst_n is left out because it is bounded without clock latency and enters through reset synchronizers.
