@@ -76,7 +76,7 @@ pad-map:
 pad-map-self-test:
 	sh tests/scripts/pad_map_selftest.sh $(PAD_MAP_DATABASE) $(PAD_MAP_SCRATCH)
 
-# Clock skew and insertion delay at every corner, and the planted early SRAM clock
+# Clock skew and insertion delay at every corner, and the planted early SRAM clock and late lane leaf
 clock-skew: final
 	scripts/clock_skew.sh $(FLOW_BUILD)/9_final.odb build/signoff/roskilde_nsc/parasitics
 	scripts/clock_skew.sh --self-test $(FLOW_BUILD)/9_final.odb
