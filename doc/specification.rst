@@ -515,8 +515,8 @@ share no timed path need no common edge.
 The insertion bound adds up the levels of the tree at the slow corner, from
 the kit's Liberty and the platform's clock wire (2.5 ohm and 0.145 fF a
 micrometre), with the 5% late derate. The tree builder halves the sinks at each
-level down to about 800 leaf buffers of 8 sinks, which takes 10 levels and the
-leaves, and it places a buffer at least every 300 um. A level is then an
+level down to about 800 leaf buffers of 8 sinks, which takes 10 levels above
+the leaves, and it places buffers at most 300 um apart. A level is then an
 ``sg13g2_buf_16`` into at most 300 um of wire and two buffer inputs, about
 0.2 ns.
 
@@ -540,10 +540,10 @@ leaves, and it places a buffer at least every 300 um. A level is then an
    * - clock gate (``sg13g2_slgcp_1``) into its subtree
      - 1
      - 0.4
-   * - the gate's subtree, at most 16 sinks within 250 um
+   * - the gate's own subtree, over a few hundred micrometres
      - 2
      - 0.3
-   * - insertion delay at the farthest register
+   * - insertion delay at the latest register
      - 17
      - 4.35
 
