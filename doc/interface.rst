@@ -461,15 +461,20 @@ Memory BIST
 ===========
 
 To run BIST, write ``CONTROL`` with ``bist_start`` = 1 and ``run`` = 0 while
-``running``, ``clear_busy`` and ``bist_busy`` are low. ``bist_busy`` rises,
-and after about 21,000 cycles ``bist_busy`` falls and ``bist_done`` rises.
-``BIST_RESULT`` then holds one fail bit a macro at index 3 x lane + bank
-(bank 0 state, 1 ring, 2 synapse), and its bit 12 mirrors ``bist_done``.
+``running``, ``clear_busy`` and ``bist_busy`` are low. ``bist_busy`` rises one
+cycle after the write takes effect and stays high for exactly 20,493 cycles
+(derived in the specification, section Memory BIST), and ``bist_done`` rises in
+the cycle in which it falls. ``BIST_RESULT`` then holds one fail bit a macro at
+index 3 x lane + bank (bank 0 state, 1 ring, 2 synapse), and its bit 12 mirrors
+``bist_done``.
 
 A start written while the engine runs, while it is stopping, while a clear or
 BIST is in progress, or together with ``run`` = 1 is refused and sets
 ``bist_start_error``. If you set ``run`` while BIST is in progress, the engine
-starts its first step after BIST ends. SRAM access is refused during BIST.
+starts its first step after BIST ends. Its ``out_step`` then comes exactly
+20,494 cycles later than the first ``out_step`` after a write of ``run`` alone
+to the stopped engine, timed like the start write: the 20,493 cycles of BIST
+and the one cycle in which the start reaches the controller. SRAM access is refused during BIST.
 BIST leaves all macros cleared, so load the network again afterwards.
 
 

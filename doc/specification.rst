@@ -537,10 +537,34 @@ at the macro and compares it there, so only a pass or fail bit travels to the
 controller. The controller holds all MEN and BIST_MEN pins low in the cycle before
 and the cycle after each change of BIST_EN, as the macros' datasheet requires.
 
-March C- makes ten accesses a word. Over 1,024 words that is 10,240 cycles, and
-a second pass for the ring bank's other port brings BIST to about 21,000 cycles
-(0.21 ms). The last March element reads zeros, so BIST leaves all macros
-cleared. BIST is started only while the engine is stopped, and its use from the
+March C- makes ten accesses a word, one access a cycle. Over 1,024 words that
+is 10,240 cycles, and a second pass for the ring bank's other port doubles it.
+With the guard cycles around BIST_EN and the wait for the last compare, BIST
+takes exactly 20,493 cycles of ``clk`` (about 0.205 ms), counted from the cycle
+in which the controller takes the start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Controller state
+     - Cycles
+   * - before BIST_EN is raised
+     - 2
+   * - BIST_EN raised, before the first access
+     - 2
+   * - March C-, two passes of 10,240 accesses
+     - 20,480
+   * - after the last access, before BIST_EN falls
+     - 2
+   * - after BIST_EN falls
+     - 2
+   * - last compare through the collar flags into ``BIST_RESULT``
+     - 5
+   * - BIST
+     - 20,493
+
+The last March element reads zeros, so BIST leaves all macros cleared. BIST is started only while the engine is stopped, and its use from the
 host is described in ``doc/interface.rst``.
 
 

@@ -99,6 +99,15 @@
     spi_frame(1'b0, address, data, ignored);
   endtask
 
+  // Start a write frame 2 ns after a clk edge, so that frames timed against each other cross into clk alike
+  task automatic spi_write_aligned(input bit [7:0] address, input bit [31:0] data, output longint start_cycle);
+    wait (!spi_request);
+    @(posedge clk);
+    #2.0;
+    start_cycle = cycle;
+    spi_write(address, data);
+  endtask
+
   task automatic spi_read(input bit [7:0] address, output bit [31:0] data);
     spi_frame(1'b1, address, 32'h0, data);
   endtask

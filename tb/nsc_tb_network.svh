@@ -176,11 +176,15 @@
     spi_write(REG_EVENT_COUNT, 32'h0);
   endtask
 
+  // Cycles from an aligned run write to the first out_step, measured on the first segment
+  longint run_write_cycle;
+  longint run_start_cycles = -1;
+
   // Run one segment of steps, then stop at its last step
   task automatic run_segment(input int first_step, input int length);
     int last_step;
     last_step = first_step + length - 1;
-    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    spi_write_aligned(REG_CONTROL, 32'(1 << CONTROL_RUN), run_write_cycle);
     inputs_done = 1'b0;
     fork
       begin
@@ -191,6 +195,8 @@
     for (int step = first_step; step <= last_step; step++) begin
       wait_step(step);
       $display("BENCH %0d ns: step %0d started", $time, step);
+      if (step == 0 && first_step == 0)
+        run_start_cycles = step_cycle[0] - run_write_cycle;
       if (step > first_step && step_cycle[step] - step_cycle[step - 1] < step_period)
         fail($sformatf("step %0d lasted %0d cycles, shorter than the step period %0d", step - 1,
                        step_cycle[step] - step_cycle[step - 1], step_period));

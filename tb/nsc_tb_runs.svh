@@ -414,6 +414,33 @@
       sram_read(lane, BANK_RING, 700 + lane, word);
       expect_equal($sformatf("ring word of lane %0d after BIST", lane), word[31:0], 0);
     end
+    bist_length_check();
+  endtask
+
+  // A run set during BIST starts one cycle later after the BIST than the run write of the network run did,
+  // because the start passes the controller's register first
+  task automatic bist_length_check();
+    longint start_cycle;
+    longint cycles;
+    bit [31:0] result;
+    if (run_start_cycles < 0) begin
+      fail("the network run measured no start latency, so the BIST length cannot be formed");
+      return;
+    end
+    restart_monitor();
+    spi_write_aligned(REG_CONTROL, 32'(1 << CONTROL_BIST_START), start_cycle);
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(0);
+    cycles = step_cycle[0] - start_cycle - run_start_cycles - 1;
+    figure("bist_cycles", real'(cycles));
+    expect_equal("BIST length in clk cycles, from the out_step of a run set during BIST", cycles, BIST_CYCLES);
+
+    // Stop the engine again and see the second BIST pass too
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_RUNNING, 1'b0, 4 * step_period / 100 + 50, "stop after the timed BIST");
+    spi_read(REG_BIST_RESULT, result);
+    expect_equal("BIST_RESULT after the timed BIST", result[12:0], 13'h1000);
+    $display("BENCH %0d ns: BIST took %0d cycles", $time, cycles);
   endtask
 
   // Engine reset in mid-step, after the step's updates

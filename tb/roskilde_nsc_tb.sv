@@ -27,6 +27,7 @@ module roskilde_nsc_tb;
 
   localparam bit [31:0] CHIP_ID = 32'h4E53_4301;
   localparam bit [31:0] RESET_STEP_PERIOD = 32'd10000;
+  localparam longint BIST_CYCLES = 20493;
 
   // Control and status bits
   localparam int CONTROL_RUN = 0;
