@@ -109,3 +109,10 @@ reason = "read data is loaded in clk within 5 cycles of the synchronized read to
 # their six decks took 105 minutes on run6's GDS
 [decks]
 extra_rules = false
+
+# Stuck read bits in one macro model at a time, which only a bench bound into the kit's models can plant
+[[extra_bench]]
+top = "roskilde_nsc_bist_fault_tb"
+files = ["tb/roskilde_nsc_bist_fault_tb.sv"]
+inc = ["tb"]
+plusargs = ["+first_macro=0 +last_macro=5", "+first_macro=6 +last_macro=11"]
