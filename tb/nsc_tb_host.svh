@@ -207,6 +207,7 @@
 
   // Output port monitor, sampled mid-cycle
   longint unsigned observed[$];
+  longint          observed_offset[$];
   longint          step_cycle[$];
   realtime         step_time[$];
   int              steps_seen = 0;
@@ -227,8 +228,10 @@
       if (out_valid === 1'b1) begin
         if (steps_seen == 0)
           fail($sformatf("output word 0x%05h before the first out_step", out_data));
-        else
+        else begin
           observed.push_back((longint'(steps_seen - 1) << 32) | longint'(out_data));
+          observed_offset.push_back(cycle - step_cycle[steps_seen - 1]);
+        end
       end
       if (out_step === 1'b1) begin
         step_cycle.push_back(cycle);

@@ -222,14 +222,20 @@
     $display("BENCH %0d ns: engine stopped after %0d steps", $time, step);
   endtask
 
-  // Compare the output words of every step with the model
-  task automatic check_spikes();
+  // Compare the output words of every step, or of the first steps only, with the model
+  task automatic check_spikes(input int steps = 1 << 30);
     int expected_count[longint unsigned];
     int seen_count[longint unsigned];
     int mismatches;
+    int expected_words;
     mismatches = 0;
-    for (int index = 1; index <= int'(spike_list[0]); index++)
-      expected_count[spike_list[index]]++;
+    expected_words = 0;
+    for (int index = 1; index <= int'(spike_list[0]); index++) begin
+      if (spike_list[index] >> 32 < steps) begin
+        expected_count[spike_list[index]]++;
+        expected_words++;
+      end
+    end
     foreach (observed[i])
       seen_count[observed[i]]++;
     foreach (expected_count[key]) begin
@@ -250,7 +256,7 @@
                          key & 8'hFF));
       end
     end
-    $display("BENCH spikes: %0d seen, %0d expected, %0d mismatching words", observed.size(), spike_list[0],
+    $display("BENCH spikes: %0d seen, %0d expected, %0d mismatching words", observed.size(), expected_words,
              mismatches);
   endtask
 

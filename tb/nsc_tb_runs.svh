@@ -475,6 +475,7 @@
 
   task automatic restart_monitor();
     observed.delete();
+    observed_offset.delete();
     step_cycle.delete();
     step_time.delete();
     steps_seen = 0;
@@ -517,6 +518,98 @@
     expect_register(REG_SRAM_ADDRESS, 32'h0003_33FF, 32'h0, {"SRAM_ADDRESS after ", what});
   endtask
 
+  // Events that the model's crossings of the first steps deliver
+  function automatic int expected_events(input int steps);
+    int count;
+    count = 0;
+    for (int index = 1; index <= int'(spike_list[0]); index++)
+      if (spike_list[index] >> 32 < steps)
+        count += row_events(int'(spike_list[index][17:8]));
+    return count;
+  endfunction
+
+  // Engine reset while step 1's events cross the crossbar, then the first two steps again from the loaded state
+  task automatic engine_reset_in_delivery();
+    bit [31:0] value;
+    bit [63:0] word;
+    longint step_words[$];
+    longint target;
+    int events_before;
+    int events_through;
+
+    // Aim at a crossing in the middle of step 1, whose row is in the crossbar a few cycles after its word leaves
+    foreach (observed[i])
+      if (observed[i] >> 32 == 1)
+        step_words.push_back(observed_offset[i]);
+    if (step_words.size() < 4) begin
+      fail($sformatf("step 1 of the network run sent %0d words, too few to place a reset among its events",
+                     step_words.size()));
+      return;
+    end
+    target = step_words[step_words.size() / 2] + 4;
+    events_before = expected_events(1);
+    events_through = expected_events(2);
+
+    // Empty the ring and load the case's state words again
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_ENGINE_RESET));
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 50, "ring clear before the delivery reset");
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_LOAD_ENABLE));
+    for (int lane = 0; lane < 4; lane++)
+      load_bank(lane, BANK_STATE);
+    spi_write(REG_CONTROL, 32'h0);
+
+    // Start the reset frame 196 cycles ahead: 190 for the frame and 6 for the write to reach the engine
+    restart_monitor();
+    clear_counters();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(0);
+    while (cycle < step_cycle[0] + step_period + target - 196)
+      @(posedge clk);
+    spi_write(REG_CONTROL, 32'((1 << CONTROL_RUN) | (1 << CONTROL_ENGINE_RESET)));
+    wait_cycles(4);
+    expect_quiet_output = 1'b1;
+    quiet_reason = "the engine is in reset during delivery";
+    spi_read(REG_EVENT_COUNT, value);
+    $display("BENCH %0d ns: engine reset aimed %0d cycles into step 1, after %0d events, %0d before step 1 and %0d through it",
+             $time, target, value, events_before, events_through);
+    if (steps_seen != 2)
+      fail($sformatf("%0d steps seen before the delivery reset, expected 2", steps_seen));
+    if (value <= events_before || value >= events_through)
+      fail($sformatf("engine reset after %0d events, not while step 1 delivered its events %0d to %0d", value,
+                     events_before + 1, events_through));
+    expect_register(REG_STATUS, 32'(1 << STATUS_RUNNING), 32'h0, "STATUS.running during the engine reset");
+    expect_quiet_output = 1'b0;
+
+    // Release with run clear, see the ring empty, and reload the state words that the cut step left half updated
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 50, "ring clear after the delivery reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int address = 0; address < 64; address += 21) begin
+        sram_read(lane, BANK_RING, address, word);
+        expect_equal($sformatf("ring word %0d of lane %0d after the delivery reset", address, lane), word[31:0], 0);
+      end
+    end
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_LOAD_ENABLE));
+    for (int lane = 0; lane < 4; lane++)
+      load_bank(lane, BANK_STATE);
+    spi_write(REG_CONTROL, 32'h0);
+
+    // Steps 0 and 1 again must give the model's words, events and step lengths
+    restart_monitor();
+    clear_counters();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(1);
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_RUNNING, 1'b0, 4 * step_period / 100 + 50, "stop after the steps that follow the delivery reset");
+    expect_equal("length of step 0 after the delivery reset", step_cycle[1] - step_cycle[0], step_period);
+    expect_register(REG_LAST_STEP_CYCLES, 32'hFFFF, 32'(step_period), "LAST_STEP_CYCLES of step 1 after the delivery reset");
+    expect_register(REG_OVERRUN_COUNT, 32'hFFFF, 32'h0, "OVERRUN_COUNT after the delivery reset");
+    expect_register(REG_EVENT_COUNT, 32'hFFFF_FFFF, 32'(events_through), "EVENT_COUNT of steps 0 and 1 after the delivery reset");
+    check_spikes(2);
+    $display("BENCH %0d ns: engine reset during delivery checked", $time);
+  endtask
+
   task automatic run_resets();
     bit [63:0] word;
     bit [63:0] loaded_words[$];
@@ -524,6 +617,8 @@
     bit [31:0] address_before;
     bit [31:0] address_after;
     int offset;
+
+    engine_reset_in_delivery();
 
     // Engine and input-port resets together from a random point in traffic, on the loaded network
     restart_monitor();
