@@ -492,9 +492,9 @@ Resets
    * - ``rst_n`` low
      - the whole chip, in all domains
      - 4 ``clk`` cycles and 4 ``in_clk`` cycles
-     - input words are ignored, ``out_valid`` and ``out_step`` are low,
-       ``out_clk`` keeps running with ``clk``, SPI frames are ignored and
-       ``spi_miso`` is low
+     - input words are ignored, ``out_valid``, ``out_step`` and
+       ``out_data`` are low, ``out_clk`` keeps running with ``clk``, SPI
+       frames are ignored and ``spi_miso`` is low
    * - ``CONTROL.engine_reset``
      - lanes, crossbar, interpolator, sequencer step state, output FIFO
      - 3 ``clk`` cycles
@@ -513,6 +513,18 @@ Resets
 
 The two register resets are set by one write of ``CONTROL`` and released by a
 later one, so they always last more than their minimum.
+
+Before the first ``rst_n``
+--------------------------
+
+The registers power up in random states. From power-up until ``rst_n`` first
+falls, ``out_valid``, ``out_step`` and ``out_data`` can take any value in any
+cycle, so the stimulator must ignore the port until then. ``out_clk`` follows
+``clk`` from power-up, whether or not the chip is in reset. The output
+registers are reset asynchronously, so when ``rst_n`` falls, ``out_valid``,
+``out_step`` and ``out_data`` go low without waiting for a ``clk`` edge. They
+stay low until the first step starts, and ``out_data`` stays zero until the
+first spike word.
 
 After ``rst_n``
 ---------------

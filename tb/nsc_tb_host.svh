@@ -16,6 +16,7 @@
   endtask
 
   task automatic finish_bench();
+    check_out_clk("at the end of the run");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -60,13 +61,13 @@
         end
       end
 
-      // Raise chip select right after the last edge, as the host may
+      // Raise chip select right after the last edge, as the host may, and hold it for exactly one period
       #(cs_release_ns);
       spi_cs_n = 1'b1;
       #(spi_half_period_ns - cs_release_ns);
       spi_sck = 1'b0;
       spi_mosi = 1'b0;
-      #(spi_half_period_ns);
+      #(spi_half_period_ns + cs_release_ns);
       spi_request = 1'b0;
     end
   end
@@ -214,10 +215,37 @@
   bit              expect_quiet_output = 1'b0;
   string           quiet_reason = "";
 
-  // The port is judged only from the first rst_n on, since the chip's power-up state is random until then
+  // The port is judged only from the first fall of rst_n on, since its power-up state is undefined until then
   bit              output_armed = 1'b0;
 
+  // Find the port cleared by every fall of rst_n before any clk edge
+  always @(negedge rst_n) begin
+    output_armed = 1'b1;
+    check_out_clk("before rst_n fell");
+    #1.0;
+    if (out_valid !== 1'b0 || out_step !== 1'b0 || out_data !== '0)
+      fail($sformatf("output port not cleared 1 ns after rst_n fell: out_valid %b, out_step %b, out_data 0x%05h",
+                     out_valid, out_step, out_data));
+  end
+
+  // Count out_clk against clk from power-up, checked at each fall of rst_n and at the end
+  longint out_clk_falls = 0;
+
+  task automatic check_out_clk(input string when);
+    if (out_clk_falls < cycle - 1 || out_clk_falls > cycle)
+      fail($sformatf("%0d falls of out_clk in %0d clk cycles %s", out_clk_falls, cycle, when));
+  endtask
+
+  // Check that spi_miso stays low while rst_n holds the SPI port
+  always @(posedge spi_sck) begin
+    if (rst_n === 1'b0 && spi_miso !== 1'b0)
+      fail("spi_miso high during rst_n");
+  end
+
   always @(negedge out_clk) begin
+    out_clk_falls++;
+    if (clk !== 1'b0)
+      fail("out_clk fell while clk is high");
     if (output_armed && rst_n === 1'b1) begin
       if ($isunknown({out_valid, out_step}))
         fail("out_valid or out_step is unknown after reset");
@@ -238,7 +266,7 @@
         step_time.push_back($realtime);
         steps_seen++;
       end
-    end else if (output_armed && (out_valid === 1'b1 || out_step === 1'b1)) begin
+    end else if (output_armed && (out_valid !== 1'b0 || out_step !== 1'b0 || out_data !== '0)) begin
       fail("output port active during rst_n");
     end
   end

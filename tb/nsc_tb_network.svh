@@ -69,7 +69,6 @@
     #(4.0 * (clk_period_ns > in_clk_period_ns ? clk_period_ns : in_clk_period_ns));
     rst_n = 1'b0;
     @(posedge clk);
-    output_armed = 1'b1;
     sram_next_location = 32'hFFFF_FFFF;
     in_valid = 1'b0;
     spi_cs_n = 1'b1;

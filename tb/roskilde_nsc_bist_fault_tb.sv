@@ -141,8 +141,6 @@ module roskilde_nsc_bist_fault_tb;
     $display("BENCH run %s, macros %0d to %0d", test_name, first_macro, last_macro);
     #40.0;
     rst_n = 1'b0;
-    @(posedge clk);
-    output_armed = 1'b1;
     #80.0;
     rst_n = 1'b1;
     wait_status(STATUS_CLEAR_BUSY, 1'b0, 100, "memory clear after rst_n");
