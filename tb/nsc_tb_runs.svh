@@ -610,6 +610,103 @@
     $display("BENCH %0d ns: engine reset during delivery checked", $time);
   endtask
 
+  // A frame cut by spi_cs_n and an engine reset while the engine runs, with nothing taken by a port in reset
+  task automatic engine_reset_port_checks();
+    bit [31:0] reply;
+    bit [31:0] events;
+    bit [31:0] status;
+    bit [63:0] word;
+    sram_read(0, BANK_SYNAPSE, 950, word);
+    expect_equal("synapse word 950 of lane 0 before the engine reset", word, 0);
+    restart_monitor();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(0);
+
+    // Cut a write frame after 47 edges in mid-traffic, then write in the next frame one period later
+    keep_streaming = 1'b1;
+    streaming = 1'b1;
+    fork
+      stream_words();
+    join_none
+    spi_frame_edges(1'b0, REG_STEP_PERIOD, 32'd1357, 47, '1, reply);
+    expect_register(REG_STEP_PERIOD, 32'hFFFF, 32'(step_period), "STEP_PERIOD after a frame cut by spi_cs_n while running");
+    keep_streaming = 1'b0;
+    wait (!streaming);
+
+    // Hold the engine in reset with run set, and offer it words, an SRAM write and no output
+    spi_write(REG_CONTROL, 32'((1 << CONTROL_RUN) | (1 << CONTROL_ENGINE_RESET)));
+    wait_cycles(8);
+    expect_quiet_output = 1'b1;
+    quiet_reason = "the engine is held in reset with run set";
+    spi_read(REG_EVENT_COUNT, events);
+    for (int index = 0; index < 16; index++)
+      put_word({10'(index), 8'(16 * index)});
+    idle_input();
+    sram_write(0, BANK_SYNAPSE, 950, 64'hDEAD_BEEF_0BAD_F00D);
+    read_status(status);
+    expect_equal("STATUS.sram_access_error after a write during the engine reset", status[STATUS_SRAM_ACCESS_ERROR], 1);
+    expect_equal("STATUS.running during the engine reset", status[STATUS_RUNNING], 0);
+    spi_write(REG_STATUS, 32'(1 << STATUS_SRAM_ACCESS_ERROR));
+    expect_register(REG_EVENT_COUNT, 32'hFFFF_FFFF, events, "EVENT_COUNT after words sent during the engine reset");
+    expect_quiet_output = 1'b0;
+
+    // Release with run clear, so the words were never served and the engine stays stopped
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 50, "ring clear after the held engine reset");
+    expect_register(REG_EVENT_COUNT, 32'hFFFF_FFFF, events, "EVENT_COUNT after the held engine reset");
+    expect_register(REG_INPUT_DROP_COUNT, 32'hFFFF, 32'h0, "INPUT_DROP_COUNT after words sent during the engine reset");
+    sram_read(0, BANK_SYNAPSE, 950, word);
+    expect_equal("synapse word 950 of lane 0 after a write refused during the engine reset", word, 0);
+    $display("BENCH %0d ns: cut frame and held engine reset checked", $time);
+  endtask
+
+  // rst_n and the input-port reset held over transfers that their ports must refuse
+  task automatic ports_in_reset_checks();
+    bit [31:0] reply;
+    bit [63:0] word;
+
+    // Hold rst_n over a write frame, a read frame and 80 input words
+    reply = '1;
+    rst_n = 1'b0;
+    sram_next_location = 32'hFFFF_FFFF;
+    fork
+      begin
+        spi_write(REG_STEP_PERIOD, 32'd4321);
+        spi_read(REG_ID, reply);
+      end
+      begin
+        for (int index = 0; index < 80; index++)
+          put_word({2'(index % 4), 16'h4000 + 16'(index)});
+        idle_input();
+      end
+    join
+    #(100.0);
+    rst_n = 1'b1;
+    expect_equal("ID read in a frame during rst_n", reply, 0);
+    expect_reset_values("a write frame and input words during rst_n");
+    expect_register(REG_STATUS, 32'(1 << STATUS_INPUT_OVERFLOW), 32'h0, "STATUS.input_overflow after input words during rst_n");
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 100, "memory clear after the held rst_n");
+
+    // Hold the input-port reset with load_enable set over one whole load word and 68 more parts
+    spi_write(REG_SRAM_ADDRESS, sram_location(1, BANK_SYNAPSE, 900));
+    spi_write(REG_CONTROL, 32'((1 << CONTROL_LOAD_ENABLE) | (1 << CONTROL_INPUT_RESET)));
+    wait_cycles(10);
+    for (int index = 0; index < 72; index++)
+      put_word({2'(index % 4), 16'h6000 + 16'(index)});
+    idle_input();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_LOAD_ENABLE));
+    wait_cycles(20);
+    expect_register(REG_SRAM_ADDRESS, 32'h0003_33FF, sram_location(1, BANK_SYNAPSE, 900),
+                    "SRAM_ADDRESS after load parts during the input-port reset");
+    expect_register(REG_INPUT_DROP_COUNT, 32'hFFFF, 32'h0, "INPUT_DROP_COUNT after 72 parts during the input-port reset");
+    expect_register(REG_STATUS, 32'(1 << STATUS_INPUT_OVERFLOW) | 32'(1 << STATUS_SRAM_ACCESS_ERROR), 32'h0,
+                    "STATUS after load parts during the input-port reset");
+    spi_write(REG_CONTROL, 32'h0);
+    sram_read(1, BANK_SYNAPSE, 900, word);
+    expect_equal("synapse word 900 of lane 1 after load parts during the input-port reset", word, 0);
+    $display("BENCH %0d ns: held rst_n and input-port reset checked", $time);
+  endtask
+
   task automatic run_resets();
     bit [63:0] word;
     bit [63:0] loaded_words[$];
@@ -619,6 +716,7 @@
     int offset;
 
     engine_reset_in_delivery();
+    engine_reset_port_checks();
 
     // Engine and input-port resets together from a random point in traffic, on the loaded network
     restart_monitor();
@@ -704,6 +802,23 @@
     end
     $display("BENCH %0d ns: rst_n across SPI transfers checked", $time);
 
+    // rst_n in each cycle of an SPI read, from the request crossing into clk to the word held for edge 16
+    spi_write(REG_STEP_PERIOD, 32'd2700);
+    for (int k = 0; k < 8; k++) begin
+      fork
+        spi_read(REG_STEP_PERIOD, value);
+        begin
+          wait_frame_edge(9);
+          repeat (k) @(posedge clk);
+          pulse_rst_n();
+        end
+      join
+      expect_register(REG_STEP_PERIOD, 32'hFFFF, RESET_STEP_PERIOD, $sformatf("STEP_PERIOD, rst_n %0d cycles into a read", k));
+      expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, $sformatf("ID read after rst_n %0d cycles into a read", k));
+      spi_write(REG_STEP_PERIOD, 32'd2700);
+    end
+    $display("BENCH %0d ns: rst_n across SPI reads checked", $time);
+
     // rst_n in each cycle of a bulk-load word crossing into clk, loading at the reset address 0
     wait_status(STATUS_CLEAR_BUSY, 1'b0, 100, "memory clear after rst_n");
     for (int k = 0; k < 6; k++) begin
@@ -778,6 +893,8 @@
     end
     expect_register(REG_INPUT_DROP_COUNT, 32'hFFFF, 32'h0, "INPUT_DROP_COUNT after input-port resets");
     $display("BENCH %0d ns: input-port reset across input transfers checked", $time);
+
+    ports_in_reset_checks();
 
     // rst_n over both reset bits clears them
     spi_write(REG_CONTROL, 32'((1 << CONTROL_ENGINE_RESET) | (1 << CONTROL_INPUT_RESET)));
