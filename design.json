@@ -76,7 +76,8 @@
       "+test=input",
       "+test=spi",
       "+test=overrun",
-      "+test=numeric"
+      "+test=numeric",
+      "+test=populations"
     ]
   },
   "spec": "doc/specification.rst",

@@ -371,6 +371,14 @@ to the step in progress as well. The engine handles about 4,750 events into one
 lane in a 10,000-cycle step without overrun (derived in the specification,
 section Throughput and latency).
 
+Place each population's neurons at consecutive addresses of a lane, because a
+change of population from one neuron to the next costs 23 cycles at M = 1. If
+populations alternate from neuron to neuron, a step without crossings lasts
+7,945 cycles and still fits a ``STEP_PERIOD`` of 10,000 (0.1 ms), but each
+crossing adds about 30 cycles in its lane. A step in which every neuron crosses
+then lasts 15,628 cycles, and ``OVERRUN_COUNT`` counts it (derived in the
+specification, section Neuron update pipeline).
+
 Stopping
 --------
 

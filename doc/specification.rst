@@ -101,12 +101,17 @@ cycles an update. Two neurons are in flight, so the state read latency of the
 SRAM is hidden.
 
 The lane keeps the parameters of one population in a cache and reloads it when
-the population changes from one neuron to the next, which costs about 23
-cycles a change at M = 1. The 8/M rate therefore holds for neurons that are
-grouped by population, and you should place each population's neurons at
-consecutive addresses of a lane. A network whose populations alternate from
-neuron to neuron runs at about 7 cycles an update instead of 8 and can overrun
-a 10,000-cycle step.
+the population changes from one neuron to the next, which costs 23 cycles a
+change at M = 1. The 8/M rate therefore holds for neurons that are grouped by
+population, and you should place each population's neurons at consecutive
+addresses of a lane. A network whose populations alternate from neuron to
+neuron takes 31 cycles an update in each lane instead of 8. Measured on the
+testbench's populations run at M = 1, a step without crossings then lasts
+exactly 7,945 cycles, which still fits a 0.1 ms step of 10,000 cycles with 21%
+margin. Each crossing adds about 30 cycles in its lane in this order, so the
+step no longer fits once more than about 68 neurons of one lane cross in it. A
+population burst in this order lasts exactly 15,628 cycles, overruns the step
+and increments the overrun count.
 
 When the new membrane value crosses threshold, the lane asks the shared
 interpolator for the crossing's position within the step. The interpolator

@@ -417,6 +417,23 @@ def build_bist():
     return case
 
 
+def build_populations():
+    """Two populations that alternate from neuron to neuron in every lane, quiet in steps 0 and 2, all crossing in step 1."""
+    case = Case("populations", 10000, 11)
+    case.segments = [3]
+    case.expect_overrun = 1
+    words = izhikevich(0.02, 0.2, -65, 8, 200)
+
+    # Give both populations the same parameters, so that only the population index changes between neighbours
+    case.set_population(0, words)
+    case.set_population(1, words)
+    starts = burst_starts(words)
+    for neuron in range(network.NEURONS):
+        case.set_neuron(neuron, neuron % 2, *case.random.choice(starts))
+    case.state_checks = [lane * 256 + local for lane in range(4) for local in (0, 1, 254, 255)]
+    return case
+
+
 def exp_sweep():
     """Return AdEx parameter words whose membrane change is the exponential term alone, against a constant drive."""
     # Leave ka and kb at zero, so the recovery value stays put and acts as each neuron's own drive
@@ -544,6 +561,7 @@ BUILDERS = {
     "spi": build_spi,
     "bist": build_bist,
     "numeric": build_numeric,
+    "populations": build_populations,
 }
 
 

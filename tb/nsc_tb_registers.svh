@@ -26,6 +26,10 @@
   localparam bit [31:0] RESET_STEP_PERIOD = 32'd10000;
   localparam longint BIST_CYCLES = 20493;
 
+  // Step lengths at M = 1 with populations alternating from neuron to neuron, without and with every neuron crossing
+  localparam longint ALTERNATING_STEP_CYCLES = 7945;
+  localparam longint ALTERNATING_BURST_CYCLES = 15628;
+
   // Control and status bits
   localparam int CONTROL_RUN = 0;
   localparam int CONTROL_ENGINE_RESET = 1;

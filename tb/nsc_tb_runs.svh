@@ -193,6 +193,40 @@
     expect_register(REG_OVERRUN_COUNT, 32'hFFFF, 32'h0, "OVERRUN_COUNT after clearing");
   endtask
 
+  // Populations that alternate in every lane reload the parameter cache before every neuron
+  task automatic run_populations();
+    bit [31:0] value;
+    longint burst_cycles;
+
+    // Quiet steps fit the 10,000-cycle period, and the step in which every neuron crosses overruns it
+    expect_equal("length of quiet step 0 with alternating populations", step_cycle[1] - step_cycle[0], step_period);
+    burst_cycles = step_cycle[2] - step_cycle[1];
+    figure("alternating_burst_step_cycles", real'(burst_cycles));
+    expect_equal("cycles of the burst step with alternating populations", burst_cycles, ALTERNATING_BURST_CYCLES);
+    expect_register(REG_OVERRUN_COUNT, 32'hFFFF, 32'd1, "OVERRUN_COUNT after the burst step with alternating populations");
+    expect_register(REG_LAST_STEP_CYCLES, 32'hFFFF, 32'(step_period), "LAST_STEP_CYCLES of quiet step 2");
+
+    // Measure the quiet step alone, from the loaded state and with a period shorter than its work
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_LOAD_ENABLE));
+    for (int lane = 0; lane < 4; lane++)
+      load_bank(lane, BANK_STATE);
+    spi_write(REG_CONTROL, 32'h0);
+    spi_write(REG_STEP_PERIOD, 32'd1000);
+    restart_monitor();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(0);
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_RUNNING, 1'b0, 200, "stop after the quiet step with alternating populations");
+    spi_read(REG_LAST_STEP_CYCLES, value);
+    figure("alternating_step_cycles", real'(value[15:0]));
+    if (value[15:0] <= 1000)
+      fail($sformatf("quiet step with alternating populations lasted %0d cycles, within its period of 1,000", value[15:0]));
+    expect_equal("cycles of the quiet step with alternating populations", value[15:0], ALTERNATING_STEP_CYCLES);
+    expect_register(REG_OVERRUN_COUNT, 32'hFFFF, 32'd2, "OVERRUN_COUNT after the quiet step over a 1,000-cycle period");
+    expect_register(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd4096, "UPDATE_COUNT after four steps of 1,024 neurons");
+    $display("BENCH alternating populations: quiet step %0d cycles, burst step %0d cycles", value[15:0], burst_cycles);
+  endtask
+
   // Valid synapses in a neuron's row, which is the number of events that one word of it delivers
   function automatic int row_events(input int neuron);
     int count;

@@ -118,6 +118,7 @@ module roskilde_nsc_tb;
       "spi": run_spi();
       "overrun": run_overrun();
       "numeric": run_numeric();
+      "populations": run_populations();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_bench();
