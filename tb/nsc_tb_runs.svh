@@ -122,8 +122,15 @@
     figure("cycles_per_event", cycles_per_event);
     figure("delivery_busy_share", busy_share);
     figure("multipliers_per_lane", real'(config_word[1:0]));
-    if (config_word[1:0] != 1 && config_word[1:0] != 2)
+    if (config_word[1:0] != 1 && config_word[1:0] != 2) begin
       fail($sformatf("CONFIG reports %0d multipliers a lane", config_word[1:0]));
+      return;
+    end
+
+    // Four lanes at 8/M cycles an update give the chip one update every 2/M cycles
+    if (real'(integrate_cycles) / real'(updates) > 2.0 / real'(config_word[1:0]))
+      fail($sformatf("%0.3f chip cycles a neuron update, more than %0.1f at M = %0d",
+                     real'(integrate_cycles) / real'(updates), 2.0 / real'(config_word[1:0]), config_word[1:0]));
 
     // Spread traffic must reach one event a cycle, measured while delivery is the busy resource
     if (busy_share < 0.5)
