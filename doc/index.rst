@@ -25,3 +25,6 @@ Roskilde-NSC is a 1,024-neuron spiking network simulator on IHP SG13G2 at
    * - ``design_review.rst``
      - findings of the design review, their fixes and the tests that cover
        them
+   * - ``verification_plan.rst``
+     - the bench runs, and the run or check that covers each reset
+       requirement, design review finding and throughput figure

@@ -482,8 +482,9 @@ BIST is in progress, or together with ``run`` = 1 is refused and sets
 starts its first step after BIST ends. Its ``out_step`` then comes exactly
 20,494 cycles later than the first ``out_step`` after a write of ``run`` alone
 to the stopped engine, timed like the start write: the 20,493 cycles of BIST
-and the one cycle in which the start reaches the controller. SRAM access is refused during BIST.
-BIST leaves all macros cleared, so load the network again afterwards.
+and the one cycle in which the start reaches the controller. SRAM access is
+refused during BIST. BIST leaves all macros cleared, so load the network again
+afterwards.
 
 
 Resets

@@ -569,8 +569,9 @@ in which the controller takes the start:
    * - BIST
      - 20,493
 
-The last March element reads zeros, so BIST leaves all macros cleared. BIST is started only while the engine is stopped, and its use from the
-host is described in ``doc/interface.rst``.
+The last March element reads zeros, so BIST leaves all macros cleared. BIST is
+started only while the engine is stopped, and its use from the host is
+described in ``doc/interface.rst``.
 
 
 Floorplan
