@@ -10,8 +10,8 @@ its own directed checks. The sign-off command runs the bench on the RTL
 (check ``bench``), on the synthesized and final netlists from three random
 power-up states and from all ones (``gatesim``), with coverage
 (``coverage``) and against mutants (``mutants``). A second bench,
-``roskilde_nsc_bist_fault_tb``, binds a stuck read bit into one SRAM model at a
-time. Sign-off runs it in the coverage and mutant checks only, and on the final
+``roskilde_nsc_bist_fault_tb``, binds stuck read bits into the SRAM models.
+Sign-off runs it in the coverage and mutant checks only, and on the final
 netlist a stuck bit is planted by the self-test of the BIST simulation.
 
 This plan maps every reset requirement, every finding of the design review and
@@ -49,8 +49,9 @@ the runs are described in Bench cases.
    * - ``populations``
      - step lengths with populations alternating from neuron to neuron
    * - ``bist_faults`` (second bench)
-     - a stuck read bit in each of the 12 macros alone, flagged in
-       ``BIST_RESULT`` for that macro alone
+     - six BISTs with stuck read bits, each macro planted in two of them and
+       no two macros in the same two, and every ``BIST_RESULT`` must flag
+       exactly the planted macros
 
 
 Resets

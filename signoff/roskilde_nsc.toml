@@ -110,9 +110,9 @@ reason = "read data is loaded in clk within 5 cycles of the synchronized read to
 [decks]
 extra_rules = false
 
-# Stuck read bits in one macro model at a time, which only a bench bound into the kit's models can plant
+# Stuck read bits in the kit's SRAM models, which only a bench bound into those models can plant
 [[extra_bench]]
 top = "roskilde_nsc_bist_fault_tb"
 files = ["tb/roskilde_nsc_bist_fault_tb.sv"]
 inc = ["tb"]
-plusargs = ["+first_macro=0 +last_macro=5", "+first_macro=6 +last_macro=11"]
+plusargs = ["+test=bist_faults"]

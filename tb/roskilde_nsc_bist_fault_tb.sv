@@ -1,9 +1,9 @@
 // Roskilde-NSC BIST fault testbench
 `timescale 1ns / 1ps
 
-// Macro whose model gets a stuck read bit, as 3 x lane + bank, or -1 for none
+// Macros whose models get a stuck read bit, one bit a macro at index 3 x lane + bank
 package nsc_tb_fault;
-  int macro = -1;
+  bit [11:0] planted = '0;
 endpackage
 
 // Find the macro index of a model instance from its path, which names the lane in both the RTL and a flat netlist
@@ -28,8 +28,8 @@ module nsc_tb_stuck_1p #(
     stuck_mask = WIDTH'(1) << ((5 + 7 * index) % WIDTH);
   end
 
-  always @(nsc_tb_fault::macro) begin
-    if (nsc_tb_fault::macro == index)
+  always @(nsc_tb_fault::planted) begin
+    if (nsc_tb_fault::planted[index])
       force i_SRAM_1P_behavioral_bm_bist.A_DOUT = i_SRAM_1P_behavioral_bm_bist.dr_r | stuck_mask;
     else
       release i_SRAM_1P_behavioral_bm_bist.A_DOUT;
@@ -46,10 +46,10 @@ module nsc_tb_stuck_2p ();
     stuck_mask = 32'(1) << ((5 + 7 * index) % 32);
   end
 
-  always @(nsc_tb_fault::macro) begin
-    if (nsc_tb_fault::macro == index && index / 3 % 2 == 0) begin
+  always @(nsc_tb_fault::planted) begin
+    if (nsc_tb_fault::planted[index] && index / 3 % 2 == 0) begin
       force i_SRAM_2P_behavioral_bm_bist.B_DOUT = i_SRAM_2P_behavioral_bm_bist.dr_b_r | stuck_mask;
-    end else if (nsc_tb_fault::macro == index) begin
+    end else if (nsc_tb_fault::planted[index]) begin
       force i_SRAM_2P_behavioral_bm_bist.A_DOUT = i_SRAM_2P_behavioral_bm_bist.dr_a_r | stuck_mask;
     end else begin
       release i_SRAM_2P_behavioral_bm_bist.A_DOUT;
@@ -105,8 +105,6 @@ module roskilde_nsc_bist_fault_tb;
   real   spi_half_period_ns = 20.0;
   real   cs_release_ns = 1.0;
   int    errors = 0;
-  int    first_macro = 0;
-  int    last_macro = 11;
 
   // Clocks
   initial begin
@@ -133,28 +131,44 @@ module roskilde_nsc_bist_fault_tb;
     $finish;
   end
 
-  // One BIST a macro, each with a stuck read bit in that macro alone
+  // Plant a stuck bit in each macro in two of six BISTs, by the pairs of six BISTs. No pair of macros shares
+  // both BISTs, so each macro is planted in a BIST that leaves any other macro clean, and every fail bit must
+  // follow its own macro alone.
+  function automatic bit [11:0] planted_in(input int bist);
+    bit [11:0] macros;
+    int macro;
+    macros = '0;
+    macro = 0;
+    for (int first = 0; first < 6; first++) begin
+      for (int second = first + 1; second < 6; second++) begin
+        if (macro < 12 && (bist == first || bist == second))
+          macros[macro] = 1'b1;
+        macro++;
+      end
+    end
+    return macros;
+  endfunction
+
   initial begin
     bit [31:0] result;
-    void'($value$plusargs("first_macro=%d", first_macro));
-    void'($value$plusargs("last_macro=%d", last_macro));
-    $display("BENCH run %s, macros %0d to %0d", test_name, first_macro, last_macro);
+    $display("BENCH run %s", test_name);
     #40.0;
     rst_n = 1'b0;
     #80.0;
     rst_n = 1'b1;
     wait_status(STATUS_CLEAR_BUSY, 1'b0, 100, "memory clear after rst_n");
 
-    for (int macro = first_macro; macro <= last_macro; macro++) begin
-      nsc_tb_fault::macro = macro;
+    for (int bist = 0; bist < 6; bist++) begin
+      nsc_tb_fault::planted = planted_in(bist);
       spi_write(REG_CONTROL, 32'(1 << CONTROL_BIST_START));
-      wait_status(STATUS_BIST_DONE, 1'b1, 600, $sformatf("BIST with a stuck bit in macro %0d", macro));
+      wait_status(STATUS_BIST_DONE, 1'b1, 600, $sformatf("BIST %0d with stuck bits", bist));
       spi_read(REG_BIST_RESULT, result);
-      expect_equal($sformatf("BIST_RESULT with a stuck bit in macro %0d (lane %0d, bank %0d)", macro, macro / 3, macro % 3),
-                   result[12:0], 13'h1000 | 13'(1 << macro));
-      $display("BENCH %0d ns: stuck bit in macro %0d, BIST_RESULT 0x%04h", $time, macro, result[12:0]);
+      expect_equal($sformatf("BIST_RESULT of BIST %0d, stuck bits in macros 0x%03h", bist, nsc_tb_fault::planted),
+                   result[12:0], {1'b1, nsc_tb_fault::planted});
+      $display("BENCH %0d ns: BIST %0d with stuck bits in macros 0x%03h, BIST_RESULT 0x%04h", $time, bist,
+               nsc_tb_fault::planted, result[12:0]);
     end
-    nsc_tb_fault::macro = -1;
+    nsc_tb_fault::planted = '0;
     finish_bench();
   end
 
