@@ -119,8 +119,8 @@ Resets. The resets are ``rst_n``, ``CONTROL.engine_reset``,
        change nothing and count nothing, 72 load parts during a held
        input-port reset load and count nothing, and during a held engine
        reset the output port stays quiet, an SRAM write is refused and
-       recorded words are not served. ``spi`` and ``resets``: the output port
-       stays quiet during each engine reset
+       recorded words are not served, and the output port stays quiet
+       during every engine reset
    * - output port from power-up until reset
      - all runs: ``out_clk`` is counted against ``clk`` from power-up, and
        the port is judged from the first fall of ``rst_n`` on, as the
