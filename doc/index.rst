@@ -32,3 +32,6 @@ Roskilde-NSC is a 1,024-neuron spiking network simulator on IHP SG13G2 at
      - user guide for the integrator: clocks, reset sequence, SPI and BIST
        use, the reserved corner and held pad sites, hand-off views and port
        timing
+   * - ``verification_plan.rst``
+     - the bench runs, and the run or check that covers each reset
+       requirement, design review finding and throughput figure

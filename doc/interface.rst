@@ -371,6 +371,14 @@ to the step in progress as well. The engine handles about 4,750 events into one
 lane in a 10,000-cycle step without overrun (derived in the specification,
 section Throughput and latency).
 
+Place each population's neurons at consecutive addresses of a lane, because a
+change of population from one neuron to the next costs 23 cycles at M = 1. If
+populations alternate from neuron to neuron, a step without crossings lasts
+7,945 cycles and still fits a ``STEP_PERIOD`` of 10,000 (0.1 ms), but each
+crossing adds about 30 cycles in its lane. A step in which every neuron crosses
+then lasts 15,628 cycles, and ``OVERRUN_COUNT`` counts it (derived in the
+specification, section Neuron update pipeline).
+
 Stopping
 --------
 
@@ -461,16 +469,22 @@ Memory BIST
 ===========
 
 To run BIST, write ``CONTROL`` with ``bist_start`` = 1 and ``run`` = 0 while
-``running``, ``clear_busy`` and ``bist_busy`` are low. ``bist_busy`` rises,
-and after about 21,000 cycles ``bist_busy`` falls and ``bist_done`` rises.
-``BIST_RESULT`` then holds one fail bit a macro at index 3 x lane + bank
-(bank 0 state, 1 ring, 2 synapse), and its bit 12 mirrors ``bist_done``.
+``running``, ``clear_busy`` and ``bist_busy`` are low. ``bist_busy`` rises one
+cycle after the write takes effect and stays high for exactly 20,493 cycles
+(derived in the specification, section Memory BIST), and ``bist_done`` rises in
+the cycle in which it falls. ``BIST_RESULT`` then holds one fail bit a macro at
+index 3 x lane + bank (bank 0 state, 1 ring, 2 synapse), and its bit 12 mirrors
+``bist_done``.
 
 A start written while the engine runs, while it is stopping, while a clear or
 BIST is in progress, or together with ``run`` = 1 is refused and sets
 ``bist_start_error``. If you set ``run`` while BIST is in progress, the engine
-starts its first step after BIST ends. SRAM access is refused during BIST.
-BIST leaves all macros cleared, so load the network again afterwards.
+starts its first step after BIST ends. Its ``out_step`` then comes exactly
+20,494 cycles later than the first ``out_step`` after a write of ``run`` alone
+to the stopped engine, timed like the start write: the 20,493 cycles of BIST
+and the one cycle in which the start reaches the controller. SRAM access is
+refused during BIST. BIST leaves all macros cleared, so load the network again
+afterwards.
 
 
 Resets
@@ -487,9 +501,9 @@ Resets
    * - ``rst_n`` low
      - the whole chip, in all domains
      - 4 ``clk`` cycles and 4 ``in_clk`` cycles
-     - input words are ignored, ``out_valid`` and ``out_step`` are low,
-       ``out_clk`` keeps running with ``clk``, SPI frames are ignored and
-       ``spi_miso`` is low
+     - input words are ignored, ``out_valid``, ``out_step`` and
+       ``out_data`` are low, ``out_clk`` keeps running with ``clk``, SPI
+       frames are ignored and ``spi_miso`` is low
    * - ``CONTROL.engine_reset``
      - lanes, crossbar, interpolator, sequencer step state, output FIFO
      - 3 ``clk`` cycles
@@ -508,6 +522,18 @@ Resets
 
 The two register resets are set by one write of ``CONTROL`` and released by a
 later one, so they always last more than their minimum.
+
+Before the first ``rst_n``
+--------------------------
+
+The registers power up in random states. From power-up until ``rst_n`` first
+falls, ``out_valid``, ``out_step`` and ``out_data`` can take any value in any
+cycle, so the stimulator must ignore the port until then. ``out_clk`` follows
+``clk`` from power-up, whether or not the chip is in reset. The output
+registers are reset asynchronously, so when ``rst_n`` falls, ``out_valid``,
+``out_step`` and ``out_data`` go low without waiting for a ``clk`` edge. They
+stay low until the first step starts, and ``out_data`` stays zero until the
+first spike word.
 
 After ``rst_n``
 ---------------

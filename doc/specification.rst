@@ -101,12 +101,17 @@ cycles an update. Two neurons are in flight, so the state read latency of the
 SRAM is hidden.
 
 The lane keeps the parameters of one population in a cache and reloads it when
-the population changes from one neuron to the next, which costs about 23
-cycles a change at M = 1. The 8/M rate therefore holds for neurons that are
-grouped by population, and you should place each population's neurons at
-consecutive addresses of a lane. A network whose populations alternate from
-neuron to neuron runs at about 7 cycles an update instead of 8 and can overrun
-a 10,000-cycle step.
+the population changes from one neuron to the next, which costs 23 cycles a
+change at M = 1. The 8/M rate therefore holds for neurons that are grouped by
+population, and you should place each population's neurons at consecutive
+addresses of a lane. A network whose populations alternate from neuron to
+neuron takes 31 cycles an update in each lane instead of 8. Measured on the
+testbench's populations run at M = 1, a step without crossings then lasts
+exactly 7,945 cycles, which still fits a 0.1 ms step of 10,000 cycles with 21%
+margin. Each crossing adds about 30 cycles in its lane in this order, so the
+step no longer fits once more than about 68 neurons of one lane cross in it. A
+population burst in this order lasts exactly 15,628 cycles, overruns the step
+and increments the overrun count.
 
 When the new membrane value crosses threshold, the lane asks the shared
 interpolator for the crossing's position within the step. The interpolator
@@ -611,11 +616,36 @@ at the macro and compares it there, so only a pass or fail bit travels to the
 controller. The controller holds all MEN and BIST_MEN pins low in the cycle before
 and the cycle after each change of BIST_EN, as the macros' datasheet requires.
 
-March C- makes ten accesses a word. Over 1,024 words that is 10,240 cycles, and
-a second pass for the ring bank's other port brings BIST to about 21,000 cycles
-(0.21 ms). The last March element reads zeros, so BIST leaves all macros
-cleared. BIST is started only while the engine is stopped, and its use from the
-host is described in ``doc/interface.rst``.
+March C- makes ten accesses a word, one access a cycle. Over 1,024 words that
+is 10,240 cycles, and a second pass for the ring bank's other port doubles it.
+With the guard cycles around BIST_EN and the wait for the last compare, BIST
+takes exactly 20,493 cycles of ``clk`` (about 0.205 ms), counted from the cycle
+in which the controller takes the start:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Controller state
+     - Cycles
+   * - before BIST_EN is raised
+     - 2
+   * - BIST_EN raised, before the first access
+     - 2
+   * - March C-, two passes of 10,240 accesses
+     - 20,480
+   * - after the last access, before BIST_EN falls
+     - 2
+   * - after BIST_EN falls
+     - 2
+   * - last compare through the collar flags into ``BIST_RESULT``
+     - 5
+   * - BIST
+     - 20,493
+
+The last March element reads zeros, so BIST leaves all macros cleared. BIST is
+started only while the engine is stopped, and its use from the host is
+described in ``doc/interface.rst``.
 
 
 Floorplan

@@ -114,3 +114,10 @@ reason = "read data is loaded in clk within 5 cycles of the synchronized read to
 # their six decks took 105 minutes on run6's GDS
 [decks]
 extra_rules = false
+
+# Stuck read bits in the kit's SRAM models, which only a bench bound into those models can plant
+[[extra_bench]]
+top = "roskilde_nsc_bist_fault_tb"
+files = ["tb/roskilde_nsc_bist_fault_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=bist_faults"]

@@ -69,7 +69,6 @@
     #(4.0 * (clk_period_ns > in_clk_period_ns ? clk_period_ns : in_clk_period_ns));
     rst_n = 1'b0;
     @(posedge clk);
-    output_armed = 1'b1;
     sram_next_location = 32'hFFFF_FFFF;
     in_valid = 1'b0;
     spi_cs_n = 1'b1;
@@ -176,11 +175,15 @@
     spi_write(REG_EVENT_COUNT, 32'h0);
   endtask
 
+  // Cycles from an aligned run write to the first out_step, measured on the first segment
+  longint run_write_cycle;
+  longint run_start_cycles = -1;
+
   // Run one segment of steps, then stop at its last step
   task automatic run_segment(input int first_step, input int length);
     int last_step;
     last_step = first_step + length - 1;
-    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    spi_write_aligned(REG_CONTROL, 32'(1 << CONTROL_RUN), run_write_cycle);
     inputs_done = 1'b0;
     fork
       begin
@@ -191,6 +194,8 @@
     for (int step = first_step; step <= last_step; step++) begin
       wait_step(step);
       $display("BENCH %0d ns: step %0d started", $time, step);
+      if (step == 0 && first_step == 0)
+        run_start_cycles = step_cycle[0] - run_write_cycle;
       if (step > first_step && step_cycle[step] - step_cycle[step - 1] < step_period)
         fail($sformatf("step %0d lasted %0d cycles, shorter than the step period %0d", step - 1,
                        step_cycle[step] - step_cycle[step - 1], step_period));
@@ -216,14 +221,20 @@
     $display("BENCH %0d ns: engine stopped after %0d steps", $time, step);
   endtask
 
-  // Compare the output words of every step with the model
-  task automatic check_spikes();
+  // Compare the output words of every step, or of the first steps only, with the model
+  task automatic check_spikes(input int steps = 1 << 30);
     int expected_count[longint unsigned];
     int seen_count[longint unsigned];
     int mismatches;
+    int expected_words;
     mismatches = 0;
-    for (int index = 1; index <= int'(spike_list[0]); index++)
-      expected_count[spike_list[index]]++;
+    expected_words = 0;
+    for (int index = 1; index <= int'(spike_list[0]); index++) begin
+      if (spike_list[index] >> 32 < steps) begin
+        expected_count[spike_list[index]]++;
+        expected_words++;
+      end
+    end
     foreach (observed[i])
       seen_count[observed[i]]++;
     foreach (expected_count[key]) begin
@@ -244,7 +255,7 @@
                          key & 8'hFF));
       end
     end
-    $display("BENCH spikes: %0d seen, %0d expected, %0d mismatching words", observed.size(), spike_list[0],
+    $display("BENCH spikes: %0d seen, %0d expected, %0d mismatching words", observed.size(), expected_words,
              mismatches);
   endtask
 

@@ -122,8 +122,15 @@
     figure("cycles_per_event", cycles_per_event);
     figure("delivery_busy_share", busy_share);
     figure("multipliers_per_lane", real'(config_word[1:0]));
-    if (config_word[1:0] != 1 && config_word[1:0] != 2)
+    if (config_word[1:0] != 1 && config_word[1:0] != 2) begin
       fail($sformatf("CONFIG reports %0d multipliers a lane", config_word[1:0]));
+      return;
+    end
+
+    // Four lanes at 8/M cycles an update give the chip one update every 2/M cycles
+    if (real'(integrate_cycles) / real'(updates) > 2.0 / real'(config_word[1:0]))
+      fail($sformatf("%0.3f chip cycles a neuron update, more than %0.1f at M = %0d",
+                     real'(integrate_cycles) / real'(updates), 2.0 / real'(config_word[1:0]), config_word[1:0]));
 
     // Spread traffic must reach one event a cycle, measured while delivery is the busy resource
     if (busy_share < 0.5)
@@ -191,6 +198,40 @@
     // Any write clears the count
     spi_write(REG_OVERRUN_COUNT, 32'h0);
     expect_register(REG_OVERRUN_COUNT, 32'hFFFF, 32'h0, "OVERRUN_COUNT after clearing");
+  endtask
+
+  // Populations that alternate in every lane reload the parameter cache before every neuron
+  task automatic run_populations();
+    bit [31:0] value;
+    longint burst_cycles;
+
+    // Quiet steps fit the 10,000-cycle period, and the step in which every neuron crosses overruns it
+    expect_equal("length of quiet step 0 with alternating populations", step_cycle[1] - step_cycle[0], step_period);
+    burst_cycles = step_cycle[2] - step_cycle[1];
+    figure("alternating_burst_step_cycles", real'(burst_cycles));
+    expect_equal("cycles of the burst step with alternating populations", burst_cycles, ALTERNATING_BURST_CYCLES);
+    expect_register(REG_OVERRUN_COUNT, 32'hFFFF, 32'd1, "OVERRUN_COUNT after the burst step with alternating populations");
+    expect_register(REG_LAST_STEP_CYCLES, 32'hFFFF, 32'(step_period), "LAST_STEP_CYCLES of quiet step 2");
+
+    // Measure the quiet step alone, from the loaded state and with a period shorter than its work
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_LOAD_ENABLE));
+    for (int lane = 0; lane < 4; lane++)
+      load_bank(lane, BANK_STATE);
+    spi_write(REG_CONTROL, 32'h0);
+    spi_write(REG_STEP_PERIOD, 32'd1000);
+    restart_monitor();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(0);
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_RUNNING, 1'b0, 200, "stop after the quiet step with alternating populations");
+    spi_read(REG_LAST_STEP_CYCLES, value);
+    figure("alternating_step_cycles", real'(value[15:0]));
+    if (value[15:0] <= 1000)
+      fail($sformatf("quiet step with alternating populations lasted %0d cycles, within its period of 1,000", value[15:0]));
+    expect_equal("cycles of the quiet step with alternating populations", value[15:0], ALTERNATING_STEP_CYCLES);
+    expect_register(REG_OVERRUN_COUNT, 32'hFFFF, 32'd2, "OVERRUN_COUNT after the quiet step over a 1,000-cycle period");
+    expect_register(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd4096, "UPDATE_COUNT after four steps of 1,024 neurons");
+    $display("BENCH alternating populations: quiet step %0d cycles, burst step %0d cycles", value[15:0], burst_cycles);
   endtask
 
   // Valid synapses in a neuron's row, which is the number of events that one word of it delivers
@@ -414,6 +455,33 @@
       sram_read(lane, BANK_RING, 700 + lane, word);
       expect_equal($sformatf("ring word of lane %0d after BIST", lane), word[31:0], 0);
     end
+    bist_length_check();
+  endtask
+
+  // A run set during BIST starts one cycle later after the BIST than the run write of the network run did,
+  // because the start passes the controller's register first
+  task automatic bist_length_check();
+    longint start_cycle;
+    longint cycles;
+    bit [31:0] result;
+    if (run_start_cycles < 0) begin
+      fail("the network run measured no start latency, so the BIST length cannot be formed");
+      return;
+    end
+    restart_monitor();
+    spi_write_aligned(REG_CONTROL, 32'(1 << CONTROL_BIST_START), start_cycle);
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(0);
+    cycles = step_cycle[0] - start_cycle - run_start_cycles - 1;
+    figure("bist_cycles", real'(cycles));
+    expect_equal("BIST length in clk cycles, from the out_step of a run set during BIST", cycles, BIST_CYCLES);
+
+    // Stop the engine again and see the second BIST pass too
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_RUNNING, 1'b0, 4 * step_period / 100 + 50, "stop after the timed BIST");
+    spi_read(REG_BIST_RESULT, result);
+    expect_equal("BIST_RESULT after the timed BIST", result[12:0], 13'h1000);
+    $display("BENCH %0d ns: BIST took %0d cycles", $time, cycles);
   endtask
 
   // Engine reset in mid-step, after the step's updates
@@ -448,6 +516,7 @@
 
   task automatic restart_monitor();
     observed.delete();
+    observed_offset.delete();
     step_cycle.delete();
     step_time.delete();
     steps_seen = 0;
@@ -490,6 +559,195 @@
     expect_register(REG_SRAM_ADDRESS, 32'h0003_33FF, 32'h0, {"SRAM_ADDRESS after ", what});
   endtask
 
+  // Events that the model's crossings of the first steps deliver
+  function automatic int expected_events(input int steps);
+    int count;
+    count = 0;
+    for (int index = 1; index <= int'(spike_list[0]); index++)
+      if (spike_list[index] >> 32 < steps)
+        count += row_events(int'(spike_list[index][17:8]));
+    return count;
+  endfunction
+
+  // Engine reset while step 1's events cross the crossbar, then the first two steps again from the loaded state
+  task automatic engine_reset_in_delivery();
+    bit [31:0] value;
+    bit [63:0] word;
+    longint step_words[$];
+    longint target;
+    int events_before;
+    int events_through;
+
+    // Aim at a crossing in the middle of step 1, whose row is in the crossbar a few cycles after its word leaves
+    foreach (observed[i])
+      if (observed[i] >> 32 == 1)
+        step_words.push_back(observed_offset[i]);
+    if (step_words.size() < 4) begin
+      fail($sformatf("step 1 of the network run sent %0d words, too few to place a reset among its events",
+                     step_words.size()));
+      return;
+    end
+    target = step_words[step_words.size() / 2] + 4;
+    events_before = expected_events(1);
+    events_through = expected_events(2);
+
+    // Empty the ring and load the case's state words again
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_ENGINE_RESET));
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 50, "ring clear before the delivery reset");
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_LOAD_ENABLE));
+    for (int lane = 0; lane < 4; lane++)
+      load_bank(lane, BANK_STATE);
+    spi_write(REG_CONTROL, 32'h0);
+
+    // Start the reset frame 196 cycles ahead: 190 for the frame and 6 for the write to reach the engine
+    restart_monitor();
+    clear_counters();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(0);
+    while (cycle < step_cycle[0] + step_period + target - 196)
+      @(posedge clk);
+    spi_write(REG_CONTROL, 32'((1 << CONTROL_RUN) | (1 << CONTROL_ENGINE_RESET)));
+    wait_cycles(4);
+    expect_quiet_output = 1'b1;
+    quiet_reason = "the engine is in reset during delivery";
+    spi_read(REG_EVENT_COUNT, value);
+    $display("BENCH %0d ns: engine reset aimed %0d cycles into step 1, after %0d events, %0d before step 1 and %0d through it",
+             $time, target, value, events_before, events_through);
+    if (steps_seen != 2)
+      fail($sformatf("%0d steps seen before the delivery reset, expected 2", steps_seen));
+    if (value <= events_before || value >= events_through)
+      fail($sformatf("engine reset after %0d events, not while step 1 delivered its events %0d to %0d", value,
+                     events_before + 1, events_through));
+    expect_register(REG_STATUS, 32'(1 << STATUS_RUNNING), 32'h0, "STATUS.running during the engine reset");
+    expect_quiet_output = 1'b0;
+
+    // Release with run clear, see the ring empty, and reload the state words that the cut step left half updated
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 50, "ring clear after the delivery reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int address = 0; address < 64; address += 21) begin
+        sram_read(lane, BANK_RING, address, word);
+        expect_equal($sformatf("ring word %0d of lane %0d after the delivery reset", address, lane), word[31:0], 0);
+      end
+    end
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_LOAD_ENABLE));
+    for (int lane = 0; lane < 4; lane++)
+      load_bank(lane, BANK_STATE);
+    spi_write(REG_CONTROL, 32'h0);
+
+    // Steps 0 and 1 again must give the model's words, events and step lengths
+    restart_monitor();
+    clear_counters();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(1);
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_RUNNING, 1'b0, 4 * step_period / 100 + 50, "stop after the steps that follow the delivery reset");
+    expect_equal("length of step 0 after the delivery reset", step_cycle[1] - step_cycle[0], step_period);
+    expect_register(REG_LAST_STEP_CYCLES, 32'hFFFF, 32'(step_period), "LAST_STEP_CYCLES of step 1 after the delivery reset");
+    expect_register(REG_OVERRUN_COUNT, 32'hFFFF, 32'h0, "OVERRUN_COUNT after the delivery reset");
+    expect_register(REG_EVENT_COUNT, 32'hFFFF_FFFF, 32'(events_through), "EVENT_COUNT of steps 0 and 1 after the delivery reset");
+    check_spikes(2);
+    $display("BENCH %0d ns: engine reset during delivery checked", $time);
+  endtask
+
+  // A frame cut by spi_cs_n and an engine reset while the engine runs, with nothing taken by a port in reset
+  task automatic engine_reset_port_checks();
+    bit [31:0] reply;
+    bit [31:0] events;
+    bit [31:0] status;
+    bit [63:0] word;
+    sram_read(0, BANK_SYNAPSE, 950, word);
+    expect_equal("synapse word 950 of lane 0 before the engine reset", word, 0);
+    restart_monitor();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(0);
+
+    // Cut a write frame after 47 edges in mid-traffic, then write in the next frame one period later
+    keep_streaming = 1'b1;
+    streaming = 1'b1;
+    fork
+      stream_words();
+    join_none
+    spi_frame_edges(1'b0, REG_STEP_PERIOD, 32'd1357, 47, '1, reply);
+    expect_register(REG_STEP_PERIOD, 32'hFFFF, 32'(step_period), "STEP_PERIOD after a frame cut by spi_cs_n while running");
+    keep_streaming = 1'b0;
+    wait (!streaming);
+
+    // Hold the engine in reset with run set, and offer it words, an SRAM write and no output
+    spi_write(REG_CONTROL, 32'((1 << CONTROL_RUN) | (1 << CONTROL_ENGINE_RESET)));
+    wait_cycles(8);
+    expect_quiet_output = 1'b1;
+    quiet_reason = "the engine is held in reset with run set";
+    spi_read(REG_EVENT_COUNT, events);
+    for (int index = 0; index < 16; index++)
+      put_word({10'(index), 8'(16 * index)});
+    idle_input();
+    sram_write(0, BANK_SYNAPSE, 950, 64'hDEAD_BEEF_0BAD_F00D);
+    read_status(status);
+    expect_equal("STATUS.sram_access_error after a write during the engine reset", status[STATUS_SRAM_ACCESS_ERROR], 1);
+    expect_equal("STATUS.running during the engine reset", status[STATUS_RUNNING], 0);
+    spi_write(REG_STATUS, 32'(1 << STATUS_SRAM_ACCESS_ERROR));
+    expect_register(REG_EVENT_COUNT, 32'hFFFF_FFFF, events, "EVENT_COUNT after words sent during the engine reset");
+    expect_quiet_output = 1'b0;
+
+    // Release with run clear, so the words were never served and the engine stays stopped
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 50, "ring clear after the held engine reset");
+    expect_register(REG_EVENT_COUNT, 32'hFFFF_FFFF, events, "EVENT_COUNT after the held engine reset");
+    expect_register(REG_INPUT_DROP_COUNT, 32'hFFFF, 32'h0, "INPUT_DROP_COUNT after words sent during the engine reset");
+    sram_read(0, BANK_SYNAPSE, 950, word);
+    expect_equal("synapse word 950 of lane 0 after a write refused during the engine reset", word, 0);
+    $display("BENCH %0d ns: cut frame and held engine reset checked", $time);
+  endtask
+
+  // rst_n and the input-port reset held over transfers that their ports must refuse
+  task automatic ports_in_reset_checks();
+    bit [31:0] reply;
+    bit [63:0] word;
+
+    // Hold rst_n over a write frame, a read frame and 80 input words
+    reply = '1;
+    rst_n = 1'b0;
+    sram_next_location = 32'hFFFF_FFFF;
+    fork
+      begin
+        spi_write(REG_STEP_PERIOD, 32'd4321);
+        spi_read(REG_ID, reply);
+      end
+      begin
+        for (int index = 0; index < 80; index++)
+          put_word({2'(index % 4), 16'h4000 + 16'(index)});
+        idle_input();
+      end
+    join
+    #(100.0);
+    rst_n = 1'b1;
+    expect_equal("ID read in a frame during rst_n", reply, 0);
+    expect_reset_values("a write frame and input words during rst_n");
+    expect_register(REG_STATUS, 32'(1 << STATUS_INPUT_OVERFLOW), 32'h0, "STATUS.input_overflow after input words during rst_n");
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 100, "memory clear after the held rst_n");
+
+    // Hold the input-port reset with load_enable set over one whole load word and 68 more parts
+    spi_write(REG_SRAM_ADDRESS, sram_location(1, BANK_SYNAPSE, 900));
+    spi_write(REG_CONTROL, 32'((1 << CONTROL_LOAD_ENABLE) | (1 << CONTROL_INPUT_RESET)));
+    wait_cycles(10);
+    for (int index = 0; index < 72; index++)
+      put_word({2'(index % 4), 16'h6000 + 16'(index)});
+    idle_input();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_LOAD_ENABLE));
+    wait_cycles(20);
+    expect_register(REG_SRAM_ADDRESS, 32'h0003_33FF, sram_location(1, BANK_SYNAPSE, 900),
+                    "SRAM_ADDRESS after load parts during the input-port reset");
+    expect_register(REG_INPUT_DROP_COUNT, 32'hFFFF, 32'h0, "INPUT_DROP_COUNT after 72 parts during the input-port reset");
+    expect_register(REG_STATUS, 32'(1 << STATUS_INPUT_OVERFLOW) | 32'(1 << STATUS_SRAM_ACCESS_ERROR), 32'h0,
+                    "STATUS after load parts during the input-port reset");
+    spi_write(REG_CONTROL, 32'h0);
+    sram_read(1, BANK_SYNAPSE, 900, word);
+    expect_equal("synapse word 900 of lane 1 after load parts during the input-port reset", word, 0);
+    $display("BENCH %0d ns: held rst_n and input-port reset checked", $time);
+  endtask
+
   task automatic run_resets();
     bit [63:0] word;
     bit [63:0] loaded_words[$];
@@ -497,6 +755,9 @@
     bit [31:0] address_before;
     bit [31:0] address_after;
     int offset;
+
+    engine_reset_in_delivery();
+    engine_reset_port_checks();
 
     // Engine and input-port resets together from a random point in traffic, on the loaded network
     restart_monitor();
@@ -582,6 +843,23 @@
     end
     $display("BENCH %0d ns: rst_n across SPI transfers checked", $time);
 
+    // rst_n in each cycle of an SPI read, from the request crossing into clk to the word held for edge 16
+    spi_write(REG_STEP_PERIOD, 32'd2700);
+    for (int k = 0; k < 8; k++) begin
+      fork
+        spi_read(REG_STEP_PERIOD, value);
+        begin
+          wait_frame_edge(9);
+          repeat (k) @(posedge clk);
+          pulse_rst_n();
+        end
+      join
+      expect_register(REG_STEP_PERIOD, 32'hFFFF, RESET_STEP_PERIOD, $sformatf("STEP_PERIOD, rst_n %0d cycles into a read", k));
+      expect_register(REG_ID, 32'hFFFF_FFFF, CHIP_ID, $sformatf("ID read after rst_n %0d cycles into a read", k));
+      spi_write(REG_STEP_PERIOD, 32'd2700);
+    end
+    $display("BENCH %0d ns: rst_n across SPI reads checked", $time);
+
     // rst_n in each cycle of a bulk-load word crossing into clk, loading at the reset address 0
     wait_status(STATUS_CLEAR_BUSY, 1'b0, 100, "memory clear after rst_n");
     for (int k = 0; k < 6; k++) begin
@@ -656,6 +934,8 @@
     end
     expect_register(REG_INPUT_DROP_COUNT, 32'hFFFF, 32'h0, "INPUT_DROP_COUNT after input-port resets");
     $display("BENCH %0d ns: input-port reset across input transfers checked", $time);
+
+    ports_in_reset_checks();
 
     // rst_n over both reset bits clears them
     spi_write(REG_CONTROL, 32'((1 << CONTROL_ENGINE_RESET) | (1 << CONTROL_INPUT_RESET)));
