@@ -3,7 +3,7 @@ Integrating Roskilde-NSC
 ========================
 
 Roskilde-NSC is a 1,024-neuron spiking network simulator on IHP SG13G2. It
-comes as one flat die of 3,983 x 3,165 um with a ring of 69 pads: 49 signal
+comes as one flat die of 4,054 x 3,217 um with a ring of 69 pads: 49 signal
 pads, six core VDD, six core VSS, four IOVDD and four IOVSS, each on a 70 x
 70 um bond pad. The core runs from 1.2 V and the pads from 3.3 V. A host
 controls the chip over SPI, the recording system streams recorded spikes into
@@ -175,14 +175,14 @@ corner.
      - Extent (um)
      - Content
    * - reserved corner
-     - x 2,535.0 to 3,622.6, y 1,583.8 to 2,804.8
+     - x 2,582.4 to 3,693.6, y 1,608.4 to 2,853.9
      - no cell, wire or supply shape below TopMetal2. TopMetal2 supply straps
        cross it, and floating density fill covers every layer
    * - north pad sites
-     - x 1,991.5 to 3,663 on the north row
+     - x 2,027 to 3,734 on the north row
      - I/O filler only
    * - east pad sites
-     - y 1,583.8 to 2,845 on the east row
+     - y 1,608.4 to 2,897 on the east row
      - I/O filler only
 
 No pad stands on the held sites, so nothing is bonded there. If one package is

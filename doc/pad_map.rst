@@ -34,8 +34,8 @@ edge.
      - Value
      - Note
    * - die, seal ring included
-     - 3,983 x 3,165 um
-     - 12.61 mm2
+     - 4,054 x 3,217 um
+     - 13.04 mm2
    * - bond pad metal
      - 70 x 70 um
      - ``bondpad_70x70``, Metal2 to TopMetal2
@@ -46,16 +46,16 @@ edge.
      - 105 um
      - on every side
    * - pad pitch, west
-     - 100 um
-     - the smallest, 34.3 um between openings
+     - 102 um
+     - the smallest, 36.3 um between openings
    * - pad pitch, south
-     - 126 um
+     - 129 um
      -
    * - pad pitch, north
-     - 125 um
+     - 127 um
      - also the pitch of the held sites
    * - pad pitch, east
-     - 223 um
+     - 228 um
      - also the pitch of the held sites
 
 Each side's pads are spread evenly along their part of the row, so the pitch
@@ -238,7 +238,7 @@ Pads
      - west
      - 25
      - 105.0
-     - 2780.0
+     - 2830.0
      - tester input on clk
    * - 2
      - ``in_data[17]``
@@ -246,7 +246,7 @@ Pads
      - west
      - 24
      - 105.0
-     - 2680.0
+     - 2728.0
      - tester input on clk
    * - 3
      - ``in_data[16]``
@@ -254,7 +254,7 @@ Pads
      - west
      - 23
      - 105.0
-     - 2580.0
+     - 2626.0
      - tester input on clk
    * - 4
      - ``in_data[15]``
@@ -262,7 +262,7 @@ Pads
      - west
      - 22
      - 105.0
-     - 2480.0
+     - 2524.0
      - tester input on clk
    * - 5
      - IOVSS
@@ -270,7 +270,7 @@ Pads
      - west
      - 21
      - 105.0
-     - 2380.0
+     - 2422.0
      -
    * - 6
      - ``in_data[14]``
@@ -278,7 +278,7 @@ Pads
      - west
      - 20
      - 105.0
-     - 2280.0
+     - 2320.0
      - tester input on clk
    * - 7
      - ``in_data[13]``
@@ -286,7 +286,7 @@ Pads
      - west
      - 19
      - 105.0
-     - 2180.0
+     - 2218.0
      - tester input on clk
    * - 8
      - ``in_data[12]``
@@ -294,7 +294,7 @@ Pads
      - west
      - 18
      - 105.0
-     - 2080.0
+     - 2116.0
      - tester input on clk
    * - 9
      - VDD
@@ -302,7 +302,7 @@ Pads
      - west
      - 17
      - 105.0
-     - 1980.0
+     - 2014.0
      -
    * - 10
      - ``in_data[11]``
@@ -310,7 +310,7 @@ Pads
      - west
      - 16
      - 105.0
-     - 1880.0
+     - 1912.0
      - tester input on clk
    * - 11
      - ``in_data[10]``
@@ -318,7 +318,7 @@ Pads
      - west
      - 15
      - 105.0
-     - 1780.0
+     - 1810.0
      - tester input on clk
    * - 12
      - ``in_data[9]``
@@ -326,7 +326,7 @@ Pads
      - west
      - 14
      - 105.0
-     - 1680.0
+     - 1708.0
      - tester input on clk
    * - 13
      - ``in_clk``
@@ -334,7 +334,7 @@ Pads
      - west
      - 13
      - 105.0
-     - 1580.0
+     - 1606.0
      - unused, clk clocks its logic
    * - 14
      - VSS
@@ -342,7 +342,7 @@ Pads
      - west
      - 12
      - 105.0
-     - 1480.0
+     - 1504.0
      -
    * - 15
      - ``in_data[8]``
@@ -350,7 +350,7 @@ Pads
      - west
      - 11
      - 105.0
-     - 1380.0
+     - 1402.0
      - tester input on clk
    * - 16
      - ``in_data[7]``
@@ -358,7 +358,7 @@ Pads
      - west
      - 10
      - 105.0
-     - 1280.0
+     - 1300.0
      - tester input on clk
    * - 17
      - ``in_data[6]``
@@ -366,7 +366,7 @@ Pads
      - west
      - 9
      - 105.0
-     - 1180.0
+     - 1198.0
      - tester input on clk
    * - 18
      - IOVDD
@@ -374,7 +374,7 @@ Pads
      - west
      - 8
      - 105.0
-     - 1080.0
+     - 1096.0
      -
    * - 19
      - ``in_data[5]``
@@ -382,7 +382,7 @@ Pads
      - west
      - 7
      - 105.0
-     - 980.0
+     - 994.0
      - tester input on clk
    * - 20
      - ``in_data[4]``
@@ -390,7 +390,7 @@ Pads
      - west
      - 6
      - 105.0
-     - 880.0
+     - 892.0
      - tester input on clk
    * - 21
      - ``in_data[3]``
@@ -398,7 +398,7 @@ Pads
      - west
      - 5
      - 105.0
-     - 780.0
+     - 790.0
      - scan in 3
    * - 22
      - VDD
@@ -406,7 +406,7 @@ Pads
      - west
      - 4
      - 105.0
-     - 680.0
+     - 688.0
      -
    * - 23
      - ``in_data[2]``
@@ -414,7 +414,7 @@ Pads
      - west
      - 3
      - 105.0
-     - 580.0
+     - 586.0
      - scan in 2
    * - 24
      - ``in_data[1]``
@@ -422,7 +422,7 @@ Pads
      - west
      - 2
      - 105.0
-     - 480.0
+     - 484.0
      - scan in 1
    * - 25
      - ``in_data[0]``
@@ -430,14 +430,14 @@ Pads
      - west
      - 1
      - 105.0
-     - 380.0
+     - 382.0
      - scan in 0
    * - 26
      - ``out_data[0]``
      - out
      - south
      - 1
-     - 406.0
+     - 409.0
      - 105.0
      - scan out 0
    * - 27
@@ -445,7 +445,7 @@ Pads
      - out
      - south
      - 2
-     - 532.0
+     - 538.0
      - 105.0
      - scan out 1
    * - 28
@@ -453,7 +453,7 @@ Pads
      - out
      - south
      - 3
-     - 658.0
+     - 667.0
      - 105.0
      - scan out 2
    * - 29
@@ -461,7 +461,7 @@ Pads
      - supply
      - south
      - 4
-     - 784.0
+     - 796.0
      - 105.0
      -
    * - 30
@@ -469,7 +469,7 @@ Pads
      - out
      - south
      - 5
-     - 910.0
+     - 925.0
      - 105.0
      - scan out 3
    * - 31
@@ -477,7 +477,7 @@ Pads
      - out
      - south
      - 6
-     - 1036.0
+     - 1054.0
      - 105.0
      - tester output on clk
    * - 32
@@ -485,7 +485,7 @@ Pads
      - out
      - south
      - 7
-     - 1162.0
+     - 1183.0
      - 105.0
      - tester output on clk
    * - 33
@@ -493,7 +493,7 @@ Pads
      - supply
      - south
      - 8
-     - 1288.0
+     - 1312.0
      - 105.0
      -
    * - 34
@@ -501,7 +501,7 @@ Pads
      - out
      - south
      - 9
-     - 1414.0
+     - 1441.0
      - 105.0
      - tester output on clk
    * - 35
@@ -509,7 +509,7 @@ Pads
      - out
      - south
      - 10
-     - 1540.0
+     - 1570.0
      - 105.0
      - tester output on clk
    * - 36
@@ -517,7 +517,7 @@ Pads
      - out
      - south
      - 11
-     - 1666.0
+     - 1699.0
      - 105.0
      - tester output on clk
    * - 37
@@ -525,7 +525,7 @@ Pads
      - out
      - south
      - 12
-     - 1792.0
+     - 1828.0
      - 105.0
      - tester output on clk
    * - 38
@@ -533,7 +533,7 @@ Pads
      - supply
      - south
      - 13
-     - 1918.0
+     - 1957.0
      - 105.0
      -
    * - 39
@@ -541,7 +541,7 @@ Pads
      - out
      - south
      - 14
-     - 2044.0
+     - 2086.0
      - 105.0
      - clk forwarded
    * - 40
@@ -549,7 +549,7 @@ Pads
      - out
      - south
      - 15
-     - 2170.0
+     - 2215.0
      - 105.0
      - tester output on clk
    * - 41
@@ -557,7 +557,7 @@ Pads
      - out
      - south
      - 16
-     - 2296.0
+     - 2344.0
      - 105.0
      - tester output on clk
    * - 42
@@ -565,7 +565,7 @@ Pads
      - out
      - south
      - 17
-     - 2422.0
+     - 2473.0
      - 105.0
      - tester output on clk
    * - 43
@@ -573,7 +573,7 @@ Pads
      - out
      - south
      - 18
-     - 2548.0
+     - 2602.0
      - 105.0
      - tester output on clk
    * - 44
@@ -581,7 +581,7 @@ Pads
      - supply
      - south
      - 19
-     - 2674.0
+     - 2731.0
      - 105.0
      -
    * - 45
@@ -589,7 +589,7 @@ Pads
      - out
      - south
      - 20
-     - 2800.0
+     - 2860.0
      - 105.0
      - tester output on clk
    * - 46
@@ -597,7 +597,7 @@ Pads
      - out
      - south
      - 21
-     - 2926.0
+     - 2989.0
      - 105.0
      - tester output on clk
    * - 47
@@ -605,7 +605,7 @@ Pads
      - out
      - south
      - 22
-     - 3052.0
+     - 3118.0
      - 105.0
      - tester output on clk
    * - 48
@@ -613,7 +613,7 @@ Pads
      - supply
      - south
      - 23
-     - 3178.0
+     - 3247.0
      - 105.0
      -
    * - 49
@@ -621,7 +621,7 @@ Pads
      - out
      - south
      - 24
-     - 3304.0
+     - 3376.0
      - 105.0
      - tester output on clk
    * - 50
@@ -629,7 +629,7 @@ Pads
      - out
      - south
      - 25
-     - 3430.0
+     - 3505.0
      - 105.0
      - tester output on clk
    * - 51
@@ -637,7 +637,7 @@ Pads
      - out
      - south
      - 26
-     - 3556.0
+     - 3634.0
      - 105.0
      - tester output on clk
    * - 52
@@ -645,288 +645,288 @@ Pads
      - supply
      - east
      - 1
-     - 3878.0
-     - 503.0
+     - 3949.0
+     - 508.0
      -
    * - 53
      - VDD
      - supply
      - east
      - 2
-     - 3878.0
-     - 726.0
+     - 3949.0
+     - 736.0
      -
    * - 54
      - IOVDD
      - supply
      - east
      - 3
-     - 3878.0
-     - 949.0
+     - 3949.0
+     - 964.0
      -
    * - 55
      - IOVSS
      - supply
      - east
      - 4
-     - 3878.0
-     - 1172.0
+     - 3949.0
+     - 1192.0
      -
    * - 56
      - VSS
      - supply
      - east
      - 5
-     - 3878.0
-     - 1395.0
+     - 3949.0
+     - 1420.0
      -
    * -
      - held
      -
      - east
      - 6
-     - 3878.0
-     - 1618.0
+     - 3949.0
+     - 1648.0
      -
    * -
      - held
      -
      - east
      - 7
-     - 3878.0
-     - 1841.0
+     - 3949.0
+     - 1876.0
      -
    * -
      - held
      -
      - east
      - 8
-     - 3878.0
-     - 2064.0
+     - 3949.0
+     - 2104.0
      -
    * -
      - held
      -
      - east
      - 9
-     - 3878.0
-     - 2287.0
+     - 3949.0
+     - 2332.0
      -
    * -
      - held
      -
      - east
      - 10
-     - 3878.0
-     - 2510.0
+     - 3949.0
+     - 2560.0
      -
    * -
      - held
      -
      - north
      - 26
-     - 3530.0
-     - 3060.0
+     - 3582.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 25
-     - 3405.0
-     - 3060.0
+     - 3455.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 24
-     - 3280.0
-     - 3060.0
+     - 3328.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 23
-     - 3155.0
-     - 3060.0
+     - 3201.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 22
-     - 3030.0
-     - 3060.0
+     - 3074.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 21
-     - 2905.0
-     - 3060.0
+     - 2947.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 20
-     - 2780.0
-     - 3060.0
+     - 2820.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 19
-     - 2655.0
-     - 3060.0
+     - 2693.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 18
-     - 2530.0
-     - 3060.0
+     - 2566.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 17
-     - 2405.0
-     - 3060.0
+     - 2439.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 16
-     - 2280.0
-     - 3060.0
+     - 2312.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 15
-     - 2155.0
-     - 3060.0
+     - 2185.0
+     - 3112.0
      -
    * -
      - held
      -
      - north
      - 14
-     - 2030.0
-     - 3060.0
+     - 2058.0
+     - 3112.0
      -
    * - 57
      - VDD
      - supply
      - north
      - 13
-     - 1905.0
-     - 3060.0
+     - 1931.0
+     - 3112.0
      -
    * - 58
      - ``spi_miso``
      - out
      - north
      - 12
-     - 1780.0
-     - 3060.0
+     - 1804.0
+     - 3112.0
      - tester output on clk
    * - 59
      - ``spi_mosi``
      - in
      - north
      - 11
-     - 1655.0
-     - 3060.0
+     - 1677.0
+     - 3112.0
      - tester input on clk
    * - 60
      - ``spi_cs_n``
      - in
      - north
      - 10
-     - 1530.0
-     - 3060.0
+     - 1550.0
+     - 3112.0
      - no effect, held inactive
    * - 61
      - ``spi_sck``
      - in
      - north
      - 9
-     - 1405.0
-     - 3060.0
+     - 1423.0
+     - 3112.0
      - unused, clk clocks its logic
    * - 62
      - IOVSS
      - supply
      - north
      - 8
-     - 1280.0
-     - 3060.0
+     - 1296.0
+     - 3112.0
      -
    * - 63
      - ``clk``
      - in
      - north
      - 7
-     - 1155.0
-     - 3060.0
+     - 1169.0
+     - 3112.0
      - test clock, 25 MHz in shift
    * - 64
      - VSS
      - supply
      - north
      - 6
-     - 1030.0
-     - 3060.0
+     - 1042.0
+     - 3112.0
      -
    * - 65
      - ``rst_n``
      - in
      - north
      - 5
-     - 905.0
-     - 3060.0
+     - 915.0
+     - 3112.0
      - no effect, held inactive
    * - 66
      - IOVDD
      - supply
      - north
      - 4
-     - 780.0
-     - 3060.0
+     - 788.0
+     - 3112.0
      -
    * - 67
      - ``scan_en``
      - in
      - north
      - 3
-     - 655.0
-     - 3060.0
+     - 661.0
+     - 3112.0
      - high to shift, low to capture
    * - 68
      - ``test_mode``
      - in
      - north
      - 2
-     - 530.0
-     - 3060.0
+     - 534.0
+     - 3112.0
      - high
    * - 69
      - VDD
      - supply
      - north
      - 1
-     - 405.0
-     - 3060.0
+     - 407.0
+     - 3112.0
      -
 
 .. End of the generated table.

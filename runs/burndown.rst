@@ -160,3 +160,35 @@ left, by class, with the next step read from the reports:
   takes the rails' current upward before it reaches the ring.
 - Antenna (7 nets). Next step: one more antenna round in the repair stage.
 - Size (678 cells over the ceiling): unchanged, as in the Size section.
+
+After run9
+----------
+
+run9 (``run9_clock_gates.rst``) cloned each clock gate per cluster of its
+registers, enlarged the outline from run8's measured growth and ended the row
+rails at the core edge. It reached detailed routing; the repair rounds, GDS and
+sign-off had not run when it was recorded. By class:
+
+- Size: closed. The size check passes at 93,678 of the corrected 188,000
+  cells.
+- Clock structure. Gated registers now stand 0.48 ns after ungated ones at
+  the median before balancing, against 1.3 ns on run8's worst path, and every
+  SRAM pin is within 300 ps on the placement estimate. Register pairs in lane
+  2 are still 1,265 ps apart, behind one leaf buffer 1,236 um from its driver,
+  and insertion reaches 4.91 ns against the bound of 4.35 ns. Next steps: cap
+  the tree's wire between levels (the builder's buffer distance of 300 um is
+  not held at the leaves), and build the gated subtrees with smaller buffers.
+- Setup. -0.71 ns after global routing against run8's -1.17 ns. Next step:
+  read the extracted paths after the repair rounds.
+- Utilization. 56.0% after global routing; the tree's 6,767
+  ``sg13g2_buf_16`` cells (0.307 mm2) are most of the growth. Next step: a
+  smaller leaf and root buffer for the gated subtrees, which keeps the outline
+  within the die area goal.
+- Electrical. ``test_mode`` drove the test multiplexers' selects with 7.3 ns
+  edges, because repair skips a net under case analysis; the repair stage now
+  lifts the case for slew and load repair.
+- Electromigration. The rails no longer join the ring, which removes the
+  parallel path that loaded run8's west rail ends; to be measured on the next
+  sign-off run.
+- Run time. Detailed routing is the longest stage, over 2 h with slow
+  convergence on Metal2 pin access, against 1 h 46 min on run6.

@@ -21,6 +21,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - Hold WNS (ns)
      - Overflow
      - DRC
+     - Wall time
    * - run0
      - 2c7857f
      - placement (stopped)
@@ -32,6 +33,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - not reached
      - 0.19 when stopped
      - not routed
+     - not recorded
    * - run1
      - ca19e55
      - placement
@@ -43,6 +45,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.41 (flow SDC, fast)
      - not routed
      - not routed
+     - not recorded
    * - run2
      - ca19e55
      - synthesis (Booth trial)
@@ -54,7 +57,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - not reached
      - not routed
      - not routed
-
+     - not recorded
    * - run3
      - a1ed69e
      - placement
@@ -66,7 +69,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.42 (flow SDC, fast)
      - not routed
      - not routed
-
+     - not recorded
    * - run4
      - 64b7baf
      - clock tree; global routing stopped
@@ -78,6 +81,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.29 (flow SDC, fast)
      - stopped after 11 min in timing-driven routing
      - not routed
+     - not recorded
    * - run5
      - trial RTL, every prefix adder kept
      - clock tree; global routing stopped
@@ -89,6 +93,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.50 (flow SDC, fast)
      - stopped after 25 min with 0.65 and 0.5 held back
      - not routed
+     - not recorded
    * - run6
      - 20cad38
      - final views; GDS missed Metal2 and Metal3 density
@@ -100,6 +105,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.84 extracted (flow SDC)
      - 0
      - 0 routing violations; 3 antenna nets
+     - not recorded
    * - run6e
      - 20cad38
      - run6's routes through the repair stage, final views and GDS with fill
@@ -111,6 +117,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.04 extracted
      - 0
      - 0 routing violations; 6 antenna nets
+     - not recorded
    * - run7
      - 20cad38
      - detailed routing (finished with no violation; stopped in its first
@@ -123,6 +130,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.73 after global routing
      - 0
      - 0 routing violations; 126 antenna nets
+     - not recorded
    * - run8
      - 20cad38
      - run7's routes through the repair stage, final views and GDS with fill;
@@ -136,10 +144,25 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.22 extracted and sign-off
      - 0
      - 0 routing violations; 7 antenna nets; sign-off DRC and LVS pass
+     - not recorded
+   * - run9
+     - 20cad38
+     - detailed routing (in its optimization iterations when recorded)
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -0.03 placed, -0.32 after the tree and setup repair, -0.71 after global
+       routing
+     - -0.08 placed, -0.57 after the tree, -113.9 after global routing
+     - -0.38 after global routing (flow SDC)
+     - 0
+     - routing not finished
+     - synthesis 1.5 min, placement 8.5 min, clock trees 22.7 min, global
+       routing 11 min, detailed routing over 2 h
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
-``run6_first_full_pass.rst``, ``run6e_repair_and_signoff.rst`` and
-``run8_signoff.rst``. The pictures ``run3_placed.png``,
+``run6_first_full_pass.rst``, ``run6e_repair_and_signoff.rst``,
+``run8_signoff.rst`` and ``run9_clock_gates.rst``. The pictures ``run3_placed.png``,
 ``run6_global_routed.png`` and ``run8_final.png`` show run3's placed, run6's
 globally routed and run8's final database.
