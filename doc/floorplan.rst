@@ -587,65 +587,9 @@ Roskilde-NSC pad map.
 Power grid
 ==========
 
-A core ring of TopMetal1 (vertical sides) and TopMetal2 (horizontal sides),
-20 um wide, is fed only by the 12 core supply pads. Over logic, TopMetal1
-straps run vertically and TopMetal2 straps horizontally, and Metal1 rails
-(0.44 um) join them through via stacks. Over the SRAMs, Metal5 straps cross
-the macros' upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
-join the TopMetal1 straps above. Nothing of the grid below TopMetal2 enters
-the reserved corner.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 36
-
-   * - Layer
-     - Width (um)
-     - Pitch a net (um)
-     - Share of the layer
-   * - TopMetal1 straps
-     - 6.0
-     - 50
-     - 24%
-   * - TopMetal2 straps
-     - 6.0
-     - 50
-     - 24%
-   * - Metal5 straps over SRAMs
-     - 3.0
-     - 24
-     - 25%, so three quarters of the Metal5 tracks stay free for pin escapes
-   * - Metal1 rails
-     - 0.44
-     - 7.56
-     - every row
-   * - ring, TopMetal1 and TopMetal2
-     - 20.0
-     -
-     -
-
-The straps are sized for a load of 1.25 times the burst power. Burst power is
-estimated at 0.2 to 0.3 W, so the load is 0.375 W, or 0.31 A in each of VDD
-and VSS at 1.2 V. The drop limit is 2% of 1.2 V (24 mV) at that load, which is
-1.6% at burst power.
-
-Each of the six pads of a rail carries about 52 mA. At 70% of the technology
-LEF's DC limits a TopMetal1 strap carries 10.5 mA/um (63 mA at 6 um), a
-TopMetal2 strap 11.2 mA/um (67 mA), a 20 um ring side over 200 mA and a 3 um
-Metal5 strap 4.2 mA, so a single strap can take a whole pad's current. The
-state bank, the smallest macro at 118.8 um, is crossed by at least four Metal5
-straps of each net, 16.8 mA at that limit.
-
-The two top layers at a 6 um strap every 50 um form a mesh of about 0.175 ohm
-a square (TopMetal1, 0.021 ohm a square) by 0.121 ohm a square (TopMetal2,
-0.0145 ohm a square). A plate fed all round its edge with an evenly spread
-load drops by about I x R / (4 pi), 3.6 mV here. Feeding it only at the pads,
-and the long leg of the L round the reserved corner, raise that about
-threefold, to about 11 mV, which is an estimate within the 19.2 mV limit at
-burst power. The sign-off IR analysis measures the real drop from the pads.
-
-TopMetal1 and TopMetal2 may fill to 70% after metal fill. The straps take 24%
-of each layer away from the ring, which leaves room for fill.
+The core ring, the TopMetal1 and TopMetal2 straps, the Metal1 row rails and the
+Metal5 straps over the SRAMs, with their sizing, are described in Roskilde-NSC
+power grid. Nothing of the grid below TopMetal2 enters the reserved corner.
 
 Checks
 ======

@@ -21,7 +21,11 @@ Roskilde-NSC is a 1,024-neuron spiking network simulator on IHP SG13G2 at
      - number formats, neuron equations, exponential table, interpolation and
        the parameter map
    * - ``floorplan.rst``
-     - floorplan, pad map, power grid sizing
+     - floorplan, pad map
+   * - `power.rst <power.rst>`_
+     - user guide for the power grid: ring, straps, rails and the SRAM grid with
+       their sizing, top-metal density with fill, the burst load, drop and
+       electromigration results and the reports of the next sign-off run
    * - `pad_map.rst <pad_map.rst>`_
      - the board's pad map: pad numbers, bond pad positions and opening, pitch,
        supplies, drive and load, use in test mode and the held sites

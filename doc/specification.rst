@@ -911,7 +911,7 @@ shared evenly by the six pads of each rail. The static IR drop must stay under
 power itself. The current density must stay under 70% of the technology LEF's
 DC limits in each strap, via and pad connection, and the TopMetal straps must
 pass the maximum density of 70% with fill. Strap widths and pitches are derived
-in ``doc/floorplan.rst``.
+in Roskilde-NSC power grid.
 
 
 Timing budgets
@@ -1039,5 +1039,5 @@ Sizes at a glance
      - 3.39 x 2.72 mm
      - height at least 2.64 mm
    * - static IR drop at 1.25 x burst power
-     - grid sized in ``doc/floorplan.rst``
+     - grid sized in Roskilde-NSC power grid
      - 24 mV a rail

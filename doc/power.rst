@@ -1,0 +1,472 @@
+=======================
+Roskilde-NSC power grid
+=======================
+
+Roskilde-NSC has one core supply, VDD and VSS at 1.2 V, fed from 12 pads: six
+core VDD and six core VSS pads spread over the four sides of the ring (see the
+pad table of Roskilde-NSC floorplan). The grid stage (``flow/pdn.tcl``) draws
+the whole grid on the scan netlist's floorplan, before placement, and checks
+two things before it writes ``4_pdn.odb``: that no supply shape below
+TopMetal2 lies in the reserved corner, and that no Metal1 row rail reaches
+outside the core. Either fails the stage.
+
+Grid as built
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 22 28
+
+   * - Part
+     - Width (um)
+     - Pitch a net (um)
+     - Place
+     - Share of the layer
+   * - core ring, TopMetal1 (vertical sides) and TopMetal2 (horizontal sides)
+     - 15.0, two bands 4 um apart
+     - one band a net
+     - from 1 to 35 um outside the core, 5 um clear of the pad cells
+     -
+   * - TopMetal1 straps, vertical
+     - 6.0
+     - 50
+     - VDD centred 10 um from the core's west edge, VSS 25 um after each VDD
+     - 24% (12 of every 50 um)
+   * - TopMetal2 straps, horizontal
+     - 6.0
+     - 50
+     - VDD centred 10 um above the core's south edge, VSS 25 um above each VDD
+     - 24%
+   * - Metal1 row rails
+     - 0.44
+     - 7.56 (one rail a row, nets alternating)
+     - every row, ending at the core edge
+     -
+   * - Metal5 straps over each SRAM, horizontal
+     - 3.0
+     - 24
+     - VDD and VSS alternating every 12 um, over the macro and its 2 um halo
+     - 25% over the macros (6 of every 24 um)
+
+The straps run to the ring (``-extend_to_core_ring``) and the ring is joined to
+the pads' supply pins (``-connect_to_pads``). VDD has the inner band of the ring
+and VSS the outer one. The ring is 15 um wide, under the kit's 30 um limit for a
+top-metal line without slits (Slt.c.TM1 and Slt.c.TM2), and it stays clear of
+the pad cells. At 20 um wide it ran 8 um into the signal pads, and a via stack
+from it to a row rail met a pad's own supply metal on Metal3 (the VDD to VSS
+short of run6e).
+
+The layers are joined at every crossing of two shapes of the same net:
+
+- a via stack from each Metal1 rail up to TopMetal1 (Via1 to Via4 and TopVia1)
+  wherever the rail passes under a TopMetal1 strap of its net, so every rail is
+  fed every 50 um;
+- TopVia2 arrays wherever a TopMetal1 strap crosses a TopMetal2 strap;
+- over each macro, Via4 arrays from the macro's upright Metal4 supply pins
+  (``VDD!``, ``VDDARRAY!`` and ``VSS!``) to the Metal5 straps, and TopVia1 arrays
+  from the Metal5 straps to the TopMetal1 straps above them.
+
+No supply shape below TopMetal2 enters the reserved corner, so the TopMetal1
+straps stop at its edge and the TopMetal2 straps cross it.
+
+run9's grid database (``4_pdn.odb`` of the committed flow) holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Shapes
+     - VDD
+     - VSS
+   * - TopMetal1 straps
+     - 67
+     - 66
+   * - via stacks from Metal1 to TopMetal1
+     - 10,562
+     - 10,582
+   * - TopVia2 arrays between TopMetal1 and TopMetal2
+     - 3,296
+     - 3,124
+   * - Metal5 strap pieces over the 12 macros
+     - 140
+     - 140
+
+In the same database the VDD straps on TopMetal2 north of the reserved
+corner's south edge (y = 1,618 um and up) are 8.33 um wide and run from the VDD
+band on the west to x = 3,774 um, into the east row's filler cells beside the
+corner, the width of the generator's other VDD pad connections. The script
+asks for 6 um straps that end at the ring, and why the generator drew these has
+not been traced. There they take 28.7% of TopMetal2 in place of 24%.
+
+Row rails end at the core edge
+------------------------------
+
+The row rails do not join the core ring. In run8 they did, and each rail then
+formed a Metal1 path in parallel with the TopMetal2 straps that carry the
+ring's current into the core. The rail segment between the ring and the first
+VSS strap carried its share of that current, so 94 VSS rail segments at the
+west core edge reached up to 94.7% of the DC limit at 1.25 times the burst
+load, against 70% allowed (worst at (337.62, 1685.88) um, where the rows start
+at x = 360 um). Ended at the core edge, a rail carries only the current of its
+own cells, which the via stacks take up to the straps. The grid stage counts
+the Metal1 rail shapes outside the core and fails on any. On the old grid it
+counted 255, and on run9's none.
+
+Sizing
+======
+
+Load
+----
+
+The straps are sized for 1.25 times the burst power. The burst power was
+estimated at 0.2 to 0.3 W, so the design load is 0.375 W, or 0.31 A in each of
+VDD and VSS at 1.2 V. Shared by the six pads of a rail, that is 52 mA a pad.
+The static drop must stay within 2% of 1.2 V (24 mV) at that load, which is
+1.6% (19.2 mV) at burst power, the limit that the sign-off drop analysis
+applies (``ir_drop_pct``). The current density must stay under 70% of the DC
+limits of the technology LEF in every strap, via and pad connection.
+
+Current limits
+--------------
+
+The DC limits and sheet resistances are those of the kit's technology LEF. The
+electromigration check reads the limits from the platform's copy, which states
+the same values, and applies a via layer's limit to each cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 18 28
+
+   * - Layer
+     - Thickness (um)
+     - Sheet (ohm/sq)
+     - DC limit
+     - At 70%, in the grid's width
+   * - Metal1
+     - 0.40
+     - 0.135
+     - 1 mA/um
+     - 0.31 mA in a 0.44 um rail
+   * - Metal5
+     - 0.45
+     - 0.103
+     - 2 mA/um
+     - 4.2 mA in a 3 um strap
+   * - TopMetal1
+     - 2.0
+     - 0.021
+     - 15 mA/um
+     - 63 mA in a strap, 158 mA in a ring band
+   * - TopMetal2
+     - 3.0
+     - 0.0145
+     - 16 mA/um
+     - 67 mA in a strap, 168 mA in a ring band
+   * - Via1 to Via4
+     -
+     -
+     - 0.4 mA a cut
+     -
+   * - TopVia1
+     -
+     -
+     - 1.4 mA a cut
+     -
+   * - TopVia2
+     -
+     -
+     - 10 mA a cut
+     -
+
+A single strap of either top layer can therefore take a whole pad's 52 mA, and
+a ring band the current of three pads. The smallest macro, the state bank at
+118.8 um, lies under at least four Metal5 straps of each net, 16.8 mA at 70%.
+
+Drop
+----
+
+A 6 um strap every 50 um makes each top layer a mesh of 50/6 times its sheet
+resistance: 0.175 ohm/sq for TopMetal1 and 0.121 ohm/sq for TopMetal2. A plate
+fed all round its edge under an evenly spread load drops by about
+I x R / (4 pi), with R the geometric mean of the two (0.145 ohm/sq), which gives 3.6 mV
+at 0.31 A. Feeding the plate at 12 pads only, and the long way round the
+reserved corner, raise that about threefold, to about 11 mV, within the
+19.2 mV limit at burst power. This is the estimate the widths were chosen on.
+The sign-off drop analysis measures the drop from the pads.
+
+SRAM grid and pin escapes
+-------------------------
+
+The macros' supply pins are upright Metal4 stripes. The Metal5 straps cross
+them, so that every pin has a via array at each crossing, and carry the current
+up to the TopMetal1 straps. Signals are routed up to Metal5, the straps' own
+layer, so the Metal5 straps are kept to 3 um on a 24 um pitch for each net.
+They take a quarter of the Metal5 tracks over a macro and leave three quarters
+for the pin escapes.
+
+Density of the top metals
+=========================
+
+Chemical-mechanical polishing removes material at a rate that depends on the
+local pattern density, and a layer of uneven density is over-polished where
+it is sparse (dishing and erosion), as Why Chemical-Mechanical Polishing Needs
+Metal Fill explains in its sections Chemical-Mechanical Planarization and
+Dummy Metal Fill. Floating fill raises the density of the sparse areas, and a
+maximum density bounds the dense ones. Modeling of Pattern Dependencies in
+Abrasive-Free Copper Chemical Mechanical Polishing Processes shows the dense
+side of the problem (section Intrinsic Stage 3: Overpolishing, and section
+Experimental Data versus Modeling Fit): dishing grows with line width and with
+the metal density, and the density that matters is averaged over a
+planarization length of the order of 500 um. That paper models a copper
+process, and it is used here only for the trend.
+
+The kit's density deck judges the top metals over the whole chip and not in
+windows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layers
+     - Global density (rule)
+     - In any 800 x 800 um area (rule)
+   * - TopMetal1
+     - 25% to 70% (TM1.c, TM1.d)
+     - not judged
+   * - TopMetal2
+     - 25% to 70% (TM2.c, TM2.d)
+     - not judged
+   * - Metal1 to Metal5
+     - 35% to 60% (M1.j, M1.k, Mn.j, Mn.k)
+     - 25% to 75% with fill (MFil.h, MFil.k)
+
+Drawn metal and fill count together, less any slits. The kit's top-metal fill
+rules ask for fill shapes at least 5 um wide and 3 um apart, and 4.9 um from
+TRANS (TM1Fil.a, b and d, and the same for TM2Fil).
+
+The GDS stage fills every layer over the whole die inside the seal ring,
+except over the pad cells, macros and other hard cells that draw on that
+layer. Its top-metal fill is
+5 um squares on an 8 um pitch, kept 3 um from the design's metal, so over any
+area much larger than the pitch it covers at most 25/64, or 39%. Inside the
+core the straps take 24% of each top layer, and the fill can add at most 39% of
+the remaining 76%, so drawn metal and fill together stay at or below about 54%
+there, well under the 70% limit. The share of the north VDD straps drawn
+8.33 um wide raises that bound by under 3 points. In run9's grid database the
+grid's own top metal, ring included, takes about 14% of the die on TopMetal1
+and 20% on TopMetal2. The dense parts of the die are the ring bands and the
+pad cells with their bond pads, which take no fill, and they are averaged with
+the core because the rule is global. The GDS stage measures the global density
+of each layer against these limits. run8's GDS with fill met every limit in
+the GDS stage and in the sign-off DRC density check (so9), and the same GDS
+without fill missed 172 of them. run9's GDS has not been made.
+
+Burst workload
+==============
+
+The sign-off power check runs the testbench's population burst run on the
+final netlist with extracted parasitics, over the busy window that the bench
+reports (``burst_start_ns`` to ``burst_end_ns``), and the drop analysis takes
+that power. In run8's sign-off run the window ran from 322,420 ns to
+381,840 ns, 59.42 us or the 5,942 cycles of the burst step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Corner
+     - Burst power
+     - Source
+   * - typical, 1.2 V, 25 C
+     - 103.0 mW
+     - sign-off power check on run8 (so10)
+   * - slow, 1.08 V, 125 C
+     - not computed
+     - the power check runs at the typical corner alone
+   * - fast, 1.32 V, -40 C
+     - not computed
+     - the power check runs at the typical corner alone
+
+At 1.25 times 103.0 mW a rail carries at most 107 mA, less the pads' own
+current, which the drop analysis leaves out. That is about a third of the
+0.31 A the grid was sized for.
+
+Measured results
+================
+
+The committed flow (run9) has not yet been measured by the sign-off drop
+analysis or by the electromigration check, because neither has a routed
+database of run9 to read. Every figure below is of run8 or earlier, on the grid
+whose row rails joined the ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Figure
+     - Result
+     - Run
+   * - static drop at burst power, pads as sources
+     - within 1.6% on VDD and VSS (the run record gives no value)
+     - run8 (so9, so10)
+   * - every strap joined, every supply pin on the grid
+     - pass
+     - run8 (so9, so10)
+   * - Metal1 rail segments at 1.25 times burst
+     - 94 VSS segments at or over 70% of the DC limit, worst 94.7%
+     - run8, electromigration on so9's current files
+   * - vias and straps at 1.25 times burst
+     - every one under 15%
+     - run8, electromigration on so9's current files
+   * - share of each rail's current through the bond pads in that check
+     - 41%
+     - run8, electromigration on so9's current files
+   * - Metal1 rail segments, earlier ring outside the pads
+     - two at 73.7%, vias under 4%, straps under 23% (TopMetal1 22.3%)
+     - run6, electromigration on its sign-off run's current files
+
+The bond pads carry only part of each rail's current in the electromigration
+check because the drop analysis feeds the grid at the supply pins' Metal5
+shapes, so a pad connection is judged with that share and not with the whole
+current of its pad.
+
+From the next sign-off run
+==========================
+
+The tables and the picture of this section are filled from the next sign-off
+run on run9 or a later run of the committed flow. Until then they hold no
+figure.
+
+Core supply pads
+----------------
+
+From the electromigration check's summary of the largest current in each core
+supply pad and its bond pad, at 1.25 times burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 20 20 20
+
+   * - Pad
+     - Net
+     - Current (mA)
+     - Layer
+     - Share of the DC limit
+   * - ``u_pad_vdd_west0``
+     - VDD
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vdd_west1``
+     - VDD
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vdd_south0``
+     - VDD
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vdd_north0``
+     - VDD
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vdd_north1``
+     - VDD
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vdd_east0``
+     - VDD
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vss_west0``
+     - VSS
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vss_south0``
+     - VSS
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vss_south1``
+     - VSS
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vss_north0``
+     - VSS
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vss_east0``
+     - VSS
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - ``u_pad_vss_east1``
+     - VSS
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+
+Worst item of each layer
+------------------------
+
+From the electromigration check's table of the worst item of each layer, and
+its lists of the worst straps, vias and pad connections, at 1.25 times burst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Layer
+     - Worst strap or rail
+     - Worst via
+     - Worst pad connection
+   * - Metal1
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - Metal2 to Metal4
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - Metal5
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - TopMetal1
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+   * - TopMetal2
+     - next sign-off run
+     - next sign-off run
+     - next sign-off run
+
+Drop map
+--------
+
+A picture of the static drop of VDD and VSS over the die, drawn from the
+sign-off drop analysis' voltage files, will be added from the next sign-off
+run, together with the worst drop of each net.
+
+Running the reports
+===================
+
+The sign-off run (``make signoff``, or ``signoff run signoff/roskilde_nsc.toml``
+on a finished build) writes the power and drop figures to its report and the
+current and voltage of every grid segment to ``build/signoff/roskilde_nsc/ir``
+(``VDD.current.csv``, ``VDD.voltage.csv`` and the same for VSS). You then run
+``make electromigration``, which reads those current files with the final
+database, multiplies each current by 1.25 and judges it against 70% of the DC
+limit of its layer. It fails unless the drop analysis' load is the burst
+window, and it prints, for each layer, the worst items with their place, the
+largest current of each core supply pad and its bond pad, and a table of the
+worst item of each layer. A standard cell's own pin metal is listed and not
+judged, because it carries that cell's current alone. Its self-test raises the
+currents in a copy of the files and expects the check to fail.

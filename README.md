@@ -189,5 +189,5 @@ count (4, and 14 for detailed routing and the repair stage), so a run repeats ex
 | `flow/` | synthesis settings and the project's floorplan, scan, grid, placement, clock, routing, final, GDS and hand-off view stages |
 | `scripts/` | the floorplan check, clock skew, electromigration, netlist simulations, the area by unit, the layout picture and the pad map |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, numerics, floorplan, pad map, design review and the integration guide |
+| `doc/` | specification, interface, numerics, floorplan, power grid, pad map, design review and the integration guide |
 | `runs/` | the runs table, run records and the burn-down plan |
