@@ -10,6 +10,9 @@ run when the commit that adds it was made: every stage through global routing,
 and detailed routing in its optimization iterations. The repair, final views,
 GDS and sign-off had not run, so no sign-off figure here is of run9.
 
+``run9_global_routed.png`` shows run9's globally routed database (macros,
+grid, pads and the reserved corner; global routes are not drawn).
+
 Changes against run8
 --------------------
 

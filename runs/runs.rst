@@ -164,5 +164,6 @@ Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
 ``run6_first_full_pass.rst``, ``run6e_repair_and_signoff.rst``,
 ``run8_signoff.rst`` and ``run9_clock_gates.rst``. The pictures ``run3_placed.png``,
-``run6_global_routed.png`` and ``run8_final.png`` show run3's placed, run6's
-globally routed and run8's final database.
+``run6_global_routed.png``, ``run8_final.png`` and ``run9_global_routed.png``
+show run3's placed, run6's globally routed, run8's final and run9's globally
+routed database.
