@@ -190,11 +190,14 @@ if {$largest_after > $group_size} {
 }
 
 # Build the trees
-# The Liberty fanout limit of 8 holds on the clock too, so leaf clusters stay at 8.
+# The Liberty fanout limit of 8 holds on the clock too, so leaf clusters stay at 8. Each gate's subtree gets a
+# root of its own, so with 16x roots and leaves the tree took 6,767 sg13g2_buf_16 cells (0.307 mm2) in run9;
+# 8x roots and 4x cluster buffers halve that area with the same spread of arrivals.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 300 -repair_clock_nets \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_8 \
+    -sink_clustering_buffer sg13g2_buf_4
 
 # Tell whether a net lies on the core clock's own tree, above any clock gate
 proc on_root_tree {net root_net} {

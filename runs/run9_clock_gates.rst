@@ -120,9 +120,38 @@ Area. The tree added 6,767 buffers, every one an ``sg13g2_buf_16``
 (0.307 mm2), and the gate copies 0.048 mm2. From placement (1.832 mm2, 46.0% of
 the free area) the cells grew to 2.232 mm2 after global routing, 56.0%, so the
 final database will stand above the 52 +/- 2% band. The tree builder drives
-each gate's small subtree with a 16x root and 16x leaves; a smaller
-``-sink_clustering_buffer`` and root buffer for the gated nets is the next
-step.
+each gate's small subtree with a 16x root and 16x leaves.
+
+A trial of the clock stage on run9's placement with 8x roots and 4x cluster
+buffers (``-root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4``,
+everything else as run9) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run9
+     - trial
+   * - clock buffers, count and area
+     - 6,767, 0.307 mm2
+     - 6,842, 0.161 mm2
+   * - setup WNS / TNS after the tree's repair (ns)
+     - -0.95 / -20.3
+     - -0.51 / -12.3
+   * - hold WNS after the tree's repair (ns)
+     - -0.29
+     - -0.25
+   * - ``clk`` arrivals, min / median / max, slow (ns)
+     - 2.63 / 3.73 / 4.91
+     - 2.51 / 3.73 / 4.92
+
+The clock stage of the commit after this record uses those buffers; run9 did
+not. The late end is unchanged in the trial, and its cause is the same in
+both: the path to lane 2's fetch entry 1 runs through
+``clkbuf_7_110_0_clk_root`` at (2,245, 1,448) um into the leaf at (2,263,
+2,684) um, 1,236 um of wire at one level, and that leaf serves gate copies up
+to 570 um away, beyond the 60 um cluster diameter. The tree builder's buffer
+distance of 300 um is not held there.
 
 Timing
 ------
