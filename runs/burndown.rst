@@ -175,15 +175,17 @@ sign-off had not run when it was recorded. By class:
   the median before balancing, against 1.3 ns on run8's worst path, and every
   SRAM pin is within 300 ps on the placement estimate. Register pairs in lane
   2 are still 1,265 ps apart, behind one leaf buffer 1,236 um from its driver,
-  and insertion reaches 4.91 ns against the bound of 4.35 ns. Next steps: cap
-  the tree's wire between levels (the builder's buffer distance of 300 um is
-  not held at the leaves), and build the gated subtrees with smaller buffers.
+  and insertion reaches 4.91 ns against the bound of 4.35 ns. Next step: cap
+  the tree's wire between levels, since the builder's buffer distance of
+  300 um is not held at the leaf that feeds lane 2's fetch entry 1 (1,236 um),
+  for example by buffering the long leaf nets after the tree and before the
+  balance step.
 - Setup. -0.71 ns after global routing against run8's -1.17 ns. Next step:
   read the extracted paths after the repair rounds.
 - Utilization. 56.0% after global routing; the tree's 6,767
-  ``sg13g2_buf_16`` cells (0.307 mm2) are most of the growth. Next step: a
-  smaller leaf and root buffer for the gated subtrees, which keeps the outline
-  within the die area goal.
+  ``sg13g2_buf_16`` cells (0.307 mm2) are most of the growth. The clock stage
+  now uses 8x roots and 4x cluster buffers, which took the tree to 0.161 mm2
+  in a trial on run9's placement, about 3.7 points of utilization less.
 - Electrical. ``test_mode`` drove the test multiplexers' selects with 7.3 ns
   edges, because repair skips a net under case analysis; the repair stage now
   lifts the case for slew and load repair.

@@ -28,8 +28,10 @@ registers, puts the forwarded clock on one leaf with `out_step` and
 at the core edge, sizes the outline from run8's measured growth (die 4,054 x
 3,217 um), and repairs the routed database inside the routing session, routing
 only the nets it changes. Its setup after global routing is -0.71 ns against
-run8's -1.17 ns. None of its sign-off figures exists yet, so the rows below
-marked run8 are of the earlier flow. `runs/burndown.rst` gives the next step
+run8's -1.17 ns. Since run9, the clock stage uses 8x roots and 4x cluster
+buffers in place of 16x ones (commit c0fe416), tried on run9's placement
+through the clock stage only. None of run9's sign-off figures exists yet, so
+the rows below marked run8 are of the earlier flow. `runs/burndown.rst` gives the next step
 for each open class.
 
 ## Targets and measured results
