@@ -166,8 +166,9 @@ After run9
 
 run9 (``run9_clock_gates.rst``) cloned each clock gate per cluster of its
 registers, enlarged the outline from run8's measured growth and ended the row
-rails at the core edge. It reached detailed routing; the repair rounds, GDS and
-sign-off had not run when it was recorded. By class:
+rails at the core edge. It was stopped in detailed routing with 482
+violations after 3 h 15 min; the repair rounds, GDS and sign-off did not run.
+By class:
 
 - Size: closed. The size check passes at 93,678 of the corrected 188,000
   cells.
@@ -192,5 +193,12 @@ sign-off had not run when it was recorded. By class:
 - Electromigration. The rails no longer join the ring, which removes the
   parallel path that loaded run8's west rail ends; to be measured on the next
   sign-off run.
-- Run time. Detailed routing is the longest stage, over 2 h with slow
-  convergence on Metal2 pin access, against 1 h 46 min on run6.
+- Run time. Detailed routing is the longest stage: run9's had not converged
+  after 3 h 15 min (482 violations, mostly Metal2 shorts and spacing at pin
+  access), against 1 h 46 min in all on run6. The clock gate copies and the
+  tree's buffers add about 8,300 cells beside the registers, a likely cause
+  that the router's violation map, not yet read, must confirm. Next steps:
+  read that map, try the global-route adjustments of 0.65 on Metal2
+  and 0.5 on Metal3 that shorten detailed routing on this kit (run6's
+  overflow with them came before the larger outline), and start routing
+  early in a session.

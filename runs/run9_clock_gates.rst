@@ -5,10 +5,11 @@ run9: clock gates cloned by register cluster, a larger outline
 run9 is the RTL of commit 20cad38 through the flow of commit 376c10b, with the
 repair stage of commit 2adab4d, built from an empty build folder. It tries the
 clock-structure fix that run8's reports pointed to, the grid and outline
-changes, and the repair inside the routing session. This record gives what had
-run when the commit that adds it was made: every stage through global routing,
-and detailed routing in its optimization iterations. The repair, final views,
-GDS and sign-off had not run, so no sign-off figure here is of run9.
+changes, and the repair inside the routing session. It ran every stage through
+global routing, and detailed routing was stopped after its twelfth
+optimization iteration, 3 h 15 min in, with 482 violations left, because its
+repair rounds, the GDS and the sign-off run could not have finished in the
+time that remained. No sign-off figure here is of run9.
 
 ``run9_global_routed.png`` shows run9's globally routed database (macros,
 grid, pads and the reserved corner; global routes are not drawn).
@@ -62,7 +63,7 @@ the log existed and its own log gives 90 s.
    * - global routing and its repairs
      - 11 min
    * - detailed routing
-     - over 2 h, still in its optimization iterations when this was written
+     - 3 h 15 min when stopped, in its thirteenth iteration
 
 Clock trees
 -----------
@@ -196,9 +197,12 @@ Detailed routing
 ----------------
 
 Violations after each iteration: 79,678, 36,958, 35,750, 4,632, 2,101, 1,429,
-1,110, 896, 721, 667. Iterations 0 to 2 took about 16 min each and the later
-ones about 8 min, mostly Metal2 shorts and spacing at pin access. run6's
-routing took 1 h 46 min in all.
+1,110, 896, 721, 667, 547, 482. Iterations 0 to 2 took about 16 min each and
+the later ones 8 to 13 min, mostly Metal2 shorts and spacing at pin access.
+run6's routing took 1 h 46 min in all. The stage was stopped there; nothing of
+its routes was saved, since the stage writes its database once the router
+ends. The repair rounds inside the routing session have therefore not run on
+any database yet.
 
 Electromigration
 ----------------
@@ -217,6 +221,6 @@ check yet, since that needs the sign-off run's current files.
 What did not run
 ----------------
 
-The repair rounds, final views, GDS, the sign-off run and every project check
-that reads the final database had not run on run9 when this record was
-committed.
+The rest of detailed routing, the repair rounds, final views, GDS, the hand-off
+views, the sign-off run and every project check that reads the final database
+did not run on run9.

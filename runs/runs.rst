@@ -147,7 +147,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - not recorded
    * - run9
      - 20cad38
-     - detailed routing (in its optimization iterations when recorded)
+     - detailed routing, stopped after 12 iterations with 482 violations
      - 93,678
      - 1.43
      - 4,054 x 3,217
@@ -156,9 +156,9 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.08 placed, -0.57 after the tree, -113.9 after global routing
      - -0.38 after global routing (flow SDC)
      - 0
-     - routing not finished
+     - 482 routing violations when stopped
      - synthesis 1.5 min, placement 8.5 min, clock trees 22.7 min, global
-       routing 11 min, detailed routing over 2 h
+       routing 11 min, detailed routing 3 h 15 min when stopped
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,

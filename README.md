@@ -19,8 +19,9 @@ more groups in every mode (`func`, `bist`, `shift`) at the slow, typical and
 fast corners, and left size, slack, electrical, clocks and antenna open (so10,
 1 h 25 min, figures in `runs/signoff.csv`, record in `runs/run8_signoff.rst`).
 
-The committed flow has changed since run8, and its run, run9, had not passed
-detailed routing when this was written (`runs/run9_clock_gates.rst`). run9 was
+The committed flow has changed since run8, and its run, run9, was stopped in
+detailed routing after 3 h 15 min with 482 violations left
+(`runs/run9_clock_gates.rst`). run9 was
 built from an empty folder with the flow of commit 376c10b and the repair
 stage of commit 2adab4d. It clones each clock gate per cluster of its
 registers, puts the forwarded clock on one leaf with `out_step` and
@@ -91,7 +92,8 @@ sign-off, and every project check ran on its final database.
 
 Open, with their figures in `signoff/pending`:
 - Every sign-off class on the committed flow, which has not reached sign-off
-  (run9 was in detailed routing when recorded).
+  (run9 was stopped in detailed routing). The repair rounds inside the routing
+  session have not run on any database.
 - Setup: run8 -1.45 ns after its repair stage; run9 -0.71 ns after global
   routing. Hold: run8 -0.22 ns and output hold at `out_step` -0.36 ns; run9's
   port leaf is meant to remove the latter and has not been timed extracted.
@@ -105,8 +107,9 @@ Open, with their figures in `signoff/pending`:
   ends the rails at the core edge and has not been measured.
 - Utilization: run9 at 56.0% after global routing against 52% +/- 2, from
   the tree's 6,767 `sg13g2_buf_16` cells.
-- Run time: run9's detailed routing took over 2 h, so `make signoff` from a
-  clean checkout does not yet fit five hours.
+- Run time: run9's detailed routing had not converged after 3 h 15 min
+  (Metal2 pin access), so `make signoff` from a clean checkout does not yet
+  fit five hours.
 
 ## RTL freeze
 
