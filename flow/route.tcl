@@ -9,7 +9,7 @@ file mkdir $build_dir/reports
 
 # Route in detail and save at once
 # Routing takes over an hour on this design, so the routes are written before anything that can fail.
-detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -drc_report_iter_step 3 -droute_end_iter 64 -verbose 1
 connect_supplies
 write_db $build_dir/8_route.odb
 

@@ -29,6 +29,12 @@ proc open_stage {database} {
     # Keep repair off pads, clock gates and cells that the kit bars
     set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+    # Leave a site beside every cell for pin access
+    # Every cell pin is on Metal1 and is reached by a via to Metal2 (the router found no planar access point). In
+    # run9, abutting cells' Metal2 stubs were the last violations of detailed routing: after 12 iterations, 432
+    # of 482 were Metal2 spacing and shorts, and each late iteration took longer than the one before.
+    set_placement_padding -global -left 1 -right 1
+
     read_sdc constraints/flow.sdc
     source $platform_dir/setRC.tcl
 }
