@@ -7,6 +7,13 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Hold back the same share of each layer as the global routing stage, so that the changed nets' guides leave room
+# for pin access as the first routes did.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
 # Take the ring's rail connections out of the signal pads
 # Vias up to TopMetal2 stay, since they join the ring to the pads' supply pins.
 set pads {}
@@ -83,6 +90,7 @@ proc report_repair {label report} {
     }
     close $stream
     puts "$label: $violations slew, load and fanout violations (report $report)"
+    return [expr {$violations > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
 }
 
 # Split clock buffers over the fanout limit
@@ -124,6 +132,36 @@ proc split_clock_buffers {} {
     puts "Clock buffers split: $split"
 }
 
+# Route in detail, unrouting the nets of pins that lost their access
+# On a routed database the router can stop with DRT-1231 at a pin of a net that the repair did not touch, whose
+# access a new or moved neighbour took. That net's wires are destroyed and the router runs again.
+proc route_in_detail {report} {
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+        if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
+            return
+        }
+        if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+            error $message
+        }
+        set split [string last "/" $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$split - 1}]]]]
+        }
+        if {$inst eq "NULL"} {
+            error "The router names pin $pin, whose cell is not in the database: $message"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "The router names pin $pin, whose net has no wires to take out: $message"
+        }
+        puts "Attempt $attempt: pin $pin has no access point, net [$net getName] unrouted"
+        odb::dbWire_destroy [$net getWire]
+    }
+    error "The router found pins without access after 6 attempts"
+}
+
 # Route the antennas that the new routes left
 proc repair_route_antennas {label} {
     global build_dir
@@ -136,7 +174,7 @@ proc repair_route_antennas {label} {
         detailed_placement
         filler_placement {sg13g2_fill_2 sg13g2_fill_1}
         connect_supplies
-        detailed_route -output_drc $build_dir/reports/${label}_drc_antenna_$pass.rpt -droute_end_iter 64 -verbose 1
+        route_in_detail $build_dir/reports/${label}_drc_antenna_$pass.rpt
     }
     check_antennas -report_file $build_dir/reports/${label}_antenna.rpt
 }
@@ -222,7 +260,7 @@ proc repair_round {round} {
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose
     connect_supplies
-    detailed_route -output_drc $build_dir/reports/8_eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1
+    route_in_detail $build_dir/reports/8_eco_${round}_drc.rpt
     repair_route_antennas 8_eco_$round
     connect_supplies
     if {![design_is_routed]} {
@@ -230,14 +268,18 @@ proc repair_round {round} {
     }
 }
 
-# Repair in two rounds
-# The second round repairs what the first round's new routes changed.
+# Repair in up to two rounds
+# The second round repairs what the first round's new routes changed, and runs only when they left a slew, load,
+# fanout, setup or hold miss, since each round routes the whole die again in detail.
 repair_round 1
 write_db $build_dir/8_eco.odb
-repair_round 2
-write_db $build_dir/8_eco.odb
-
-# Report the repaired routes
-extract_routes $build_dir/8_eco_after.spef
-report_repair "After repair" $build_dir/reports/8_eco_after_electrical.rpt
+extract_routes $build_dir/8_eco_1_after.spef
+if {[report_repair "After round 1" $build_dir/reports/8_eco_1_electrical_after.rpt]} {
+    repair_round 2
+    write_db $build_dir/8_eco.odb
+    extract_routes $build_dir/8_eco_after.spef
+    report_repair "After round 2" $build_dir/reports/8_eco_after_electrical.rpt
+} else {
+    puts "Round 1 left no miss: round 2 not run"
+}
 puts "Repaired routes written"

@@ -13,18 +13,8 @@ detailed_route -output_drc $build_dir/reports/8_route_drc.rpt -drc_report_iter_s
 connect_supplies
 write_db $build_dir/8_route.odb
 
-# Repair the antennas that the routes left
-# The rows are full of filler, so the filler comes out for the diodes and goes back after them.
-for {set round 1} {$round <= 2} {incr round} {
-    if {![check_antennas -report_file $build_dir/reports/8_antenna_$round.rpt]} break
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_placement
-    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-    connect_supplies
-    detailed_route -output_drc $build_dir/reports/8_route_drc_$round.rpt -droute_end_iter 64 -verbose 1
-    write_db $build_dir/8_route.odb
-}
+# Antennas are repaired in the repair rounds that follow, whose new routes can break the ratio again; a round of
+# its own here would cost another pass of the router over the whole die.
 check_antennas -report_file $build_dir/reports/8_antenna.rpt
 if {![design_is_routed]} {
     error "The design has unrouted nets"
