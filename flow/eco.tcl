@@ -1,11 +1,16 @@
 # Roskilde-NSC repair on the routed database
 
-# The routing stage sources this script once its detailed routes are written, so that the repair routes only
-# the nets it changes. In a session of its own the router cannot read back its wires into the off-track SRAM
-# and pad pins (DRT-1010), and the earlier repair stage therefore routed every signal net again, in about an
-# hour, on routes that it had not repaired.
+# A stage of its own, so that a repair can be run again on the routed database without routing it again. The
+# router cannot read back its own wires into off-track pins of ports, pads and SRAMs (DRT-1010), which stopped
+# run8's repair stage, so each round unroutes those nets before it routes in detail, and routes only them and
+# the nets that the repair changes.
+source flow/setup.tcl
+open_stage $build_dir/8_route.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+file mkdir $build_dir/reports
 
 # Hold back the same share of each layer as the global routing stage, so that the changed nets' guides leave room
 # for pin access as the first routes did.
@@ -141,6 +146,15 @@ proc route_in_detail {report} {
         if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
             return
         }
+        if {[regexp {non-orthogonal wire .* on net (\S+)} $message -> name]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+                error "The router names net $name, which has no wires to take out: $message"
+            }
+            puts "Attempt $attempt: net $name has a wire that the router cannot read, unrouted"
+            odb::dbWire_destroy [$net getWire]
+            continue
+        }
         if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
             error $message
         }
@@ -183,6 +197,14 @@ proc repair_route_antennas {label} {
 proc repair_round {round} {
     global build_dir
     set block [ord::get_db_block]
+
+    # Route every net globally, then read the extracted routes over the estimates
+    # Opened from a routed database, the global router holds no routes, and an incremental start left the repair's
+    # buffering without routes to build its trees from (RSZ-0075, then RSZ-0074 on the kit's small example). Nets
+    # that the repair changes are estimated from their new global routes; every other net keeps its extraction.
+    remove_fillers
+    global_route -congestion_iterations 50 -critical_nets_percentage 0
+    estimate_parasitics -global_routing
     extract_routes $build_dir/8_eco_${round}.spef
     report_repair "Round $round before repair" $build_dir/reports/8_eco_${round}_electrical_before.rpt
 
@@ -255,6 +277,26 @@ proc repair_round {round} {
     }
     puts "Round $round: [dict size $changed] nets changed, $unrouted of them unrouted"
     global_route -end_incremental -congestion_report_file $build_dir/reports/8_eco_${round}_congestion.rpt
+
+    # Unroute the nets of ports, pads and SRAMs
+    # The router cannot read back its own wires into these off-track pins (DRT-1010, non-orthogonal wire), so
+    # their nets are routed again.
+    set offtrack 0
+    foreach net [$block getNets] {
+        if {![routed_signal $net] || [$net getWire] eq "NULL"} continue
+        set found [expr {[llength [$net getBTerms]] > 0}]
+        foreach iterm [$net getITerms] {
+            if {![[[$iterm getInst] getMaster] isCore]} {
+                set found 1
+                break
+            }
+        }
+        if {$found} {
+            odb::dbWire_destroy [$net getWire]
+            incr offtrack
+        }
+    }
+    puts "Round $round: $offtrack nets of ports, pads and SRAMs unrouted"
 
     # Route the changed nets in detail
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}

@@ -20,6 +20,3 @@ if {![design_is_routed]} {
     error "The design has unrouted nets"
 }
 puts "Routes written"
-
-# Repair on the extracted routes in this session
-source flow/eco.tcl

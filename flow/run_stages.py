@@ -25,8 +25,8 @@ STAGES = {
     "place": {"inputs": ["4_pdn.odb", ROOT / "flow/place.tcl", *SETUP, *CONSTRAINTS], "output": "5_place.odb"},
     "cts": {"inputs": ["5_place.odb", ROOT / "flow/cts.tcl", *SETUP, *CONSTRAINTS], "output": "6_cts.odb"},
     "grt": {"inputs": ["6_cts.odb", ROOT / "flow/grt.tcl", *SETUP, *CONSTRAINTS], "output": "7_grt.odb"},
-    "route": {"inputs": ["7_grt.odb", ROOT / "flow/route.tcl", ROOT / "flow/eco.tcl", *SETUP, *CONSTRAINTS],
-              "output": "8_eco.odb"},
+    "route": {"inputs": ["7_grt.odb", ROOT / "flow/route.tcl", *SETUP, *CONSTRAINTS], "output": "8_route.odb"},
+    "eco": {"inputs": ["8_route.odb", ROOT / "flow/eco.tcl", *SETUP, *CONSTRAINTS], "output": "8_eco.odb"},
     "final": {"inputs": ["8_eco.odb", ROOT / "flow/final.tcl", *SETUP, *CONSTRAINTS], "output": "9_final.odb"},
     "gds": {"inputs": ["9_final.def", ROOT / "flow/gds.py"], "output": "roskilde_nsc.gds"},
 }
@@ -59,7 +59,7 @@ def run_synthesis(build, rtl, log):
 
 
 def run_openroad(stage, build, log):
-    threads = ROUTE_THREADS if stage == "route" else THREADS
+    threads = ROUTE_THREADS if stage in ("route", "eco") else THREADS
     command = ["openroad", "-no_init", "-threads", str(threads), "-exit", str(ROOT / f"flow/{stage}.tcl")]
     environment = dict(os.environ, BUILD_DIR=str(build))
     with open(log, "w") as stream:
