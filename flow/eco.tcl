@@ -1,11 +1,24 @@
 # Roskilde-NSC repair on the routed database
 
-# A stage of its own, so that a repair can be run again on the routed database without routing it again. The
-# router cannot read back its own wires into off-track pins of ports, pads and SRAMs (DRT-1010), which stopped
-# run8's repair stage, so each round unroutes those nets before it routes in detail, and routes only them and
-# the nets that the repair changes.
+# Two stages of their own, one a round (ECO_ROUND 1 or 2), so that a repair can be run again on the routed
+# database without routing it again. The router cannot read back its own wires into off-track pins of ports,
+# pads and SRAMs (DRT-1010), which stopped run8's repair stage, so each round unroutes those nets before it
+# routes in detail, and routes only them and the nets that the repair changes. Each round has a session of its
+# own: in a second round in the same session, the global router's routes of a net changed in the first round
+# missed one of its pins and the repair stopped (RSZ-0074 on the kit's small example).
 source flow/setup.tcl
-open_stage $build_dir/8_route.odb
+set round $::env(ECO_ROUND)
+set clean_mark $build_dir/8_eco_1.clean
+if {$round == 1} {
+    file delete $clean_mark
+}
+if {$round == 2 && [file exists $clean_mark]} {
+    # Round 1 left no miss: its database is the stage's result
+    file copy -force $build_dir/8_eco_1.odb $build_dir/8_eco.odb
+    puts "Round 1 left no miss: round 2 not run"
+    exit
+}
+open_stage [expr {$round == 1 ? "$build_dir/8_route.odb" : "$build_dir/8_eco_1.odb"}]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -48,12 +61,16 @@ puts "Supply vias taken out of signal pads: $removed"
 
 # Extract the routes
 # Repair works on the routes' own extraction, with the wire capacitance 12% higher at the slow corner and 12%
-# lower at the fast one, as sign-off extracts them.
-define_process_corner -ext_model_index 0 X
+# lower at the fast one, as sign-off extracts them. A snapshot of the database is extracted in a session of its
+# own, since extraction here reorders the wires that the router must read back.
 proc extract_routes {spef} {
-    global platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
+    global build_dir
+    set snapshot $build_dir/8_eco_snapshot.odb
+    write_db $snapshot
+    set ::env(EXTRACT_DB) $snapshot
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -threads 4 -exit flow/extract.tcl >@ stdout 2>@ stderr
+    file delete $snapshot
     foreach {corner scale} {slow 1.12 fast 0.88} {
         set corner_spef [file rootname $spef]_$corner.spef
         exec sed -e "s/^\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $corner_spef
@@ -137,43 +154,101 @@ proc split_clock_buffers {} {
     puts "Clock buffers split: $split"
 }
 
+# Note every routed net's guides
+# The detailed router clips a net's wires to its guides, so a net that keeps its wires must keep the guides that
+# it was routed in.
+proc save_guides {} {
+    set saved [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] eq "NULL"} continue
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set via [$guide getViaLayer]
+            lappend guides [list [$guide getLayer] $via [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set saved [$net getName] $guides
+    }
+    return $saved
+}
+
+# Give each net that still has its wires the guides that it was routed in
+proc restore_guides {saved} {
+    set block [ord::get_db_block]
+    set restored 0
+    dict for {name guides} $saved {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via x0 y0 x1 y1 congested jumper term
+            set rect [odb::new_Rect $x0 $y0 $x1 $y1]
+            set created [odb::dbGuide_create $net $layer $via $rect $congested]
+            odb::delete_Rect $rect
+            $created setIsJumper $jumper
+            $created setIsConnectedToTerm $term
+        }
+        incr restored
+    }
+    return $restored
+}
+
 # Route in detail, unrouting the nets of pins that lost their access
 # On a routed database the router can stop with DRT-1231 at a pin of a net that the repair did not touch, whose
 # access a new or moved neighbour took. That net's wires are destroyed and the router runs again.
 proc route_in_detail {report} {
     set block [ord::get_db_block]
     for {set attempt 1} {$attempt <= 6} {incr attempt} {
-        if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1} message]} {
+        # The error itself carries only its number, so the router's output is kept to find the pins and nets
+        set route [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]
+        if {![catch {tee -variable ::route_output $route} message]} {
             return
         }
-        if {[regexp {non-orthogonal wire .* on net (\S+)} $message -> name]} {
+        set output $::route_output
+        set nets {}
+        foreach {line name} [regexp -all -inline {non-orthogonal wire [^\n]* on net (\S+)} $output] {
             set net [$block findNet $name]
-            if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-                error "The router names net $name, which has no wires to take out: $message"
+            if {$net eq "NULL"} {
+                set net [$block findNet [string map {"\\" ""} $name]]
             }
-            puts "Attempt $attempt: net $name has a wire that the router cannot read, unrouted"
-            odb::dbWire_destroy [$net getWire]
-            continue
+            if {$net eq "NULL"} {
+                error "The router names net $name, which is not in the database ($message)"
+            }
+            dict set nets [$net getName] $net
         }
-        if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-            error $message
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+            set split [string last "/" $pin]
+            set name [string range $pin 0 [expr {$split - 1}]]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {"\\" ""} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "The router names pin $pin, whose cell is not in the database ($message)"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {$net eq "NULL"} {
+                error "The router names pin $pin, which has no net ($message)"
+            }
+            dict set nets [$net getName] $net
         }
-        set split [string last "/" $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {"\\" ""} [string range $pin 0 [expr {$split - 1}]]]]
+        if {[dict size $nets] == 0} {
+            error "Detailed routing stopped with $message"
         }
-        if {$inst eq "NULL"} {
-            error "The router names pin $pin, whose cell is not in the database: $message"
+        set unrouted 0
+        foreach net [dict values $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr unrouted
+            }
         }
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-            error "The router names pin $pin, whose net has no wires to take out: $message"
+        if {$unrouted == 0} {
+            error "Detailed routing stopped with $message on nets that have no wires to take out: [dict keys $nets]"
         }
-        puts "Attempt $attempt: pin $pin has no access point, net [$net getName] unrouted"
-        odb::dbWire_destroy [$net getWire]
+        puts "Attempt $attempt stopped with $message: $unrouted nets unrouted ([dict keys $nets])"
     }
-    error "The router found pins without access after 6 attempts"
+    error "Detailed routing still stopped after 6 attempts"
 }
 
 # Route the antennas that the new routes left
@@ -193,10 +268,27 @@ proc repair_route_antennas {label} {
     check_antennas -report_file $build_dir/reports/${label}_antenna.rpt
 }
 
+# Run one repair command, and report it when it stops on a tree that it cannot build
+proc repair_step {round label command} {
+    if {$::repair_stopped} {
+        puts "Round $round: $label not run, since an earlier repair stopped"
+        return
+    }
+    if {![catch {uplevel 1 $command} message]} {
+        return
+    }
+    if {$message ne "RSZ-0074"} {
+        error $message
+    }
+    puts "Round $round: $label stopped with $message, a global route that misses a pin"
+    set ::repair_stopped 1
+}
+
 # Repair one round on the extracted routes and route the changed nets
 proc repair_round {round} {
     global build_dir
     set block [ord::get_db_block]
+    set guides [save_guides]
 
     # Route every net globally, then read the extracted routes over the estimates
     # Opened from a routed database, the global router holds no routes, and an incremental start left the repair's
@@ -224,12 +316,17 @@ proc repair_round {round} {
     # Repair slew, load and fanout with a margin for the new routes, then setup, then hold
     # The flow holds test_mode low by case analysis, and repair skips a constant net, which left 6.3 ns edges on
     # the test multiplexers' selects. The case is lifted for this repair only.
+    # Buffering builds each net's tree from its global route, and can stop where that route misses a pin (RSZ-0074
+    # after EST-0026 on the kit's small example, in a second round, at pins of cells that the first round had
+    # moved). A repair that stops so is reported, and the round routes what was repaired before it: on that
+    # example the next repair command crashed after such a stop.
     global_route -start_incremental
+    set ::repair_stopped 0
     unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_step $round "Slew, load and fanout repair" {repair_design -slew_margin 10 -cap_margin 10 -verbose}
     set_case_analysis 0 [get_ports test_mode]
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -verbose
-    repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
+    repair_step $round "Setup repair" {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -verbose}
+    repair_step $round "Hold repair" {repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose}
     split_clock_buffers
     connect_supplies
 
@@ -276,7 +373,16 @@ proc repair_round {round} {
         }
     }
     puts "Round $round: [dict size $changed] nets changed, $unrouted of them unrouted"
-    global_route -end_incremental -congestion_report_file $build_dir/reports/8_eco_${round}_congestion.rpt
+    global_route -end_incremental
+
+    # Route every net globally again, for guides at the cells' new places
+    # Opened from a routed database, the incremental end did not route the changed nets again: on the kit's small
+    # example a net whose driver had moved kept its old guides, and the detailed router then left pins of such
+    # nets unconnected. Every net that keeps its wires gets back the guides that it was routed in, since on that
+    # example the router clipped such wires to their new guides and left their pins unconnected too.
+    global_route -congestion_iterations 50 -critical_nets_percentage 0 \
+        -congestion_report_file $build_dir/reports/8_eco_${round}_congestion.rpt
+    puts "Round $round: guides restored on [restore_guides $guides] nets that keep their wires"
 
     # Unroute the nets of ports, pads and SRAMs
     # The router cannot read back its own wires into these off-track pins (DRT-1010, non-orthogonal wire), so
@@ -310,18 +416,15 @@ proc repair_round {round} {
     }
 }
 
-# Repair in up to two rounds
+# Repair one round, write the database and tell the next round whether anything is left
 # The second round repairs what the first round's new routes changed, and runs only when they left a slew, load,
-# fanout, setup or hold miss, since each round routes the whole die again in detail.
-repair_round 1
-write_db $build_dir/8_eco.odb
-extract_routes $build_dir/8_eco_1_after.spef
-if {[report_repair "After round 1" $build_dir/reports/8_eco_1_electrical_after.rpt]} {
-    repair_round 2
-    write_db $build_dir/8_eco.odb
-    extract_routes $build_dir/8_eco_after.spef
-    report_repair "After round 2" $build_dir/reports/8_eco_after_electrical.rpt
-} else {
-    puts "Round 1 left no miss: round 2 not run"
+# fanout, setup or hold miss, since each round routes the changed nets and the die's first passes again.
+repair_round $round
+set result [expr {$round == 1 ? "$build_dir/8_eco_1.odb" : "$build_dir/8_eco.odb"}]
+write_db $result
+extract_routes $build_dir/8_eco_${round}_after.spef
+file delete $clean_mark
+if {![report_repair "After round $round" $build_dir/reports/8_eco_${round}_electrical_after.rpt] && $round == 1} {
+    close [open $clean_mark w]
 }
-puts "Repaired routes written"
+puts "Repaired routes written to $result"

@@ -26,7 +26,10 @@ STAGES = {
     "cts": {"inputs": ["5_place.odb", ROOT / "flow/cts.tcl", *SETUP, *CONSTRAINTS], "output": "6_cts.odb"},
     "grt": {"inputs": ["6_cts.odb", ROOT / "flow/grt.tcl", *SETUP, *CONSTRAINTS], "output": "7_grt.odb"},
     "route": {"inputs": ["7_grt.odb", ROOT / "flow/route.tcl", *SETUP, *CONSTRAINTS], "output": "8_route.odb"},
-    "eco": {"inputs": ["8_route.odb", ROOT / "flow/eco.tcl", *SETUP, *CONSTRAINTS], "output": "8_eco.odb"},
+    "eco1": {"inputs": ["8_route.odb", ROOT / "flow/eco.tcl", ROOT / "flow/extract.tcl", *SETUP, *CONSTRAINTS],
+             "output": "8_eco_1.odb", "script": "eco", "environment": {"ECO_ROUND": "1"}},
+    "eco": {"inputs": ["8_eco_1.odb", ROOT / "flow/eco.tcl", ROOT / "flow/extract.tcl", *SETUP, *CONSTRAINTS],
+            "output": "8_eco.odb", "environment": {"ECO_ROUND": "2"}},
     "final": {"inputs": ["8_eco.odb", ROOT / "flow/final.tcl", *SETUP, *CONSTRAINTS], "output": "9_final.odb"},
     "gds": {"inputs": ["9_final.def", ROOT / "flow/gds.py"], "output": "roskilde_nsc.gds"},
 }
@@ -59,9 +62,11 @@ def run_synthesis(build, rtl, log):
 
 
 def run_openroad(stage, build, log):
-    threads = ROUTE_THREADS if stage in ("route", "eco") else THREADS
-    command = ["openroad", "-no_init", "-threads", str(threads), "-exit", str(ROOT / f"flow/{stage}.tcl")]
-    environment = dict(os.environ, BUILD_DIR=str(build))
+    setting = STAGES[stage]
+    script = setting.get("script", stage)
+    threads = ROUTE_THREADS if script in ("route", "eco") else THREADS
+    command = ["openroad", "-no_init", "-threads", str(threads), "-exit", str(ROOT / f"flow/{script}.tcl")]
+    environment = dict(os.environ, BUILD_DIR=str(build), **setting.get("environment", {}))
     with open(log, "w") as stream:
         return subprocess.run(command, cwd=ROOT, env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
 
