@@ -104,6 +104,13 @@ gatesim-sweep:
 	    tests/gatesim/seed_sweep.sh build/signoff/roskilde_nsc/gatesim/final/obj/bench $$test 1 20 || exit 1; \
 	done
 
+# The repair stage's two rounds on the kit's small example, and the same at a 10 ns clock with nothing to repair, where
+# the check must fail
+.PHONY: eco-example
+eco-example:
+	tests/flow/eco_example.sh build/eco_example
+	! ECO_EXAMPLE_PERIOD=10 tests/flow/eco_example.sh build/eco_example_relaxed
+
 # The project's own checks after the sign-off run, each run even when another fails
 own-checks:
 	$(MAKE) -k reset-sim netlist-sims netlist-self-tests check-final clock-skew electromigration gds-self-test gatesim-sweep

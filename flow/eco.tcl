@@ -194,6 +194,87 @@ proc restore_guides {saved} {
     return $restored
 }
 
+# Give each group of a leaf buffer's far sinks a copy of the buffer of its own
+# The tree builder's leaf clusters can take sinks from far apart: in run10 after the tree, a 4x leaf buffer drove
+# the lane 1 clock gates beside it and the input port's clock multiplexer 1,300 um away, and another joined
+# lane 3's engine gates with lane 2's ring accumulator gates 900 um away. A copy of the leaf buffer, fed from its
+# input net, is placed at the centre of each group of sinks more than max_reach from it, and takes that group
+# over. On run10's tree (placement estimate) this moved 24 sinks to 17 copies and left setup and hold as they
+# were; taken to every level of the tree, it moved 771 sinks, undid the tree's balance and took setup from
+# -0.87 to -2.86 ns, so the tree's upper levels, whose long wires are its design, are left alone.
+proc split_far_clock_sinks {max_reach group_reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {$max_reach * $dbu}]
+    set group_span [expr {$group_reach * $dbu}]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    set copies 0
+    set moved 0
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {![regexp {^sg13g2_buf_} [$master getName]] || ![string match "clkbuf_leaf_*" [$inst getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL"} continue
+        lassign [$driver getAvgXY] ok dx dy
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] ok x y
+            if {abs($x - $dx) + abs($y - $dy) > $reach} {
+                lappend far [list $x $y $iterm]
+            }
+        }
+        # Group the far sinks greedily, each group within group_reach of its first sink
+        set index 0
+        while {[llength $far] > 0} {
+            lassign [lindex $far 0] x0 y0
+            set group {}
+            set rest {}
+            foreach sink $far {
+                lassign $sink x y
+                if {abs($x - $x0) + abs($y - $y0) <= $group_span} {
+                    lappend group $sink
+                } else {
+                    lappend rest $sink
+                }
+            }
+            set far $rest
+            set sx 0
+            set sy 0
+            foreach sink $group {
+                set sx [expr {$sx + [lindex $sink 0]}]
+                set sy [expr {$sy + [lindex $sink 1]}]
+            }
+            set cx [expr {int($sx / [llength $group])}]
+            set cy [expr {int($sy / [llength $group])}]
+            incr index
+            set copy [odb::dbInst_create $block $master "[$inst getName]_far$index"]
+            set copy_net [odb::dbNet_create $block "[$net getName]_far$index"]
+            $copy_net setSigType CLOCK
+            $copy setLocation $cx $cy
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $copy_net
+            foreach sink $group {
+                set iterm [lindex $sink 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+                incr moved
+            }
+            incr copies
+        }
+    }
+    puts "Far clock sinks: $moved sinks moved to $copies copies of their drivers"
+}
+
 # Route in detail, unrouting the nets of pins that lost their access
 # On a routed database the router can stop with DRT-1231 at a pin of a net that the repair did not touch, whose
 # access a new or moved neighbour took. That net's wires are destroyed and the router runs again.
@@ -321,6 +402,9 @@ proc repair_round {round} {
     # moved). A repair that stops so is reported, and the round routes what was repaired before it: on that
     # example the next repair command crashed after such a stop.
     global_route -start_incremental
+    if {$round == 1} {
+        split_far_clock_sinks 300 150
+    }
     set ::repair_stopped 0
     unset_case_analysis [get_ports test_mode]
     repair_step $round "Slew, load and fanout repair" {repair_design -slew_margin 10 -cap_margin 10 -verbose}

@@ -1,0 +1,51 @@
+#!/bin/sh
+# Run the repair stage's two rounds on the kit's small example, and fail unless both end with a routed design
+# and the first round's setup improves. Usage: tests/flow/eco_example.sh [work folder]
+# ECO_EXAMPLE_PERIOD sets the example's clock in ns (2.2 unless set); at 10 ns nothing is left to
+# repair, and the check fails, as it must.
+set -eu
+root=$(cd "$(dirname "$0")/../.." && pwd)
+work=$(realpath -m "${1:-$root/build/eco_example}")
+period=${ECO_EXAMPLE_PERIOD:-2.2}
+mkdir -p "$work"
+cd "$root"
+
+# Route the example with the stock flow
+make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$FLOW_HOME/designs/ihp-sg13g2/gcd/config.mk" \
+    WORK_HOME="$work/orfs" NUM_CORES=4 route > "$work/orfs.log" 2>&1
+routed="$work/orfs/results/ihp-sg13g2/gcd/base/5_route.odb"
+
+# The stage's script without its opening of the design's own database, and with the example's reset port
+python3 - "$work/eco_copy.tcl" <<'PYEOF'
+import sys
+s = open("flow/eco.tcl").read().replace("get_ports test_mode", "get_ports reset")
+start = s.index("source flow/setup.tcl")
+end = s.index("\n", s.index("open_stage [expr"))
+s = s[:start] + "set round $::env(ECO_ROUND)\nset clean_mark $build_dir/8_eco_1.clean\n" + s[end:]
+open(sys.argv[1], "w").write(s)
+PYEOF
+
+rm -rf "$work/build"
+mkdir -p "$work/build"
+for round in 1 2; do
+    if [ "$round" = 1 ]; then database=$routed; else database=$work/build/8_eco_1.odb; fi
+    ECO_ROUND=$round PERIOD=$period BUILD_DIR="$work/build" TEST_DB="$database" ECO_COPY="$work/eco_copy.tcl" \
+        openroad -no_init -threads 4 -exit tests/flow/eco_example.tcl > "$work/round$round.log" 2>&1 \
+        || { echo "FAIL: round $round stopped, see $work/round$round.log"; exit 1; }
+    grep -q "Repaired routes written" "$work/round$round.log" \
+        || { echo "FAIL: round $round wrote no database"; exit 1; }
+done
+
+# The first round must improve setup
+before=$(grep -x -A1 "Round 1 before repair:" "$work/round1.log" | awk '/^worst slack max/ {print $4; exit}')
+after=$(grep -x -A1 "After round 1:" "$work/round1.log" | awk '/^worst slack max/ {print $4; exit}')
+if [ -z "$before" ] || [ -z "$after" ]; then
+    echo "FAIL: no setup slack before or after round 1 in $work/round1.log"
+    exit 1
+fi
+awk -v b="$before" -v a="$after" 'BEGIN {exit !(a > b)}' \
+    || { echo "FAIL: setup did not improve in round 1 ($before to $after ns)"; exit 1; }
+for round in 1 2; do
+    grep "^Round $round: \|^After round $round" "$work/round$round.log"
+done
+echo "PASS: both rounds routed; setup $before to $after ns in round 1"
