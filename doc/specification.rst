@@ -652,7 +652,10 @@ Floorplan
 =========
 
 The core's bounding box is divided into three columns and two rows of equal
-cells, about 890 x 1,000 um each. The northeast cell is reserved for the bias
+cells. The plan gave about 890 x 1,000 um a cell; the floorplan stage sizes the
+core from the synthesized netlist (Roskilde-NSC floorplan, Sizes), and for the
+RTL of the freeze its core box is 3,334 x 2,491 um, so a cell is 1,111 x 1,246
+um. The northeast cell is reserved for the bias
 and temperature block of the next revision and stays empty of cells, wires and
 grid below TopMetal2, so the core is an L of five cells. Lane 0 is placed
 southwest, lane 1 northwest, lane 2 north-centre and lane 3 southeast. The
@@ -883,7 +886,10 @@ Die and pads
 
 From the die edge inward come the 70 um seal ring offset, the 70 um bond pads,
 the 180 um pad cells and a core margin of about 40 um, which is 360 um a side.
-The die is therefore about 3.39 x 2.72 mm. A pad row is the die side less
+The plan gave a die of about 3.39 x 2.72 mm. The built floorplan sizes the core
+from the measured cell area with the growth that the clock tree, its clock gate
+copies and repair added in run8, and its die is 4,054 x 3,217 um (13.04 mm2,
+within the goal of 13.1 mm2). A pad row is the die side less
 640 um. The west row holds 25 pads (20 signals and 5 supplies) at 80 um, which
 needs 2,000 um and sets the least die height at 2.64 mm. The 69 pads are 49
 signal pads, six core VDD, six core VSS and eight I/O supply pads. The input port
@@ -1036,8 +1042,8 @@ Sizes at a glance
      - 52%
      - 52%
    * - die
-     - 3.39 x 2.72 mm
-     - height at least 2.64 mm
+     - 3.39 x 2.72 mm planned; 4,054 x 3,217 um built
+     - height at least 2.64 mm; area at most 13.1 mm2
    * - static IR drop at 1.25 x burst power
      - grid sized in Roskilde-NSC power grid
      - 24 mV a rail
