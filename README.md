@@ -120,11 +120,15 @@ test, and the commit that makes it names that reason.
 
 ## Known weaknesses
 
-- The repair stage now runs inside the routing session and routes only the
-  nets it changes, because in a session of its own the router cannot read
-  back its wires into the off-track SRAM and pad pins (DRT-1010). The repair
-  therefore cannot be run again alone on a saved routed database; it reruns
-  with the routing stage.
+- The repair stages (`eco1`, `eco`) have been run only on the kit's small
+  example (`make eco-example`) before run10. There, a second round in a fresh
+  session found global routes that miss pins of cells that the first round
+  had moved (EST-0026, then RSZ-0074), and its repair stopped; the stage
+  reports such a stop and routes what was repaired before it, so a second
+  round can end without repairing anything. The cause in the global router
+  is not found. Each round also unroutes every net of a port, pad or SRAM pin
+  before it routes in detail, since the router cannot read back its own wires
+  into those off-track pins (DRT-1010).
 - Mutants 20, 92 and 103 survive or go undecided. The synapse wrapper's read
   capture stuck enabled (survivor 20) gives the same register contents as the
   original, because the kit's SRAM model changes its output only at the edge
@@ -169,7 +173,8 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | `make bench` | the lock, design and bench checks of the sign-off command |
 | `make unit` | the unit benches of the blocks |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/roskilde_nsc` |
-| `make final` | the clock trees, global and detailed routing, the repair stage on the extracted routes and the final views, after `place` |
+| `make final` | the clock trees, global and detailed routing, the two repair rounds on the extracted routes and the final views, after `place` |
+| `make eco-example` | both repair rounds on the kit's small example routed by the stock flow, which must pass at a 2.2 ns clock and fail at 10 ns, where nothing is left to repair |
 | `make gds` | the GDS with seal ring and density fill |
 | `make views` | the hand-off views in `build/roskilde_nsc/views`: GDS, abstract, netlists, and timing models, parasitics and constraints by corner and mode, each checked |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the project's own checks |
@@ -180,7 +185,7 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 
 Each flow stage saves its database (`1_synth.odb` to `9_final.odb`) and runs
 again only when the content of its inputs changes. The stages pin their thread
-count (4, and 14 for detailed routing and the repair stage), so a run repeats exactly.
+count (4, and 14 for detailed routing and the repair rounds), so a run repeats exactly.
 
 ## Layout of the repository
 
