@@ -377,7 +377,27 @@ proc repair_round {round} {
     # that the repair changes are estimated from their new global routes; every other net keeps its extraction.
     remove_fillers
     global_route -congestion_iterations 50 -critical_nets_percentage 0
-    estimate_parasitics -global_routing
+    tee -variable ::estimate_output {estimate_parasitics -global_routing}
+
+    # Unroute the nets whose detailed wires the global router cannot follow to a pin
+    # The global router takes a routed net's detailed wires as its route. On the kit's small example, nets that
+    # the first round had routed again came out of it missing a pin (EST-0026), and the second round's buffering
+    # then stopped on them (RSZ-0074); without their wires they routed globally to every pin.
+    set missing [dict create]
+    foreach {line pin name} [regexp -all -inline {Missing route to pin (\S+) in net (\S+)\.} $::estimate_output] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set missing $name $net
+        }
+    }
+    if {[dict size $missing] > 0} {
+        foreach net [dict values $missing] {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "Round $round: [dict size $missing] nets whose wires miss a pin of their global route unrouted"
+        global_route -congestion_iterations 50 -critical_nets_percentage 0
+        estimate_parasitics -global_routing
+    }
     extract_routes $build_dir/8_eco_${round}.spef
     report_repair "Round $round before repair" $build_dir/reports/8_eco_${round}_electrical_before.rpt
 

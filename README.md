@@ -123,10 +123,11 @@ test, and the commit that makes it names that reason.
 - The repair stages (`eco1`, `eco`) have been run only on the kit's small
   example (`make eco-example`) before run10. There, a second round in a fresh
   session found global routes that miss pins of cells that the first round
-  had moved (EST-0026, then RSZ-0074), and its repair stopped; the stage
-  reports such a stop and routes what was repaired before it, so a second
-  round can end without repairing anything. The cause in the global router
-  is not found. Each round also unroutes every net of a port, pad or SRAM pin
+  had moved (EST-0026): the global router takes a routed net's detailed wires
+  as its route. The round now unroutes those nets first, but its first repair
+  still stopped on another net (RSZ-0074); the stage reports such a stop and
+  routes what was repaired before it, so a second round can end without
+  repairing anything. Each round also unroutes every net of a port, pad or SRAM pin
   before it routes in detail, since the router cannot read back its own wires
   into those off-track pins (DRT-1010).
 - Mutants 20, 92 and 103 survive or go undecided. The synapse wrapper's read
