@@ -215,6 +215,7 @@ proc split_far_clock_sinks {max_reach group_reach} {
     }
     set copies 0
     set moved 0
+    set new_copies {}
     foreach net $nets {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
@@ -263,6 +264,12 @@ proc split_far_clock_sinks {max_reach group_reach} {
             $copy setPlacementStatus PLACED
             [$copy findITerm A] connect $input
             [$copy findITerm X] connect $copy_net
+            lappend new_copies $copy
+            foreach touched [list $input $net] {
+                if {[$touched getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$touched getWire]
+                }
+            }
             foreach sink $group {
                 set iterm [lindex $sink 2]
                 $iterm disconnect
@@ -273,6 +280,19 @@ proc split_far_clock_sinks {max_reach group_reach} {
         }
     }
     puts "Far clock sinks: $moved sinks moved to $copies copies of their drivers"
+
+    # Legalize the copies alone
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_copies $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # Route in detail, unrouting the nets of pins that lost their access
@@ -369,6 +389,14 @@ proc repair_step {round label command} {
 proc repair_round {round} {
     global build_dir
     set block [ord::get_db_block]
+
+    # The far sinks are split off ahead of the global route and the estimates: a netlist change after the
+    # extracted routes were read stopped the next repair (EST-0104, inconsistent parasitics state, on run10).
+    # The touched nets lose their wires and are routed again.
+    if {$round == 1} {
+        remove_fillers
+        split_far_clock_sinks 300 150
+    }
     set guides [save_guides]
 
     # Route every net globally, then read the extracted routes over the estimates
@@ -422,9 +450,6 @@ proc repair_round {round} {
     # moved). A repair that stops so is reported, and the round routes what was repaired before it: on that
     # example the next repair command crashed after such a stop.
     global_route -start_incremental
-    if {$round == 1} {
-        split_far_clock_sinks 300 150
-    }
     set ::repair_stopped 0
     unset_case_analysis [get_ports test_mode]
     repair_step $round "Slew, load and fanout repair" {repair_design -slew_margin 10 -cap_margin 10 -verbose}
