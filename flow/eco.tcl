@@ -22,15 +22,8 @@ open_stage [expr {$round == 1 ? "$build_dir/8_route.odb" : "$build_dir/8_eco_1.o
 set db [ord::get_db]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 file mkdir $build_dir/reports
-
-# Hold back the same share of each layer as the global routing stage, so that the changed nets' guides leave room
-# for pin access as the first routes did.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
+source flow/eco_procs.tcl
 
 # Take the ring's rail connections out of the signal pads
 # Vias up to TopMetal2 stay, since they join the ring to the pads' supply pins.
@@ -71,10 +64,8 @@ proc extract_routes {spef} {
     set ::env(EXTRACT_SPEF) $spef
     exec openroad -no_init -threads 4 -exit flow/extract.tcl >@ stdout 2>@ stderr
     file delete $snapshot
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set corner_spef [file rootname $spef]_$corner.spef
-        exec sed -e "s/^\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $corner_spef
-        read_spef -corner $corner $corner_spef
+    foreach corner {slow fast} {
+        file delete [file rootname $spef]_$corner.spef
     }
 }
 
@@ -93,26 +84,6 @@ proc net_pins {net} {
 # Tell whether a net carries routed signals
 proc routed_signal {net} {
     return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
-}
-
-# Report timing and the electrical checks
-proc report_repair {label report} {
-    puts "$label:"
-    report_worst_slack -max
-    report_tns
-    report_worst_slack -min
-    report_tns -min
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-    set violations 0
-    set stream [open $report]
-    foreach line [split [read $stream] "\n"] {
-        if {[regexp {\(VIOLATED\)} $line]} {
-            incr violations
-        }
-    }
-    close $stream
-    puts "$label: $violations slew, load and fanout violations (report $report)"
-    return [expr {$violations > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
 }
 
 # Split clock buffers over the fanout limit
@@ -369,20 +340,44 @@ proc repair_route_antennas {label} {
     check_antennas -report_file $build_dir/reports/${label}_antenna.rpt
 }
 
-# Run one repair command, and report it when it stops on a tree that it cannot build
-proc repair_step {round label command} {
-    if {$::repair_stopped} {
-        puts "Round $round: $label not run, since an earlier repair stopped"
-        return
+# Database edits of a repair session's change script
+proc eco_net_create {name type} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType $type
+}
+proc eco_inst_create {name master x y orient} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+proc eco_inst_change {name master x y orient} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+        if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+            error "Cell $name cannot take master $master"
+        }
     }
-    if {![catch {uplevel 1 $command} message]} {
-        return
+    $inst setOrient $orient
+    $inst setLocation $x $y
+}
+proc eco_connect {inst pin net} {
+    set iterm [[[ord::get_db_block] findInst $inst] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
     }
-    if {$message ne "RSZ-0074"} {
-        error $message
+    if {$net ne ""} {
+        $iterm connect [[ord::get_db_block] findNet $net]
     }
-    puts "Round $round: $label stopped with $message, a global route that misses a pin"
-    set ::repair_stopped 1
+}
+proc eco_inst_remove {name} {
+    odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+}
+proc eco_net_remove {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
 }
 
 # Repair one round on the extracted routes and route the changed nets
@@ -398,39 +393,23 @@ proc repair_round {round} {
         split_far_clock_sinks 300 150
     }
     set guides [save_guides]
-
-    # Route every net globally, then read the extracted routes over the estimates
-    # Opened from a routed database, the global router holds no routes, and an incremental start left the repair's
-    # buffering without routes to build its trees from (RSZ-0075, then RSZ-0074 on the kit's small example). Nets
-    # that the repair changes are estimated from their new global routes; every other net keeps its extraction.
     remove_fillers
-    global_route -congestion_iterations 50 -critical_nets_percentage 0
-    tee -variable ::estimate_output {estimate_parasitics -global_routing}
 
-    # Unroute the nets whose detailed wires the global router cannot follow to a pin
-    # The global router takes a routed net's detailed wires as its route. On the kit's small example, nets that
-    # the first round had routed again came out of it missing a pin (EST-0026), and the second round's buffering
-    # then stopped on them (RSZ-0074); without their wires they routed globally to every pin.
-    set missing [dict create]
-    foreach {line pin name} [regexp -all -inline {Missing route to pin (\S+) in net (\S+)\.} $::estimate_output] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            dict set missing $name $net
-        }
-    }
-    if {[dict size $missing] > 0} {
-        foreach net [dict values $missing] {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "Round $round: [dict size $missing] nets whose wires miss a pin of their global route unrouted"
-        global_route -congestion_iterations 50 -critical_nets_percentage 0
-        estimate_parasitics -global_routing
-    }
-    extract_routes $build_dir/8_eco_${round}.spef
-    report_repair "Round $round before repair" $build_dir/reports/8_eco_${round}_electrical_before.rpt
+    # Extract the routes and repair a snapshot in a session without wires (see flow/eco_repair.tcl)
+    set spef $build_dir/8_eco_${round}.spef
+    extract_routes $spef
+    set snapshot $build_dir/8_eco_${round}_repair.odb
+    set changes $build_dir/8_eco_${round}_changes.tcl
+    write_db $snapshot
+    set ::env(REPAIR_DB) $snapshot
+    set ::env(REPAIR_SPEF) $spef
+    set ::env(REPAIR_REPORTS) $build_dir/reports
+    set ::env(REPAIR_CHANGES) $changes
+    file delete $changes
+    exec openroad -no_init -threads 8 -exit flow/eco_repair.tcl >@ stdout 2>@ stderr
+    file delete $snapshot
 
     # Note each cell's place and size and each net's pins
-    remove_fillers
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
@@ -442,24 +421,15 @@ proc repair_round {round} {
         }
     }
 
-    # Repair slew, load and fanout with a margin for the new routes, then setup, then hold
-    # The flow holds test_mode low by case analysis, and repair skips a constant net, which left 6.3 ns edges on
-    # the test multiplexers' selects. The case is lifted for this repair only.
-    # Buffering builds each net's tree from its global route, and can stop where that route misses a pin (RSZ-0074
-    # after EST-0026 on the kit's small example, in a second round, at pins of cells that the first round had
-    # moved). A repair that stops so is reported, and the round routes what was repaired before it: on that
-    # example the next repair command crashed after such a stop.
-    global_route -start_incremental
-    set ::repair_stopped 0
-    unset_case_analysis [get_ports test_mode]
-    repair_step $round "Slew, load and fanout repair" {repair_design -slew_margin 10 -cap_margin 10 -verbose}
-    set_case_analysis 0 [get_ports test_mode]
-    repair_step $round "Setup repair" {repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -verbose}
-    repair_step $round "Hold repair" {repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose}
+    # Apply the repair's changes, then split clock buffers over the fanout limit
+    source $changes
+    puts "Round $round: repair changes applied from $changes"
     split_clock_buffers
     connect_supplies
 
     # Legalize only new and resized cells
+    # The repair session placed its new and resized cells legally; the clock buffer copies stand on their
+    # originals until here.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -502,13 +472,9 @@ proc repair_round {round} {
         }
     }
     puts "Round $round: [dict size $changed] nets changed, $unrouted of them unrouted"
-    global_route -end_incremental
-
-    # Route every net globally again, for guides at the cells' new places
-    # Opened from a routed database, the incremental end did not route the changed nets again: on the kit's small
-    # example a net whose driver had moved kept its old guides, and the detailed router then left pins of such
-    # nets unconnected. Every net that keeps its wires gets back the guides that it was routed in, since on that
-    # example the router clipped such wires to their new guides and left their pins unconnected too.
+    # Route every net globally, for guides at the cells' new places
+    # Every net that keeps its wires gets back the guides that it was routed in.
+    set_layer_adjustments
     global_route -congestion_iterations 50 -critical_nets_percentage 0 \
         -congestion_report_file $build_dir/reports/8_eco_${round}_congestion.rpt
     puts "Round $round: guides restored on [restore_guides $guides] nets that keep their wires"
@@ -552,6 +518,7 @@ repair_round $round
 set result [expr {$round == 1 ? "$build_dir/8_eco_1.odb" : "$build_dir/8_eco.odb"}]
 write_db $result
 extract_routes $build_dir/8_eco_${round}_after.spef
+read_corner_spefs $build_dir/8_eco_${round}_after.spef
 file delete $clean_mark
 if {![report_repair "After round $round" $build_dir/reports/8_eco_${round}_electrical_after.rpt] && $round == 1} {
     close [open $clean_mark w]

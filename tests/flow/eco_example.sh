@@ -18,7 +18,7 @@ routed="$work/orfs/results/ihp-sg13g2/gcd/base/5_route.odb"
 # The stage's script without its opening of the design's own database, and with the example's reset port
 python3 - "$work/eco_copy.tcl" <<'PYEOF'
 import sys
-s = open("flow/eco.tcl").read().replace("get_ports test_mode", "get_ports reset")
+s = open("flow/eco.tcl").read()
 start = s.index("source flow/setup.tcl")
 end = s.index("\n", s.index("open_stage [expr"))
 s = s[:start] + "set round $::env(ECO_ROUND)\nset clean_mark $build_dir/8_eco_1.clean\n" + s[end:]
@@ -30,6 +30,7 @@ mkdir -p "$work/build"
 for round in 1 2; do
     if [ "$round" = 1 ]; then database=$routed; else database=$work/build/8_eco_1.odb; fi
     ECO_ROUND=$round PERIOD=$period BUILD_DIR="$work/build" TEST_DB="$database" ECO_COPY="$work/eco_copy.tcl" \
+        REPAIR_OPEN=tests/flow/eco_example_open.tcl REPAIR_TEST_PORT=reset \
         openroad -no_init -threads 4 -exit tests/flow/eco_example.tcl > "$work/round$round.log" 2>&1 \
         || { echo "FAIL: round $round stopped, see $work/round$round.log"; exit 1; }
     grep -q "Repaired routes written" "$work/round$round.log" \

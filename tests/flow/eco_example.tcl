@@ -13,6 +13,5 @@ source $platform_dir/setRC.tcl
 create_clock -name core_clock -period $::env(PERIOD) [get_ports clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports reset]
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 file mkdir $build_dir/reports
 source $::env(ECO_COPY)
