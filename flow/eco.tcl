@@ -186,6 +186,7 @@ proc split_far_clock_sinks {max_reach group_reach} {
     }
     set copies 0
     set moved 0
+    set relocated 0
     set new_copies {}
     foreach net $nets {
         set driver [$net getFirstOutput]
@@ -205,7 +206,11 @@ proc split_far_clock_sinks {max_reach group_reach} {
             }
         }
         # Group the far sinks greedily, each group within group_reach of its first sink
+        # When every sink is far, the first group keeps the buffer itself, which moves to it: a copy would leave
+        # the buffer driving nothing, and the detailed router stopped on such an output pin that no guide
+        # reached (DRT-0222 on run10).
         set index 0
+        set all_far [expr {[llength $far] == [llength [$net getITerms]] - 1}]
         while {[llength $far] > 0} {
             lassign [lindex $far 0] x0 y0
             set group {}
@@ -227,6 +232,18 @@ proc split_far_clock_sinks {max_reach group_reach} {
             }
             set cx [expr {int($sx / [llength $group])}]
             set cy [expr {int($sy / [llength $group])}]
+            foreach touched [list $input $net] {
+                if {[$touched getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$touched getWire]
+                }
+            }
+            if {$all_far} {
+                set all_far 0
+                $inst setLocation $cx $cy
+                lappend new_copies $inst
+                incr relocated
+                continue
+            }
             incr index
             set copy [odb::dbInst_create $block $master "[$inst getName]_far$index"]
             set copy_net [odb::dbNet_create $block "[$net getName]_far$index"]
@@ -236,11 +253,6 @@ proc split_far_clock_sinks {max_reach group_reach} {
             [$copy findITerm A] connect $input
             [$copy findITerm X] connect $copy_net
             lappend new_copies $copy
-            foreach touched [list $input $net] {
-                if {[$touched getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$touched getWire]
-                }
-            }
             foreach sink $group {
                 set iterm [lindex $sink 2]
                 $iterm disconnect
@@ -250,7 +262,7 @@ proc split_far_clock_sinks {max_reach group_reach} {
             incr copies
         }
     }
-    puts "Far clock sinks: $moved sinks moved to $copies copies of their drivers"
+    puts "Far clock sinks: $moved sinks moved to $copies copies of their drivers; $relocated buffers whose sinks were all far moved to them"
 
     # Legalize the copies alone
     set locked {}
