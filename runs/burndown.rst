@@ -202,3 +202,40 @@ By class:
   and 0.5 on Metal3 that shorten detailed routing on this kit (run6's
   overflow with them came before the larger outline), and start routing
   early in a session.
+
+After run10
+-----------
+
+run10 (``run10_padded_routing.rst``) padded every cell by a site and routed in
+1 h 43 min with no violation. The whole sign-off run so11 on its routes, with
+no repair round, passed 26 groups, DRC and LVS among them; the repair stages
+were rebuilt during the run and their first round had not finished when the
+session ended. By class:
+
+- Run time. Closed for detailed routing: 1 h 43 min against run9's 3 h 15 min
+  unfinished. Synthesis to routing took 2 h 33 min; with a repair round of
+  about 1 h 30 min, the GDS and a sign-off run of about 1 h 15 min, ``make
+  signoff`` comes to about 5 h 30 min. Next steps: spread the parameter bank,
+  where the router's last violations were, and run the project's own checks
+  beside the sign-off run.
+- Electromigration. Closed on run10r: the worst Metal1 rail at 21.1% of its
+  DC limit (run8: 94.7%), nothing at or over 70%.
+- Utilization. In the band: 52.3% on run10r.
+- Clock structure. Clock slew misses fell from 229 pins (run8) to 13, all at
+  the input FIFO's read-pointer synchronizer; every SRAM clock pin is within
+  116 ps. Lane 2 still reaches 4.91 ns of insertion and has register pairs
+  1,463 ps apart, and ``shift`` port skew is 2.53 ns at the input port's
+  capture registers. The repair round now splits leaf buffers whose sinks lie
+  over 300 um away. Next steps: a tree level over lane 2's macro column that
+  does not route through the row south of it, and the input port's capture
+  registers and the scan ends on one early branch near their pads.
+- Setup. -5.20 ns on run10r before any repair, on lane 2's reads of the
+  parameter bank through its crowded channel; the repair round's own estimate
+  reached -0.505 ns, with the output port's paths left. Next step: the repair
+  round's extracted result.
+- Hold. -0.33 ns in ``func`` at scan inputs, output hold -0.36 to -0.43 ns on
+  the data bits, and -2.78 ns in ``shift`` into the input FIFO's read-pointer
+  synchronizer. Next step: the repair round's extracted result, then the
+  output port's data registers beside their pads.
+- Electrical and antenna. 392 slew and 261 load misses and 127 antenna nets
+  on routes that no repair round had touched; the round repairs both.

@@ -159,6 +159,33 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 482 routing violations when stopped
      - synthesis 1.5 min, placement 8.5 min, clock trees 22.7 min, global
        routing 11 min, detailed routing 3 h 15 min when stopped
+   * - run10
+     - 20cad38
+     - detailed routing, no violation; first repair round recorded in its record
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -0.08 placed, -0.54 after the tree and setup repair, -0.67 after global
+       routing
+     - -0.38 placed, -20.2 after the tree, -67.5 after global routing
+     - -0.84 after global routing (flow SDC)
+     - 0
+     - 0 routing violations after 22 iterations
+     - placement 10.4 min, clock trees 24.5 min, global routing 14.9 min,
+       detailed routing 1 h 43 min
+   * - run10r
+     - 20cad38
+     - run10's routes through the final and GDS stages, no repair round;
+       sign-off run so11
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -5.20 extracted, slow corner, sign-off constraints
+     - -125.7 (403 endpoints)
+     - -0.33 ``func``, -2.78 ``shift``
+     - 0
+     - DRC and LVS pass
+     - final views and GDS about 15 min; so11 about 1 h 10 min beside the repair round
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -166,4 +193,5 @@ Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run8_signoff.rst`` and ``run9_clock_gates.rst``. The pictures ``run3_placed.png``,
 ``run6_global_routed.png``, ``run8_final.png`` and ``run9_global_routed.png``
 show run3's placed, run6's globally routed, run8's final and run9's globally
-routed database.
+routed database; ``run10_routed.png`` shows run10's routed database, whose
+record is ``run10_padded_routing.rst``.

@@ -10,30 +10,30 @@ around its exact arrival time. Recorded spikes enter as virtual sources on the
 input port, and model spikes leave on the output port. The die holds 12 SRAM
 macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
-![Final database of run8, the earlier flow (bond pads, macros, power grid and the reserved northeast corner)](runs/run8_final.png)
+![Routed database of run10 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/run10_routed.png)
 
-**The design is not signed off.** The last whole sign-off run is on run8
-(RTL of commit 20cad38, the flow of commits 033fdf8 and c388e7e, streamed to a
-GDS with seal ring and fill). It passed DRC, LVS, grid, drop, routing and 20
-more groups in every mode (`func`, `bist`, `shift`) at the slow, typical and
-fast corners, and left size, slack, electrical, clocks and antenna open (so10,
-1 h 25 min, figures in `runs/signoff.csv`, record in `runs/run8_signoff.rst`).
+**The design is not signed off.** The last whole sign-off run, so11, is on
+run10r: run10's routed database (RTL of commit 20cad38, flow of commits
+da0a489 and c3c42b6 through detailed routing) taken through the final and GDS
+stages with no repair round. It ended SIGNOFF FAIL with 26 groups passed, DRC,
+LVS, routing, grid, IR drop, power, goals and the function checks among them;
+antenna, slack, clocks and electrical are open, and `record` fails because
+`runs/signoff.csv` still holds run8's figures (record in
+`runs/run10_padded_routing.rst`). The project's electromigration and
+floorplan checks pass on run10r; its clock skew check fails.
 
-The committed flow has changed since run8, and its run, run9, was stopped in
-detailed routing after 3 h 15 min with 482 violations left
-(`runs/run9_clock_gates.rst`). run9 was
-built from an empty folder with the flow of commit 376c10b and the repair
-stage of commit 2adab4d. It clones each clock gate per cluster of its
-registers, puts the forwarded clock on one leaf with `out_step` and
-`out_valid`, repairs setup with buffering after the tree, ends the row rails
-at the core edge, sizes the outline from run8's measured growth (die 4,054 x
-3,217 um), and repairs the routed database inside the routing session, routing
-only the nets it changes. Its setup after global routing is -0.71 ns against
-run8's -1.17 ns. Since run9, the clock stage uses 8x roots and 4x cluster
-buffers in place of 16x ones (commit c0fe416), tried on run9's placement
-through the clock stage only. None of run9's sign-off figures exists yet, so
-the rows below marked run8 are of the earlier flow. `runs/burndown.rst` gives the next step
-for each open class.
+run10 padded every cell by one site and routed in 1 h 43 min with no
+violation (run9: stopped after 3 h 15 min with 482). While it routed, the
+repair stages were rebuilt: each round now repairs a snapshot in a session
+without wires (`flow/eco_repair.tcl`) and applies the changes to the routed
+database as a script of edits, extracts in a session of its own, keeps each
+unchanged net's guides, and routes again only the changed nets and those of
+ports, pads and SRAMs. Both rounds run on the kit's small example (`make
+eco-example`). The first round on run10's routes repaired slew, load, setup
+and hold on its own estimate and was still in detailed routing, down to one
+violation, when this session ended; no repaired database of this design has
+reached sign-off. `runs/burndown.rst` gives the next step for each open
+class.
 
 ## Targets and measured results
 
@@ -46,29 +46,31 @@ for each open class.
 | Bench runs | all pass, under 40 s together | 11 of 11 pass and the BIST fault bench, 38.8 s together run one at a time beside the flow | sign-off bench check, commit 2a5c688; times from a serial run of the same benches |
 | Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 2a5c688 |
 | Mutants caught, control logic | 14 of 20 | 19 of 20 (survivor 103; 92 proved equivalent in this run) | sign-off mutants check, commit 2a5c688 |
-| Routing | no open or short, signals up to Metal5 | pass on run8 (run6e: one VDD to VSS short where the core ring ran into the west pad row, and the ports counted on TopMetal2) | sign-off routing check on run8 (so9) |
+| Routing | no open or short, signals up to Metal5 | pass on run10r; run10's detailed routing ended with no violation in 1 h 43 min | sign-off routing check on run10r (so11) |
 | Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 2a5c688 |
 | Standard cells | about 94,000 planned, 188,000 allowed | 93,678 | sign-off size check on run9's synthesized netlist |
-| Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um) | run9's floorplan stage; the sign-off goals check has not run on it |
-| Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.03 ns | run9's placement stage |
-| Setup WNS after global routing, func, slow | no negative slack | -0.71 ns (miss; run8's routes: -1.17 ns) | run9's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | run8: setup -1.45 ns in `func` and `bist` at the slow corner (646 of 31,961 endpoints), hold -0.22 ns (12 endpoints), output hold -0.36 ns at `out_step` at the fast corner; run6 before the repair stage: setup -3.79 ns, hold -0.97 ns | sign-off slack check on run8 (so9) and run6 (so7a) |
-| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run8 (so9) |
-| Netlist equal to the RTL | proved | pass, 124 of 48,078 points on random cycles | sign-off rtl check on run8 (so9) |
-| Bench on the routed netlist | every run from every start | 20 of 20 runs pass on the synthesized and final netlists; 20 of 20 power-up states of each of the latency and reset benches on the final netlist | sign-off gatesim check on run8 (so9), gate-level sweep on so9's bench |
-| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources | sign-off ir and grid checks on run8 (so9) |
-| Electromigration at 1.25 x burst | under 70% of the DC limits | 94.7% on Metal1 rail ends at the west core edge, 94 segments at or over 70% (miss); every via and strap under 15% | electromigration check on so9's current files, run8 |
-| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run8 (so9) |
-| SRAM clock pins against their registers | within 300 ps | run9 after the tree: -78 to +178 ps over the three corners (placement estimate); run8: +374 ps (miss) | clock skew check on run9's `6_cts.odb`, and on run8's final database with so9's parasitics |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | run9 after the tree: up to 1,265 ps in lane 2 and 4.91 ns at the slow corner (miss, placement estimate) | clock skew check on run9's `6_cts.odb` |
+| Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on run10r (so11) |
+| Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
+| Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
+| Setup and hold in every mode, extracted | no negative slack | run10r, no repair round: setup -5.20 ns in `func` and `bist` at the slow corner (403 of 33,517 endpoints, lane 2's reads of the parameter bank), hold -0.33 ns in `func` (13 endpoints), output hold -0.36 to -0.43 ns at the data bits, hold -2.78 ns in `shift` (202 endpoints); output setup +2.93 ns (miss) | sign-off slack check on run10r (so11) |
+| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run10r (so11) |
+| Netlist equal to the RTL | proved | pass, 124 of 48,078 points on random cycles | sign-off rtl check on run10r (so11) |
+| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run10r's final netlists; run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on run10r (so11), gate-level sweep on so9's bench |
+| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources; burst power 103.7 mW | sign-off ir, power and grid checks on run10r (so11) |
+| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 21.1%, pad connections 10.4%, vias under 3.4% (run8: 94.7%) | electromigration check on so11's current files, run10r |
+| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run10r (so11) |
+| SRAM clock pins against their registers | within 300 ps | pass: within 116 ps at the slow corner (run8: +374 ps) | clock skew check on run10r with so11's parasitics |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to 1,463 ps in lane 2 and 971 ps in the shared cell, insertion up to 4.91 ns in lane 2 at the slow corner (miss) | clock skew check on run10r with so11's parasitics |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | 470 ps at 13 of 14,786 clock pins (run8: 229 pins); port skew 2.53 ns at the slow corner (miss) | sign-off clocks check on run10r (so11) |
+| Electrical (slew, load, fanout) | no miss at any corner | 392 slew and 261 load pins at the slow corner and two clock buffers at fanout 9, on routes that no repair round touched (miss) | sign-off electrical check on run10r (so11) |
 | Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on run8's final netlist |
 | BIST on the netlist | pass on all 12 macros | 12 of 12 | BIST simulation on run8's final netlist |
-| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 46.0% placed and 56.0% after global routing on run9 (outside the band), 56.1% on run8's final database | floorplan check on run9's `5_place.odb` and `7_grt.odb` and on run8's final database |
+| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.3% on run10r (run9 after global routing: 56.0%) | floorplan check on run10r's final database |
 | No unknown control output after reset | none | none | four-state reset simulation on the RTL of commit 20cad38 |
-| Antennas | none | 7 nets on run8's routes (worst ratio 1,510.9 at a hold buffer's input) | sign-off antenna check on run8 (so9) |
+| Antennas | none | 127 nets on run10r's routes, which no repair round touched (worst ratio 849.98 on Metal4) | sign-off antenna check on run10r (so11) |
 | Fill density of the final GDS | every layer within the kit's limits | every layer passes; without its fill the same GDS misses 172 limits | GDS stage and fill density self-test on run8 |
-| DRC | clean | pass on run8's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run8 (so9) |
-| LVS | clean | pass: 581,280 instances, 125,599 nets and 53 ports, the macros and pads as black boxes | sign-off lvs check on run8 (so9) |
+| DRC | clean | pass on run10r's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run10r (so11) |
+| LVS | clean | pass, the macros and pads as black boxes | sign-off lvs check on run10r (so11) |
 
 ## What is closed and what is open
 
@@ -87,29 +89,33 @@ the floorplan targets, clock skew with insertion and register-pair skew by
 lane, electromigration, fill density and the pad map, each with a planted
 fault. The size class is closed at 93,678 of 188,000 cells.
 
-On run8, the earlier flow, DRC, LVS, grid, the static drop and routing passed
-sign-off, and every project check ran on its final database.
+On run10r (run10's routes with no repair round) DRC, LVS, routing, grid, the
+static drop, power, the die goal and the function checks pass sign-off, and
+the project's electromigration and floorplan checks pass. The electromigration
+and utilization classes are closed there (21.1% at the worst rail, 52.3%), and
+detailed routing now ends in 1 h 43 min with no violation.
 
 Open, with their figures in `signoff/pending`:
-- Every sign-off class on the committed flow, which has not reached sign-off
-  (run9 was stopped in detailed routing). The repair rounds inside the routing
-  session have not run on any database.
-- Setup: run8 -1.45 ns after its repair stage; run9 -0.71 ns after global
-  routing. Hold: run8 -0.22 ns and output hold at `out_step` -0.36 ns; run9's
-  port leaf is meant to remove the latter and has not been timed extracted.
-- Clocks: run8's clock slew of 381 ps at the typical corner and `shift` port
-  skew of 1.73 ns; run9's register pairs in lane 2 up to 1,265 ps apart and
-  insertion up to 4.91 ns on the placement estimate.
-- Electrical: run8's 222 slew and 187 load misses; run9's `test_mode` selects
-  at 7.3 ns after global routing, which the repair stage now repairs.
-- Antennas: 7 nets on run8.
-- Electromigration: run8's rail ends at 94.7% of the DC limit; run9's grid
-  ends the rails at the core edge and has not been measured.
-- Utilization: run9 at 56.0% after global routing against 52% +/- 2, from
-  the tree's 6,767 `sg13g2_buf_16` cells.
-- Run time: run9's detailed routing had not converged after 3 h 15 min
-  (Metal2 pin access), so `make signoff` from a clean checkout does not yet
-  fit five hours.
+- Repair on the routed database: the rebuilt rounds have run in full only on
+  the kit's small example; the first round on run10 was in detailed routing
+  when the session ended. No repaired database of this design has reached
+  sign-off.
+- Setup: -5.20 ns on run10r before repair (lane 2's reads of the parameter
+  bank); the first round's own estimate reached -0.505 ns.
+- Hold: -0.33 ns in `func`, output hold -0.36 to -0.43 ns on the data bits,
+  -2.78 ns in `shift` into the input FIFO's read-pointer synchronizer.
+- Clocks: clock slew 470 ps at 13 pins; `shift` port skew 2.53 ns; lane 2's
+  insertion 4.91 ns and register pairs 1,463 ps apart.
+- Electrical and antenna: 392 slew, 261 load and 2 fanout misses and 127
+  antenna nets on routes that no repair round touched.
+- Record: `runs/signoff.csv` holds run8's figures until a closing run
+  records its own.
+- Run time: synthesis to routing 2 h 34 min; with the repair rounds, GDS and
+  sign-off, `make signoff` is estimated at about 5 h 30 min, over the five
+  hours asked.
+- Hand-off items that need the closed database: views, pad map and power
+  tables from it, the final-netlist simulations on it, release notes and
+  release 1.0.
 
 ## RTL freeze
 
@@ -120,16 +126,19 @@ test, and the commit that makes it names that reason.
 
 ## Known weaknesses
 
-- The repair stages (`eco1`, `eco`) have been run only on the kit's small
-  example (`make eco-example`) before run10. There, a second round in a fresh
-  session found global routes that miss pins of cells that the first round
-  had moved (EST-0026): the global router takes a routed net's detailed wires
-  as its route. The round now unroutes those nets first, but its first repair
-  still stopped on another net (RSZ-0074); the stage reports such a stop and
-  routes what was repaired before it, so a second round can end without
-  repairing anything. Each round also unroutes every net of a port, pad or SRAM pin
-  before it routes in detail, since the router cannot read back its own wires
-  into those off-track pins (DRT-1010).
+- The repair rounds (`eco1`, `eco`) repair a snapshot with every signal wire
+  taken out, because the global router takes a routed net's detailed wires as
+  its route and such routes missed pins (RSZ-0074); the repair therefore sees
+  global-route estimates for the nets it changes, not their later detailed
+  routes. Its report after the repair reads the old extraction back onto
+  changed nets and is pessimistic (run10: -3.69 ns against the repair's own
+  -0.505 ns); only the extraction after the round's routing is a result.
+  Each round routes again every net of a port, pad or SRAM pin, since the
+  router cannot read back its own wires into those off-track pins (DRT-1010),
+  and the round's detailed routing passes over the whole die (run10's first
+  round: 48,571 violations in its first pass, mostly where the changed nets
+  were unrouted). Both rounds have run in full only on the kit's small example
+  (`make eco-example`).
 - Mutants 20, 92 and 103 survive or go undecided. The synapse wrapper's read
   capture stuck enabled (survivor 20) gives the same register contents as the
   original, because the kit's SRAM model changes its output only at the edge
