@@ -442,18 +442,7 @@ proc repair_round {round} {
     # Legalize only new and resized cells
     # The repair session placed its new and resized cells legally; the clock buffer copies stand on their
     # originals until here.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-        if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_new_cells $before 2
     check_placement -verbose
 
     # Unroute every net whose pins changed or whose cells moved or changed size

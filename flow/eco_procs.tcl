@@ -45,3 +45,21 @@ proc report_repair {label report} {
     return [expr {$violations > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
 }
 
+
+# Legalize only new and resized cells
+# before gives each cell that was there before the repair a list whose element master_index is its master.
+# Every other placed cell is locked for the legalization and placed again after it.
+proc legalize_new_cells {before master_index} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+        if {[lindex [dict get $before $name] $master_index] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}

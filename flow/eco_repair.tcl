@@ -58,18 +58,7 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -verbose
 repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
 
 # Legalize only new and resized cells
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_new_cells $before 0
 global_route -end_incremental
 check_placement -verbose
 estimate_parasitics -global_routing
