@@ -311,9 +311,10 @@ database, unrouted 3,508 changed nets and the 3,195 nets of ports, pads and
 SRAMs, and put back the guides of 124,273 nets that kept their wires.
 
 Its detailed routing went from 48,571 violations through 743 (fourth
-iteration) to 1, and was still working on that last violation when this
-record was written, about 1 h 30 min after the round began; its antenna
-passes, the extraction after the round and the round's report had not run.
-This session ended before the round did, so the round's figures, the second
-round, the final stage and a sign-off run on a repaired database are left to
-the next run.
+iteration) and 1 to none. The antenna check then found 235 nets over the
+ratio (274 pins); the first antenna pass inserted diodes and its detailed
+routing was down to 42 violations when this record was written, about 1 h 50
+min after the round began. The second antenna pass, the extraction after the
+round and the round's report had not run, and this session ended before the
+round did, so the round's figures, the second round, the final stage and a
+sign-off run on a repaired database are left to the next run.
