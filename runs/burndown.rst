@@ -210,7 +210,7 @@ run10 (``run10_padded_routing.rst``) padded every cell by a site and routed in
 1 h 43 min with no violation. The whole sign-off run so11 on its routes, with
 no repair round, passed 26 groups, DRC and LVS among them; the repair stages
 were rebuilt during the run and their first round had not finished when the
-session ended. By class:
+run was stopped. By class:
 
 - Run time. Closed for detailed routing: 1 h 43 min against run9's 3 h 15 min
   unfinished. Synthesis to routing took 2 h 33 min; with a repair round of

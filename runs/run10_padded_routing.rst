@@ -315,6 +315,5 @@ iteration) and 1 to none. The antenna check then found 235 nets over the
 ratio (274 pins); the first antenna pass inserted diodes and its detailed
 routing was down to 42 violations when this record was written, about 1 h 50
 min after the round began. The second antenna pass, the extraction after the
-round and the round's report had not run, and this session ended before the
-round did, so the round's figures, the second round, the final stage and a
+round and the round's report had not run when run10 was stopped, so the round's figures, the second round, the final stage and a
 sign-off run on a repaired database are left to the next run.

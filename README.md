@@ -31,7 +31,7 @@ unchanged net's guides, and routes again only the changed nets and those of
 ports, pads and SRAMs. Both rounds run on the kit's small example (`make
 eco-example`). The first round on run10's routes repaired slew, load, setup
 and hold on its own estimate and was still in detailed routing, down to one
-violation, when this session ended; no repaired database of this design has
+violation when run10 was stopped; no repaired database of this design has
 reached sign-off. `runs/burndown.rst` gives the next step for each open
 class.
 
@@ -98,7 +98,7 @@ detailed routing now ends in 1 h 43 min with no violation.
 Open, with their figures in `signoff/pending`:
 - Repair on the routed database: the rebuilt rounds have run in full only on
   the kit's small example; the first round on run10 was in detailed routing
-  when the session ended. No repaired database of this design has reached
+  when run10 was stopped. No repaired database of this design has reached
   sign-off.
 - Setup: -5.20 ns on run10r before repair (lane 2's reads of the parameter
   bank); the first round's own estimate reached -0.505 ns.
