@@ -99,10 +99,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sck]
 
 # Implementation only
 if {$constraint_mode eq "flow"} {
-    # Leave the hold checks of the forwarded-clock outputs to sign-off. A session with both corners loaded gives
-    # out_clk the slow corner's pad delay against the fast corner's data, a 3.8 ns hold miss that does not exist,
-    # and hold repair would pad every output path with it. Sign-off times each corner in a session of its own.
+    # Leave the forwarded-clock outputs to sign-off and to the repair stage's sessions of one corner. A session
+    # with both corners loaded gives out_clk the slow corner's pad delay against the fast corner's data, a 3.8 ns
+    # hold miss that does not exist, and hold repair would pad every output path with it; for setup it gives the
+    # strobe the fast corner's latency against slow data, and on run10's tree reported out_data[0] at -0.505 ns
+    # where sign-off, one corner at a time, read +2.93 ns (so11), so setup repair spent its passes on a path it
+    # cannot mend. Sign-off times each corner in a session of its own; the repair stage repairs the outputs'
+    # hold at the fast corner alone (flow/eco_hold.tcl).
     set_false_path -hold -to $event_outputs
+    set_false_path -setup -to $event_outputs
 
     # Time the scan inputs into the first flop of each chain, so that hold repair sees them.
     # The chain ends reach out_data[3:0] only through the test mux, which test_mode blocks here.

@@ -417,9 +417,25 @@ proc repair_round {round} {
     set ::env(REPAIR_SPEF) $spef
     set ::env(REPAIR_REPORTS) $build_dir/reports
     set ::env(REPAIR_CHANGES) $changes
+    set ::env(REPAIR_OUT) $build_dir/8_eco_${round}_repaired.odb
     file delete $changes
     exec openroad -no_init -threads 8 -exit flow/eco_repair.tcl >@ stdout 2>@ stderr
     file delete $snapshot
+
+    # Repair hold at the fast corner in each sign-off mode, a session a mode (see flow/eco_hold.tcl)
+    set change_scripts [list $changes]
+    set modes [expr {[info exists ::env(REPAIR_HOLD_MODES)] ? $::env(REPAIR_HOLD_MODES) : "func shift"}]
+    foreach mode $modes {
+        set ::env(REPAIR_DB) $::env(REPAIR_OUT)
+        set ::env(REPAIR_OUT) $build_dir/8_eco_${round}_${mode}.odb
+        set ::env(REPAIR_MODE) $mode
+        set ::env(REPAIR_CHANGES) $build_dir/8_eco_${round}_${mode}_changes.tcl
+        file delete $::env(REPAIR_CHANGES)
+        exec openroad -no_init -threads 8 -exit flow/eco_hold.tcl >@ stdout 2>@ stderr
+        file delete $::env(REPAIR_DB)
+        lappend change_scripts $::env(REPAIR_CHANGES)
+    }
+    file delete $::env(REPAIR_OUT)
 
     # Note each cell's place and size and each net's pins
     set before [dict create]
@@ -434,8 +450,10 @@ proc repair_round {round} {
     }
 
     # Apply the repair's changes, then split clock buffers over the fanout limit
-    source $changes
-    puts "Round $round: repair changes applied from $changes"
+    foreach script $change_scripts {
+        source $script
+        puts "Round $round: repair changes applied from $script"
+    }
     split_clock_buffers
     connect_supplies
 

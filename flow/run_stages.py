@@ -15,6 +15,7 @@ THREADS = 4
 ROUTE_THREADS = 14
 CONSTRAINTS = sorted((ROOT / "constraints").glob("*.sdc"))
 SETUP = [ROOT / "flow/setup.tcl"]
+ECO = [ROOT / f"flow/{name}.tcl" for name in ("eco", "eco_procs", "eco_repair", "eco_hold", "extract")]
 
 STAGES = {
     "synth": {"inputs": [ROOT / "flow/config.mk", *CONSTRAINTS], "output": "1_synth.odb"},
@@ -26,9 +27,9 @@ STAGES = {
     "cts": {"inputs": ["5_place.odb", ROOT / "flow/cts.tcl", *SETUP, *CONSTRAINTS], "output": "6_cts.odb"},
     "grt": {"inputs": ["6_cts.odb", ROOT / "flow/grt.tcl", *SETUP, *CONSTRAINTS], "output": "7_grt.odb"},
     "route": {"inputs": ["7_grt.odb", ROOT / "flow/route.tcl", *SETUP, *CONSTRAINTS], "output": "8_route.odb"},
-    "eco1": {"inputs": ["8_route.odb", ROOT / "flow/eco.tcl", ROOT / "flow/extract.tcl", *SETUP, *CONSTRAINTS],
+    "eco1": {"inputs": ["8_route.odb", *ECO, *SETUP, *CONSTRAINTS],
              "output": "8_eco_1.odb", "script": "eco", "environment": {"ECO_ROUND": "1"}},
-    "eco": {"inputs": ["8_eco_1.odb", ROOT / "flow/eco.tcl", ROOT / "flow/extract.tcl", *SETUP, *CONSTRAINTS],
+    "eco": {"inputs": ["8_eco_1.odb", *ECO, *SETUP, *CONSTRAINTS],
             "output": "8_eco.odb", "environment": {"ECO_ROUND": "2"}},
     "final": {"inputs": ["8_eco.odb", ROOT / "flow/final.tcl", *SETUP, *CONSTRAINTS], "output": "9_final.odb"},
     "gds": {"inputs": ["9_final.def", ROOT / "flow/gds.py"], "output": "roskilde_nsc.gds"},

@@ -10,18 +10,24 @@ set sram_masters {
 }
 
 # Read the slow and fast views
-define_corners slow fast
-read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-foreach master $sram_masters {
-    read_liberty -corner slow $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+# A session that times one corner alone sets FLOW_CORNERS to it (see flow/eco_hold.tcl).
+set flow_corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow fast"}]
+define_corners {*}$flow_corners
+set corner_views {
+    slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+    fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+foreach corner $flow_corners {
+    lassign [dict get $corner_views $corner] cells pads macros
+    read_liberty -corner $corner $platform_dir/lib/$cells.lib
+    read_liberty -corner $corner $platform_dir/lib/$pads.lib
+    foreach master $sram_masters {
+        read_liberty -corner $corner $kit_ref/sg13g2_sram/lib/${master}_$macros.lib
+    }
 }
 
-# Open a stage's input
-proc open_stage {database} {
+# Open a stage's input, with the implementation constraints unless a session names a mode's own
+proc open_stage {database {constraints constraints/flow.sdc}} {
     global platform_dir
     puts "Reading $database"
     read_db $database
@@ -35,7 +41,7 @@ proc open_stage {database} {
     # of 482 were Metal2 spacing and shorts, and each late iteration took longer than the one before.
     set_placement_padding -global -left 1 -right 1
 
-    read_sdc constraints/flow.sdc
+    read_sdc $constraints
     source $platform_dir/setRC.tcl
 }
 

@@ -30,12 +30,16 @@ mkdir -p "$work/build"
 for round in 1 2; do
     if [ "$round" = 1 ]; then database=$routed; else database=$work/build/8_eco_1.odb; fi
     ECO_ROUND=$round PERIOD=$period BUILD_DIR="$work/build" TEST_DB="$database" ECO_COPY="$work/eco_copy.tcl" \
-        REPAIR_OPEN=tests/flow/eco_example_open.tcl REPAIR_TEST_PORT=reset \
+        REPAIR_OPEN=tests/flow/eco_example_open.tcl REPAIR_TEST_PORT=reset REPAIR_HOLD_MODES=example \
         openroad -no_init -threads 4 -exit tests/flow/eco_example.tcl > "$work/round$round.log" 2>&1 \
         || { echo "FAIL: round $round stopped, see $work/round$round.log"; exit 1; }
     grep -q "Repaired routes written" "$work/round$round.log" \
         || { echo "FAIL: round $round wrote no database"; exit 1; }
+    grep -q "^Round $round: repair changes applied from .*8_eco_${round}_example_changes.tcl" "$work/round$round.log" \
+        || { echo "FAIL: round $round applied no changes of the fast-corner hold session"; exit 1; }
 done
+grep -q "^eco_inst_create" "$work/build/8_eco_1_example_changes.tcl" \
+    || { echo "FAIL: round 1's fast-corner hold session added no cell"; exit 1; }
 
 # The first round must improve setup
 before=$(grep -x -A1 "Round 1 before repair:" "$work/round1.log" | awk '/^worst slack max/ {print $4; exit}')

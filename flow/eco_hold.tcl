@@ -1,0 +1,58 @@
+# Roskilde-NSC hold repair at the fast corner in one sign-off mode, in a session of its own
+
+# The repair session (flow/eco_repair.tcl) loads both corners with the implementation constraints, which leave two
+# kinds of hold check to sign-off: the outputs against the forwarded clock out_clk, whose latency mixes the
+# corners when both are loaded (the slow pad delay against fast data), and shift mode, where the test clock
+# muxes pass clk to the registers of in_clk and spi_sck. Sign-off times each mode at each corner in a session of
+# its own, and run10's routes missed hold there (so11: out_data[10] -0.43 ns against out_clk, shift -2.78 ns
+# at 202 scan paths). This session loads the fast corner alone with one mode's sign-off constraints, repairs
+# hold on the repaired snapshot, and writes its changes as a script of database edits and its own snapshot for
+# the next mode. Setup in shift mode has a 40 ns period; the outputs have 5 ns of budget against out_clk.
+set ::env(FLOW_CORNERS) fast
+source flow/setup.tcl
+source flow/eco_procs.tcl
+set mode $::env(REPAIR_MODE)
+set round $::env(ECO_ROUND)
+# The repair stage's trial on the kit's small example opens its database with that example's own constraints
+if {[info exists ::env(REPAIR_OPEN)]} {
+    source $::env(REPAIR_OPEN)
+} else {
+    open_stage $::env(REPAIR_DB) constraints/$mode.sdc
+}
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# In func mode, leave the registers and macros to the repair session
+# With the fast corner alone this session cannot see slow-corner setup, which the repair session watched while it
+# repaired the hold of every register and macro input. Here only the outputs against out_clk are repaired,
+# whose setup has the 5 ns output budget. In shift mode every timed path is a scan path or a port with the 40 ns
+# period, and all are repaired.
+if {$mode eq "func"} {
+    set_false_path -hold -to [all_registers]
+    set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] \
+        -filter "direction == input"]
+}
+
+# The snapshot has no signal wires: route it globally and read the routed database's extraction over the
+# estimates, as the repair session does
+remove_fillers
+set_layer_adjustments
+global_route -congestion_iterations 50 -critical_nets_percentage 0
+estimate_parasitics -global_routing
+read_corner_spefs $::env(REPAIR_SPEF)
+report_repair "Round $round, $mode mode at the fast corner, before hold repair" \
+    $::env(REPAIR_REPORTS)/8_eco_${round}_${mode}_fast_before.rpt
+
+set noted [note_netlist]
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
+legalize_new_cells [lindex $noted 0] 0
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+read_corner_spefs $::env(REPAIR_SPEF)
+report_repair "Round $round, $mode mode at the fast corner, after hold repair, estimated" \
+    $::env(REPAIR_REPORTS)/8_eco_${round}_${mode}_fast_estimated.rpt
+
+write_changes $noted $::env(REPAIR_CHANGES) "flow/eco_hold.tcl, round $round, $mode mode"
+write_db $::env(REPAIR_OUT)
