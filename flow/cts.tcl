@@ -289,6 +289,57 @@ proc port_leaf {forward} {
     $forward connect $net
     puts [format "Output port leaf: out_clk, %s and %s on %s, fed by %s" [[lindex $registers 0] getName] \
         [[lindex $registers 1] getName] [$buffer getName] [$feed getName]]
+
+    # Clock the out_data registers' gates from the same leaf, one buffer below the forwarded clock
+    # In run10 the gated out_data registers hung on the core tree's gated side and were clocked at 1.22 ns at the
+    # fast corner, 0.25 ns before out_clk's own buffer: with the output pad's fall 0.39 ns faster than its rise,
+    # out_data[10] missed hold against out_clk by 0.43 ns (so11). From the port leaf the data launch after the
+    # forwarded clock, by a buffer and the gate, which the 5 ns output budget allows.
+    # Bits 0 to 3 reach their pads through the scan-out muxes, so the registers are found by name.
+    set data_registers {}
+    foreach inst [$block getInsts] {
+        if {[string match {u_core.u_output_port.out_data_q*} [$inst getName]]} {
+            lappend data_registers $inst
+        }
+    }
+    if {[llength $data_registers] != 18} {
+        error "Found [llength $data_registers] out_data registers, not 18"
+    }
+    set data_gates [dict create]
+    foreach register $data_registers {
+        set clock_net [[$register findITerm CLK] getNet]
+        set gate ""
+        for {set depth 0} {$depth < 20} {incr depth} {
+            set driver [[$clock_net getFirstOutput] getInst]
+            set master [[$driver getMaster] getName]
+            if {$master eq "sg13g2_slgcp_1"} {
+                set gate $driver
+                break
+            }
+            if {![regexp {^sg13g2_buf_} $master]} break
+            set clock_net [[$driver findITerm A] getNet]
+        }
+        if {$gate eq ""} {
+            error "[$register getName] is not clocked through a clock gate"
+        }
+        dict set data_gates [$gate getName] $gate
+    }
+    set data_buffer [odb::dbInst_create $block [$leaf getMaster] clk_port_data_buffer]
+    set data_net [odb::dbNet_create $block clk_port_data]
+    $data_net setSigType CLOCK
+    $data_buffer setLocation [expr {int($sum_x / 3)}] [expr {int($sum_y / 3)}]
+    $data_buffer setPlacementStatus PLACED
+    [$data_buffer findITerm A] connect $net
+    [$data_buffer findITerm X] connect $data_net
+    foreach gate [dict values $data_gates] {
+        set pin [$gate findITerm CLK]
+        $pin disconnect
+        $pin connect $data_net
+    }
+    if {[dict size $data_gates] > 8} {
+        error "The out_data registers have [dict size $data_gates] clock gates, over the fanout limit of 8"
+    }
+    puts "Output port leaf: [dict size $data_gates] out_data clock gates on [$data_buffer getName]"
 }
 
 # Hang each late sink on the tree beside its nearest leaf buffer
@@ -545,6 +596,86 @@ foreach entry $late_buffers {
     }
 }
 puts "Trim buffers added: $trim_added"
+
+# Feed each test clock mux from high on the core clock's tree
+# In shift mode the test clock muxes pass clk to the registers of in_clk and spi_sck. Fed from a leaf of the core
+# tree, as the tree builder left them, those registers were clocked 1.4 ns after the core registers at the fast
+# corner in run10, behind the mux and the balanced in_clk tree (so11: shift hold -2.78 ns at 202 scan paths into
+# them, and shift port skew 2.53 ns at the input port's capture registers). Each mux's test input gets a buffer
+# of its own, fed one level higher at a time, until its registers in shift mode are within 80 ps of the core
+# registers' median, or a buffer ahead of it if they are early. Functional clocking does not pass A1.
+set mux_registers [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![regexp {^sg13g2_s?dfr} [[[$iterm getInst] getMaster] getName]]} continue
+    set clock [lindex [get_property $pin clocks] 0]
+    if {$clock eq ""} continue
+    dict lappend mux_registers [get_full_name $clock] $pin
+}
+set core_registers [dict get $mux_registers clk]
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+set test_added 0
+foreach {mux clock} {u_core.u_input_port.u_write_clock_mux.u_cell in_clk u_core.u_spi_clock_mux.u_cell spi_sck} {
+    set inst [$block findInst $mux]
+    if {$inst eq "NULL"} {
+        error "Test clock mux $mux is missing"
+    }
+    if {![dict exists $mux_registers $clock]} {
+        error "No register is clocked by $clock"
+    }
+    set registers [dict get $mux_registers $clock]
+    set input [$inst findITerm A1]
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master "clk_test_buffer_$test_added"]
+    set net [odb::dbNet_create $block "clk_test_$test_added"]
+    incr test_added
+    $net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $input connect $net
+    estimate_parasitics -placement
+    for {set step 0} {$step < 16} {incr step} {
+        set arrival [median_arrival $registers]
+        set target [median_arrival $core_registers]
+        puts [format "%s in shift mode: %d registers at %.3f ns, core registers at %.3f ns" $clock \
+            [llength $registers] $arrival $target]
+        if {abs($arrival - $target) < 0.08} break
+        set input [$buffer findITerm A]
+        set feed [$input getNet]
+        if {$arrival < $target} {
+            set delay [odb::dbInst_create $block $delay_master "clk_test_buffer_$test_added"]
+            set delay_net [odb::dbNet_create $block "clk_test_$test_added"]
+            incr test_added
+            $delay_net setSigType CLOCK
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            $input disconnect
+            [$delay findITerm A] connect $feed
+            [$delay findITerm X] connect $delay_net
+            $input connect $delay_net
+        } else {
+            set driver [$feed getFirstOutput]
+            if {$feed eq $root_net || $driver eq "NULL" || \
+                ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+                puts "$clock: fed from [$feed getName], the top of the core tree, and left late"
+                break
+            }
+            $input disconnect
+            $input connect [[[$driver getInst] findITerm A] getNet]
+        }
+        estimate_parasitics -placement
+    }
+    puts "$clock: test clock fed from [[[$buffer findITerm A] getNet] getName]"
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+puts "Test clock buffers added: $test_added"
 connect_supplies
 detailed_placement
 write_db $build_dir/6_tree.odb

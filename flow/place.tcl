@@ -129,29 +129,102 @@ proc remove_if_unused {inst} {
     }
 }
 
+# Put each chain's first and last flop beside its pads
+# Cut from the serpentine alone, only chain 0 began near its scan input: chains 1 to 3 began where the chain
+# before them ended, deep in the core, and ended as far from their scan outputs. In run10 the scan inputs'
+# wires and hold buffers then took a chain head's scan path in func mode to -0.87 ns after the tree, and the
+# shift port registers lay spread over the die. Each chain's first flop is now the ungated flop nearest its
+# in_data pad (west side) and its last the logic-fed flop nearest its out_data pad (south side), so that the
+# registers of the shift ports stand beside their pads and take leaves there; the serpentine runs between them.
+# A buffer beside the flop ahead of each jump drives the scan link to the far flop, so that the wire of the jump
+# does not load the functional net of that flop's Q.
+proc pad_centre {pad} {
+    set box [[[ord::get_db_block] findInst $pad] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+proc gated_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    return [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
+}
+proc nearest_flop {flops taken pad test} {
+    lassign [pad_centre $pad] px py
+    set best ""
+    set best_distance 1e18
+    foreach flop $flops {
+        lassign $flop inst x y
+        if {[dict exists $taken [$inst getName]]} continue
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance >= $best_distance || ![$test $inst]} continue
+        set best $inst
+        set best_distance $distance
+    }
+    if {$best eq ""} {
+        error "No flop for a chain end beside $pad"
+    }
+    puts [format "Scan flop beside %s: %s, %.0f um away" $pad [$best getName] $best_distance]
+    return $best
+}
+proc ungated_flop {inst} {
+    return [expr {![gated_clock $inst]}]
+}
+proc logic_fed_flop {inst} {
+    return [driven_by_logic [$inst findITerm D]]
+}
+set taken [dict create]
+set heads {}
+set ends {}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set head [nearest_flop $flops $taken u_pad_in_data_$chain ungated_flop]
+    dict set taken [$head getName] 1
+    lappend heads $head
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set end [nearest_flop $flops $taken u_pad_out_data_$chain logic_fed_flop]
+    dict set taken [$end getName] 1
+    lappend ends $end
+}
+set rest {}
+foreach inst $ordered {
+    if {![dict exists $taken [$inst getName]]} {
+        lappend rest $inst
+    }
+}
+set ordered $rest
+
+# Drive a scan link to a far flop through a buffer beside the flop ahead of it
+proc link_buffer {from net index} {
+    global block buffer_master
+    set buffer [odb::dbInst_create $block $buffer_master "scan_link_buffer_$index"]
+    lassign [$from getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set link [odb::dbNet_create $block "scan_link_$index"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $link
+    return $link
+}
+
 # Stitch four balanced chains
 set buffer_master [$db findMaster sg13g2_buf_2]
 set start 0
 for {set chain 0} {$chain < 4} {incr chain} {
     set length [expr {$flop_count / 4 + ($chain < $flop_count % 4)}]
-    set members [lrange $ordered $start [expr {$start + $length - 1}]]
-    incr start $length
-
-    # Move the nearest logic-fed flop to the chain's end
-    set last [expr {[llength $members] - 1}]
-    for {set index $last} {$index >= 0} {incr index -1} {
-        if {[driven_by_logic [[lindex $members $index] findITerm D]]} break
-    }
-    if {$index < 0} {
-        error "Chain $chain has no flop that logic feeds to end on"
-    }
-    set ending [lindex $members $index]
-    set members [lreplace $members $index $index]
-    lappend members $ending
+    set middle [lrange $ordered $start [expr {$start + $length - 3}]]
+    incr start [expr {$length - 2}]
+    set ending [lindex $ends $chain]
+    set members [list [lindex $heads $chain] {*}$middle $ending]
 
     # Link scan data from the chain's pad through every flop
     set previous [pad_net u_pad_in_data_$chain p2c]
+    set index 0
     foreach inst $members {
+        if {$index == 1 || $index == [llength $members] - 1} {
+            set previous [link_buffer [lindex $members [expr {$index - 1}]] $previous [expr {2 * $chain + ($index > 1)}]]
+        }
         attach [$inst findITerm SCE] $scan_enable
         attach [$inst findITerm SCD] $previous
         set q [$inst findITerm Q]
@@ -159,6 +232,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
             $q connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
         }
         set previous [$q getNet]
+        incr index
     }
 
     # Drive the core's scan output from the last flop
