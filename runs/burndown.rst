@@ -239,3 +239,38 @@ run was stopped. By class:
   output port's data registers beside their pads.
 - Electrical and antenna. 392 slew and 261 load misses and 127 antenna nets
   on routes that no repair round had touched; the round repairs both.
+
+After run10e
+------------
+
+run10e (``run10e_first_repair.rst``) is run10's routes after the first repair
+round; the whole sign-off run so12 on it passed 26 groups, as so11 did, and
+the project's electromigration, floorplan, scan shift and BIST checks pass.
+By class:
+
+- Antenna. 127 nets to 3 (worst 695.88 on Metal2); the round's two antenna
+  passes took 2 h 8 min. Next step: repair antennas on the round's global
+  routes before its detailed routing, with a margin, as the global-route
+  stage does.
+- Electrical. 653 slew and load misses at the slow corner to 243, fanout
+  misses gone. The rest sit on nets that the router took round the parameter
+  bank's crowded channel after the repair had buffered them on short global
+  routes. Next step: room for the bank's read logic at placement, judged at
+  global route; then the second round.
+- Setup. -5.20 to -4.86 ns, 403 to 178 endpoints, at lane 2's reads of the
+  parameter bank: a 320 um net routed with 0.33 pF. Same next step.
+- Hold. ``func`` -0.33 to -0.11 ns (SRAM data inputs); output hold unchanged
+  at -0.43 ns and ``shift`` hold -2.78 to -2.24 ns, since no flow session timed
+  either. Commit f8342c8 repairs both at the fast corner alone in each round;
+  commit daa662c takes shift hold after the tree from -1.62 to -0.55 ns and
+  out_data hold from -0.39 to +0.82 ns by clocking (trial on run10's
+  placement, not routed). Next step: route a run with both.
+- Clocks. Clock slew 470 to 384 ps at the same 13 pins (the input FIFO's
+  read-pointer synchronizer, behind the test clock mux), ``shift`` port skew
+  2.53 to 2.09 ns, lane 2's insertion 4.91 to 4.75 ns. Commit daa662c moves
+  the test clock muxes' feed to the top of the tree. Next step: as for hold,
+  and a tree level for lane 2.
+- Run time. One round takes 3 h 44 min; ``make signoff`` with two rounds
+  would take about 9 h. Next steps: the antenna repair before detailed
+  routing, and the parameter bank's channel, which held the routers' longest
+  tails.

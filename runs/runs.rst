@@ -186,6 +186,20 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 0
      - DRC and LVS pass
      - final views and GDS about 15 min; so11 about 1 h 10 min beside the repair round
+   * - run10e
+     - 20cad38
+     - run10's routes after the first repair round, through the final and GDS
+       stages; sign-off run so12
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -4.86 extracted, slow corner, sign-off constraints
+     - -77.9 (178 endpoints)
+     - -0.11 ``func`` at SRAM inputs, output hold -0.43, -2.24 ``shift``
+     - 0
+     - DRC and LVS pass
+     - repair round 3 h 44 min (repair 12 min, routing 79 min, two antenna
+       passes 2 h 8 min); final and GDS 17 min; so12 1 h 22 min
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -194,4 +208,5 @@ Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run6_global_routed.png``, ``run8_final.png`` and ``run9_global_routed.png``
 show run3's placed, run6's globally routed, run8's final and run9's globally
 routed database; ``run10_routed.png`` shows run10's routed database, whose
-record is ``run10_padded_routing.rst``.
+record is ``run10_padded_routing.rst``. run10e's record, with so12 and the
+clock and scan trial on run10's placement, is ``run10e_first_repair.rst``.

@@ -12,28 +12,32 @@ macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
 ![Routed database of run10 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/run10_routed.png)
 
-**The design is not signed off.** The last whole sign-off run, so11, is on
-run10r: run10's routed database (RTL of commit 20cad38, flow of commits
-da0a489 and c3c42b6 through detailed routing) taken through the final and GDS
-stages with no repair round. It ended SIGNOFF FAIL with 26 groups passed, DRC,
+**The design is not signed off.** The last whole sign-off run, so12, is on
+run10e: run10's routed database (RTL of commit 20cad38, flow of commits
+da0a489 and c3c42b6 through detailed routing) after the first repair round
+(repair stages of commit 7dbc193), taken through the final and GDS stages;
+the second round did not run. It ended SIGNOFF FAIL with 26 groups passed, DRC,
 LVS, routing, grid, IR drop, power, goals and the function checks among them;
-antenna, slack, clocks and electrical are open, and `record` fails because
-`runs/signoff.csv` still holds run8's figures (record in
-`runs/run10_padded_routing.rst`). The project's electromigration and
-floorplan checks pass on run10r; its clock skew check fails.
+antenna, slack, clocks and electrical are open, and `record` failed only on a
+pending row that so12's own figures made stale (now removed); the repair round took antenna nets from 127
+to 3, setup from -5.20 to -4.86 ns and the electrical misses at the slow
+corner from 653 to 243 pins (record in `runs/run10e_first_repair.rst`). The
+project's electromigration, floorplan, scan shift and BIST checks pass on
+run10e; its clock skew check fails (lane 2's insertion 4.75 ns).
 
-run10 padded every cell by one site and routed in 1 h 43 min with no
-violation (run9: stopped after 3 h 15 min with 482). While it routed, the
-repair stages were rebuilt: each round now repairs a snapshot in a session
-without wires (`flow/eco_repair.tcl`) and applies the changes to the routed
-database as a script of edits, extracts in a session of its own, keeps each
-unchanged net's guides, and routes again only the changed nets and those of
-ports, pads and SRAMs. Both rounds run on the kit's small example (`make
-eco-example`). The first round on run10's routes repaired slew, load, setup
-and hold on its own estimate and was still in detailed routing, down to one
-violation when run10 was stopped; no repaired database of this design has
-reached sign-off. `runs/burndown.rst` gives the next step for each open
-class.
+The misses left have causes that the record traces: the detailed router's
+detours through the parameter bank's crowded channel, which the repair,
+working on global-route estimates, cannot see (setup and most slew and load
+misses); and the forwarded-clock outputs and shift mode, which no flow
+session timed, and the test clock muxes fed from a leaf of the core tree
+(output hold, shift hold and shift port skew). The flow now repairs hold at
+the fast corner alone in `func` and `shift` mode in each round (commit
+f8342c8), and feeds the test clock muxes from the top of the tree, clocks the
+out_data registers from below the forwarded clock and starts and ends each
+scan chain beside its pads (commit daa662c); tried on run10's placement,
+these took shift hold after the tree from -1.62 to -0.55 ns and out_data
+hold from -0.39 to +0.82 ns, but have not been routed. `runs/burndown.rst`
+gives the next step for each open class.
 
 ## Targets and measured results
 
@@ -46,31 +50,31 @@ class.
 | Bench runs | all pass, under 40 s together | 11 of 11 pass and the BIST fault bench, 38.8 s together run one at a time beside the flow | sign-off bench check, commit 2a5c688; times from a serial run of the same benches |
 | Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 2a5c688 |
 | Mutants caught, control logic | 14 of 20 | 19 of 20 (survivor 103; 92 proved equivalent in this run) | sign-off mutants check, commit 2a5c688 |
-| Routing | no open or short, signals up to Metal5 | pass on run10r; run10's detailed routing ended with no violation in 1 h 43 min | sign-off routing check on run10r (so11) |
+| Routing | no open or short, signals up to Metal5 | pass on run10e; the repair round's routing ended with no violation | sign-off routing check on run10e (so12) |
 | Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 2a5c688 |
 | Standard cells | about 94,000 planned, 188,000 allowed | 93,678 | sign-off size check on run9's synthesized netlist |
-| Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on run10r (so11) |
+| Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on run10e (so12) |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
 | Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | run10r, no repair round: setup -5.20 ns in `func` and `bist` at the slow corner (403 of 33,517 endpoints, lane 2's reads of the parameter bank), hold -0.33 ns in `func` (13 endpoints), output hold -0.36 to -0.43 ns at the data bits, hold -2.78 ns in `shift` (202 endpoints); output setup +2.93 ns (miss) | sign-off slack check on run10r (so11) |
-| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run10r (so11) |
-| Netlist equal to the RTL | proved | pass, 124 of 48,078 points on random cycles | sign-off rtl check on run10r (so11) |
-| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run10r's final netlists; run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on run10r (so11), gate-level sweep on so9's bench |
-| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources; burst power 103.7 mW | sign-off ir, power and grid checks on run10r (so11) |
-| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 21.1%, pad connections 10.4%, vias under 3.4% (run8: 94.7%) | electromigration check on so11's current files, run10r |
-| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run10r (so11) |
-| SRAM clock pins against their registers | within 300 ps | pass: within 116 ps at the slow corner (run8: +374 ps) | clock skew check on run10r with so11's parasitics |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to 1,463 ps in lane 2 and 971 ps in the shared cell, insertion up to 4.91 ns in lane 2 at the slow corner (miss) | clock skew check on run10r with so11's parasitics |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | 470 ps at 13 of 14,786 clock pins (run8: 229 pins); port skew 2.53 ns at the slow corner (miss) | sign-off clocks check on run10r (so11) |
-| Electrical (slew, load, fanout) | no miss at any corner | 392 slew and 261 load pins at the slow corner and two clock buffers at fanout 9, on routes that no repair round touched (miss) | sign-off electrical check on run10r (so11) |
-| Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on run8's final netlist |
-| BIST on the netlist | pass on all 12 macros | 12 of 12 | BIST simulation on run8's final netlist |
-| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.3% on run10r (run9 after global routing: 56.0%) | floorplan check on run10r's final database |
+| Setup and hold in every mode, extracted | no negative slack | run10e, one repair round: setup -4.86 ns in `func` and `bist` at the slow corner (178 of 33,517 endpoints, lane 2's reads of the parameter bank), hold -0.11 ns in `func` at the fast corner (25 endpoints, SRAM data inputs), output hold -0.37 to -0.43 ns at the data bits, hold -2.24 ns in `shift` at the slow corner (179 endpoints); output setup passes (miss; run10r: -5.20, -0.33, -0.43 and -2.78 ns) | sign-off slack check on run10e (so12) |
+| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run10e (so12) |
+| Netlist equal to the RTL | proved | pass | sign-off rtl check on run10e (so12) |
+| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run10e's final netlists; run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on run10e (so12), gate-level sweep on so9's bench |
+| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources; burst power 103.9 mW | sign-off ir, power and grid checks on run10e (so12) |
+| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 22.7%, pad connections 10.4% (run8: 94.7%) | electromigration check on so12's current files, run10e |
+| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run10e (so12) |
+| SRAM clock pins against their registers | within 300 ps | pass: within 181 ps at the slow corner (run8: +374 ps) | clock skew check on run10e with so12's parasitics |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to +1,395 ps in lane 2 and -968 ps in the shared cell, insertion up to 4.75 ns in lane 2 at the slow corner (miss) | clock skew check on run10e with so12's parasitics |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | 384 ps at 13 of 14,786 clock pins (run8: 229 pins); port skew 2.09 ns at the slow corner (miss) | sign-off clocks check on run10e (so12) |
+| Electrical (slew, load, fanout) | no miss at any corner | 123 slew and 120 load pins at the slow corner, 1 slew pin at the fast corner, no fanout miss (miss; run10r: 392, 261 and 2) | sign-off electrical check on run10e (so12) |
+| Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on run10e's final netlist |
+| BIST on the netlist | pass on all 12 macros | 12 of 12 | BIST simulation on run10e's final netlist |
+| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.5% on run10e (run10r: 52.3%) | floorplan check on run10e's final database |
 | No unknown control output after reset | none | none | four-state reset simulation on the RTL of commit 20cad38 |
-| Antennas | none | 127 nets on run10r's routes, which no repair round touched (worst ratio 849.98 on Metal4) | sign-off antenna check on run10r (so11) |
+| Antennas | none | 3 nets on run10e (worst ratio 695.88 on Metal2; run10r: 127) | sign-off antenna check on run10e (so12) |
 | Fill density of the final GDS | every layer within the kit's limits | every layer passes; without its fill the same GDS misses 172 limits | GDS stage and fill density self-test on run8 |
-| DRC | clean | pass on run10r's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run10r (so11) |
-| LVS | clean | pass, the macros and pads as black boxes | sign-off lvs check on run10r (so11) |
+| DRC | clean | pass on run10e's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run10e (so12) |
+| LVS | clean | pass, the macros and pads as black boxes | sign-off lvs check on run10e (so12) |
 
 ## What is closed and what is open
 
@@ -89,33 +93,34 @@ the floorplan targets, clock skew with insertion and register-pair skew by
 lane, electromigration, fill density and the pad map, each with a planted
 fault. The size class is closed at 93,678 of 188,000 cells.
 
-On run10r (run10's routes with no repair round) DRC, LVS, routing, grid, the
-static drop, power, the die goal and the function checks pass sign-off, and
-the project's electromigration and floorplan checks pass. The electromigration
-and utilization classes are closed there (21.1% at the worst rail, 52.3%), and
-detailed routing now ends in 1 h 43 min with no violation.
+On run10e (run10's routes after one repair round) DRC, LVS, routing, grid,
+the static drop, power, the die goal and the function checks pass sign-off
+(so12), and the project's electromigration, floorplan, scan shift and BIST
+checks pass. The electromigration and utilization classes are closed (22.7%
+at the worst rail, 52.5% of the free area), detailed routing ends in 1 h
+43 min with no violation, and the fanout misses are gone.
 
 Open, with their figures in `signoff/pending`:
-- Repair on the routed database: the rebuilt rounds have run in full only on
-  the kit's small example; the first round on run10 was in detailed routing
-  when run10 was stopped. No repaired database of this design has reached
-  sign-off.
-- Setup: -5.20 ns on run10r before repair (lane 2's reads of the parameter
-  bank); the first round's own estimate reached -0.505 ns.
-- Hold: -0.33 ns in `func`, output hold -0.36 to -0.43 ns on the data bits,
-  -2.78 ns in `shift` into the input FIFO's read-pointer synchronizer.
-- Clocks: clock slew 470 ps at 13 pins; `shift` port skew 2.53 ns; lane 2's
-  insertion 4.91 ns and register pairs 1,463 ps apart.
-- Electrical and antenna: 392 slew, 261 load and 2 fanout misses and 127
-  antenna nets on routes that no repair round touched.
-- Record: `runs/signoff.csv` holds run8's figures until a closing run
-  records its own.
-- Run time: synthesis to routing 2 h 34 min; with the repair rounds, GDS and
-  sign-off, `make signoff` is estimated at about 5 h 30 min, over the five
-  hours asked.
+- Setup: -4.86 ns on run10e (lane 2's reads of the parameter bank), where
+  the detailed router took a 320 um net round the bank's crowded channel
+  with 0.33 pF; the repair works on global-route estimates and cannot see
+  such detours. Next: room for the bank's read logic at placement, judged at
+  global route.
+- Hold: -0.11 ns in `func` at SRAM data inputs, output hold -0.37 to -0.43
+  ns, -2.24 ns in `shift`. The flow changes of commits f8342c8 and daa662c
+  are aimed at the last two and have been judged only after the tree.
+- Clocks: clock slew 384 ps at 13 pins; `shift` port skew 2.09 ns; lane 2's
+  insertion 4.75 ns and register pairs 1,395 ps apart.
+- Electrical and antenna: 123 slew and 120 load misses at the slow corner,
+  1 slew miss at the fast corner, 3 antenna nets; the second repair round did
+  not run.
+- Run time: one repair round took 3 h 44 min, over half of it in two antenna
+  passes; with two rounds, the GDS and sign-off `make signoff` would take
+  about 9 h, over the five hours asked. Next: repair antennas on the round's
+  global routes before its detailed routing.
 - Hand-off items that need the closed database: views, pad map and power
-  tables from it, the final-netlist simulations on it, release notes and
-  release 1.0.
+  tables from it, release notes and release 1.0. The final-netlist scan and
+  BIST simulations pass on run10e.
 
 ## RTL freeze
 
@@ -137,8 +142,18 @@ test, and the commit that makes it names that reason.
   router cannot read back its own wires into those off-track pins (DRT-1010),
   and the round's detailed routing passes over the whole die (run10's first
   round: 48,571 violations in its first pass, mostly where the changed nets
-  were unrouted). Both rounds have run in full only on the kit's small example
-  (`make eco-example`).
+  were unrouted). The second round has run only on the kit's small example
+  (`make eco-example`); the first ran in full on run10 (run10e). On run10e
+  its own estimate (-0.505 ns) and the extraction after its routing (-4.86
+  ns) differ because the router took nets round the parameter bank's crowded
+  channel, several times their global route's length.
+- The rounds' hold sessions at the fast corner (`flow/eco_hold.tcl`) see no
+  slow-corner setup. In `func` mode they are held to the outputs against
+  `out_clk`, whose setup has the 5 ns output budget; in `shift` mode every
+  path has the 40 ns period. On the kit's small example, whose hold session is
+  given 0.35 ns of extra hold uncertainty to have work, the round's setup
+  gain fell from -1.42 to -0.77 ns to -1.42 to -1.25 ns. Neither session has
+  run on this design.
 - Mutants 20, 92 and 103 survive or go undecided. The synapse wrapper's read
   capture stuck enabled (survivor 20) gives the same register contents as the
   original, because the kit's SRAM model changes its output only at the edge
