@@ -459,6 +459,22 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict lappend pins_of_group "$branch [get_full_name $clock]" $pin
 }
 
+# Put a clock buffer ahead of a pin, at x y, named name_buffer_index on a net name_index, and give the buffer
+proc buffer_ahead {input name index x y} {
+    global block delay_master
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master "${name}_buffer_$index"]
+    set net [odb::dbNet_create $block "${name}_$index"]
+    $net setSigType CLOCK
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $net
+    $input connect $net
+    return $buffer
+}
+
 # Delay each ungated tree one buffer at a time
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -477,18 +493,8 @@ foreach key [dict keys $pins_of_group] {
         puts [format "%s: ungated median %.3f ns (%d registers), gated %.3f ns (%d registers)" \
             $clock $early [llength $ungated] $late [llength $gated]]
         if {$late - $early < 0.08} break
-        set input [$split findITerm A]
-        set feed [$input getNet]
-        set buffer [odb::dbInst_create $block $delay_master "clk_balance_buffer_$added"]
-        set net [odb::dbNet_create $block "clk_balance_$added"]
-        $net setSigType CLOCK
         lassign [$split getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        $input disconnect
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm X] connect $net
-        $input connect $net
+        buffer_ahead [$split findITerm A] clk_balance $added $x $y
         incr added
         estimate_parasitics -placement
     }
@@ -570,16 +576,8 @@ foreach entry $late_buffers {
         set feed [$input getNet]
         if {$arrival < $target} {
             # Delay the sink by one more buffer ahead of its own
-            set buffer [odb::dbInst_create $block $delay_master "clk_trim_buffer_$trim_added"]
-            set net [odb::dbNet_create $block "clk_trim_$trim_added"]
-            $net setSigType CLOCK
             lassign [$late getLocation] x y
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            $input disconnect
-            [$buffer findITerm A] connect $feed
-            [$buffer findITerm X] connect $net
-            $input connect $net
+            buffer_ahead $input clk_trim $trim_added $x $y
             incr trim_added
         } else {
             # Feed the sink from the net above its feed
@@ -626,19 +624,9 @@ foreach {mux clock} {u_core.u_input_port.u_write_clock_mux.u_cell in_clk u_core.
         error "No register is clocked by $clock"
     }
     set registers [dict get $mux_registers $clock]
-    set input [$inst findITerm A1]
-    set feed [$input getNet]
-    set buffer [odb::dbInst_create $block $delay_master "clk_test_buffer_$test_added"]
-    set net [odb::dbNet_create $block "clk_test_$test_added"]
-    incr test_added
-    $net setSigType CLOCK
     lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $input disconnect
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm X] connect $net
-    $input connect $net
+    set buffer [buffer_ahead [$inst findITerm A1] clk_test $test_added $x $y]
+    incr test_added
     estimate_parasitics -placement
     for {set step 0} {$step < 16} {incr step} {
         set arrival [median_arrival $registers]
@@ -649,16 +637,8 @@ foreach {mux clock} {u_core.u_input_port.u_write_clock_mux.u_cell in_clk u_core.
         set input [$buffer findITerm A]
         set feed [$input getNet]
         if {$arrival < $target} {
-            set delay [odb::dbInst_create $block $delay_master "clk_test_buffer_$test_added"]
-            set delay_net [odb::dbNet_create $block "clk_test_$test_added"]
+            buffer_ahead $input clk_test $test_added $x $y
             incr test_added
-            $delay_net setSigType CLOCK
-            $delay setLocation $x $y
-            $delay setPlacementStatus PLACED
-            $input disconnect
-            [$delay findITerm A] connect $feed
-            [$delay findITerm X] connect $delay_net
-            $input connect $delay_net
         } else {
             set driver [$feed getFirstOutput]
             if {$feed eq $root_net || $driver eq "NULL" || \
