@@ -172,7 +172,11 @@ proc restore_guides {saved} {
 # input net, is placed at the centre of each group of sinks more than max_reach from it, and takes that group
 # over. On run10's tree (placement estimate) this moved 24 sinks to 17 copies and left setup and hold as they
 # were; taken to every level of the tree, it moved 771 sinks, undid the tree's balance and took setup from
-# -0.87 to -2.86 ns, so the tree's upper levels, whose long wires are its design, are left alone.
+# -0.87 to -2.86 ns, so the tree's upper levels, whose long wires are its design, are left alone. A leaf is a
+# tree builder's buffer that drives no buffer, in any tree: on trial12f's routes the in_clk tree's last level
+# stood 800 um east of the input port's capture registers by the west pads, and its 267 fF leaf wires gave
+# them 274 ps of clock slew at the typical corner (at most 150). The clock gates' own buffers
+# (clk_*_buffer) are placed by design and are not moved.
 proc split_far_clock_sinks {max_reach group_reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -193,7 +197,15 @@ proc split_far_clock_sinks {max_reach group_reach} {
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
         set master [$inst getMaster]
-        if {![regexp {^sg13g2_buf_} [$master getName]] || ![string match "clkbuf_leaf_*" [$inst getName]]} continue
+        if {![regexp {^sg13g2_buf_} [$master getName]] || ![string match "clkbuf_*" [$inst getName]]} continue
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+        }
+        if {!$leaf} continue
         set input [[$inst findITerm A] getNet]
         if {$input eq "NULL"} continue
         lassign [$driver getAvgXY] ok dx dy
@@ -465,14 +477,20 @@ proc repair_round {round} {
     exec openroad -no_init -threads 8 -exit flow/eco_repair.tcl >@ stdout 2>@ stderr
     file delete $snapshot
 
-    # Repair hold at the fast corner in each sign-off mode, a session a mode (see flow/eco_hold.tcl)
+    # Repair hold in each sign-off mode at its corners, a session a mode and corner (see flow/eco_hold.tcl)
+    # An entry is a mode, repaired at the fast corner, or mode:corner.
     set change_scripts [list $changes]
-    set modes [expr {[info exists ::env(REPAIR_HOLD_MODES)] ? $::env(REPAIR_HOLD_MODES) : "func shift"}]
-    foreach mode $modes {
+    set sessions [expr {[info exists ::env(REPAIR_HOLD_MODES)] ? $::env(REPAIR_HOLD_MODES) : "func shift shift:slow"}]
+    foreach session $sessions {
+        lassign [split $session :] mode corner
+        if {$corner eq ""} {
+            set corner fast
+        }
         set ::env(REPAIR_DB) $::env(REPAIR_OUT)
-        set ::env(REPAIR_OUT) $build_dir/8_eco_${round}_${mode}.odb
+        set ::env(REPAIR_OUT) $build_dir/8_eco_${round}_${mode}_${corner}.odb
         set ::env(REPAIR_MODE) $mode
-        set ::env(REPAIR_CHANGES) $build_dir/8_eco_${round}_${mode}_changes.tcl
+        set ::env(REPAIR_CORNER) $corner
+        set ::env(REPAIR_CHANGES) $build_dir/8_eco_${round}_${mode}_${corner}_changes.tcl
         file delete $::env(REPAIR_CHANGES)
         exec openroad -no_init -threads 8 -exit flow/eco_hold.tcl >@ stdout 2>@ stderr
         file delete $::env(REPAIR_DB)

@@ -124,3 +124,44 @@ proc write_changes {noted path label} {
     close $stream
     puts "Changes written to $path: $connections pin connections, $removed cells removed"
 }
+
+# Delay each output that misses its hold margin against out_clk
+# The forwarded clock rises through its pad into the board load in 1.44 ns at the fast corner, where a falling
+# output takes 1.06 ns, so out_step and out_valid, on the forwarded clock's own leaf, missed hold by 0.22 ns on
+# trial12f's routes. repair_timing -hold inserts nothing at a pad input, so a delay cell goes ahead of the pad,
+# at most max_cells a port: one sg13g2_dlygate4sd3_1 adds 0.24 ns at the fast corner and 0.81 ns at the slow
+# one, where the outputs keep over 1.3 ns of setup slack.
+proc delay_output_holds {margin cell max_cells} {
+    set added 0
+    foreach port [get_ports -filter "direction == output"] {
+        set name [get_full_name $port]
+        for {set count 0} {$count < $max_cells} {incr count} {
+            set path [find_timing_paths -path_delay min -to $port]
+            if {$path eq "" || [get_property $path slack] >= $margin} break
+            set slack [get_property $path slack]
+            set pad_pins {}
+            set port_net [[[ord::get_db_block] findBTerm $name] getNet]
+            foreach iterm [$port_net getITerms] {
+                if {![string match PAD* [[[$iterm getInst] getMaster] getType]]} continue
+                foreach input [[$iterm getInst] getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [$input getNet] ne $port_net} {
+                        lappend pad_pins "[[$iterm getInst] getName]/[[$input getMTerm] getName]"
+                    }
+                }
+            }
+            if {[llength $pad_pins] == 0} {
+                puts "Output $name: hold slack [format %.3f $slack] ns, no pad to delay"
+                break
+            }
+            if {[llength $pad_pins] != 1} {
+                error "Output $name has pad inputs {$pad_pins}, one expected"
+            }
+            set tag [regsub -all {[^A-Za-z0-9]} $name _]
+            insert_buffer -buffer_cell $cell -load_pins $pad_pins \
+                -buffer_name output_hold_${tag}_$count -net_name output_hold_${tag}_net_$count
+            puts "Output $name: hold slack [format %.3f $slack] ns, $cell $count added ahead of its pad"
+            incr added
+        }
+    }
+    return $added
+}

@@ -47,7 +47,8 @@ repair_reaching repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbo
 
 # Legalize only new and resized cells
 legalize_new_cells $before 0
-global_route -end_incremental
+# Accept congestion in the session's own routes, which serve only the estimate below (see flow/eco_hold.tcl)
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 read_corner_spefs $::env(REPAIR_SPEF)

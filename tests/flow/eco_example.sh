@@ -35,10 +35,10 @@ for round in 1 2; do
         || { echo "FAIL: round $round stopped, see $work/round$round.log"; exit 1; }
     grep -q "Repaired routes written" "$work/round$round.log" \
         || { echo "FAIL: round $round wrote no database"; exit 1; }
-    grep -q "^Round $round: repair changes applied from .*8_eco_${round}_example_changes.tcl" "$work/round$round.log" \
+    grep -q "^Round $round: repair changes applied from .*8_eco_${round}_example_fast_changes.tcl" "$work/round$round.log" \
         || { echo "FAIL: round $round applied no changes of the fast-corner hold session"; exit 1; }
 done
-grep -q "^eco_inst_create" "$work/build/8_eco_1_example_changes.tcl" \
+grep -q "^eco_inst_create" "$work/build/8_eco_1_example_fast_changes.tcl" \
     || { echo "FAIL: round 1's fast-corner hold session added no cell"; exit 1; }
 
 # The first round must improve setup
