@@ -56,16 +56,19 @@ reset-sim:
 	scripts/reset_xsim.sh
 	scripts/reset_xsim.sh --self-test
 
-# Scan shift and BIST simulations on the final netlist
+# Scan shift, BIST and four-state reset simulations on the final netlist
 NETLIST ?= $(FLOW_BUILD)/roskilde_nsc.v
 
 netlist-sims: final
 	scripts/scan_shift_sim.sh $(NETLIST)
 	scripts/bist_netlist_sim.sh $(NETLIST)
+	scripts/reset_xsim.sh $(NETLIST)
 
 netlist-self-tests: final
 	scripts/scan_shift_sim.sh $(NETLIST) --self-test
 	scripts/bist_netlist_sim.sh $(NETLIST) --self-test
+	scripts/bist_netlist_sim.sh $(NETLIST) --fault-sweep
+	scripts/reset_xsim.sh $(NETLIST) --self-test
 
 # Floorplan, pad, macro, chain and routing-layer targets on the final database
 check-final: final
@@ -111,9 +114,16 @@ eco-example:
 	tests/flow/eco_example.sh build/eco_example
 	! ECO_EXAMPLE_PERIOD=10 tests/flow/eco_example.sh build/eco_example_relaxed
 
-# The project's own checks after the sign-off run, each run even when another fails
-own-checks:
-	$(MAKE) -k reset-sim netlist-sims netlist-self-tests check-final clock-skew electromigration gds-self-test gatesim-sweep
+# The project's own checks, each run even when another fails: those on the layout alone, and those that read the
+# sign-off run's parasitics, drop analysis and gate-level build
+.PHONY: own-checks-layout own-checks-signoff
+own-checks: own-checks-layout own-checks-signoff
+
+own-checks-layout:
+	$(MAKE) -k reset-sim netlist-sims netlist-self-tests check-final gds-self-test
+
+own-checks-signoff:
+	$(MAKE) -k clock-skew electromigration gatesim-sweep
 
 # Continuous integration: function, unit benches, flow through placement, early sign-off, floorplan targets
 ci: function unit reset-sim check-floorplan early faults
@@ -124,8 +134,11 @@ views: gds
 	python3 flow/views.py --build $(FLOW_BUILD)
 	python3 flow/views.py --build $(FLOW_BUILD) --self-test
 
-# The whole sign-off from a clean checkout, then the project's own checks
+# The whole sign-off from a clean checkout, with the project's own checks on the layout beside it and those on its
+# results after it
 signoff: gds views
-	signoff run $(CONFIG) -j $(CORES); status=$$?; \
-	$(MAKE) own-checks; checks=$$?; \
-	test $$status -eq 0 -a $$checks -eq 0
+	signoff run $(CONFIG) -j $(CORES) & run=$$!; \
+	$(MAKE) own-checks-layout; layout=$$?; \
+	wait $$run; status=$$?; \
+	$(MAKE) own-checks-signoff; results=$$?; \
+	test $$status -eq 0 -a $$layout -eq 0 -a $$results -eq 0

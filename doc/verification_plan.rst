@@ -11,8 +11,10 @@ its own directed checks. The sign-off command runs the bench on the RTL
 power-up states and from all ones (``gatesim``), with coverage
 (``coverage``) and against mutants (``mutants``). A second bench,
 ``roskilde_nsc_bist_fault_tb``, binds stuck read bits into the SRAM models.
-Sign-off runs it in the coverage and mutant checks only, and on the final
-netlist a stuck bit is planted by the self-test of the BIST simulation.
+Sign-off runs it in the coverage and mutant checks only. On the final netlist
+the BIST simulation's fault sweep plants a stuck read bit in each of the 12
+macros in turn and requires that macro alone to fail, and the four-state reset
+simulation runs on the final netlist as well as on the RTL.
 
 This plan maps every reset requirement, every finding of the design review and
 every throughput figure to the run or check that covers it. The networks of
@@ -167,7 +169,8 @@ The findings are listed in the Roskilde-NSC design review.
      - ``bist``: starts refused while the engine runs and while it stops,
        every macro cleared, the exact length. ``bist_faults``: each macro's
        fail bit. BIST unit bench (no MEN around a change of BIST_EN). BIST
-       simulation on the final netlist
+       simulation on the final netlist, and its fault sweep, in which each
+       macro with a stuck read bit fails alone
    * - R10
      - ``ring``: delay codes 0, 7, 49 and 63 give no event
    * - R11, R12, R13

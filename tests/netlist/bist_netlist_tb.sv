@@ -57,6 +57,7 @@ module bist_netlist_tb;
   // BIST reads at every macro, counted at its pins
   int reads[MACROS];
   int depth[MACROS];
+  int width[MACROS];
   string macro_name[MACROS];
 
   `define COUNT_READS(index, macro, port) \
@@ -83,6 +84,52 @@ module bist_netlist_tb;
   `COUNT_READS(11, dut.\u_core.g_lane[3].u_lane.u_synapse.u_macro , A)
 
   int errors = 0;
+
+`ifdef FAULT_SWEEP
+  // Stuck read bit of the fault sweep
+  // The script swaps every macro for a renamed copy of its kit model that ORs stuck_mask_a and
+  // stuck_mask_b into the read data, and +stuck_macro picks the one macro whose mask gets a bit.
+  // Ring macros take it on port B in even lanes and on port A in odd ones, so both read paths
+  // into the ring collar are seen.
+  `define PLANT_1P(index, macro) \
+    if (stuck_macro == index) \
+      macro .i_SRAM_1P_behavioral_bm_bist.stuck_mask_a[stuck_bit] = 1'b1;
+
+  `define PLANT_2P(index, macro) \
+    if (stuck_macro == index && stuck_port == "A") \
+      macro .i_SRAM_2P_behavioral_bm_bist.stuck_mask_a[stuck_bit] = 1'b1; \
+    if (stuck_macro == index && stuck_port == "B") \
+      macro .i_SRAM_2P_behavioral_bm_bist.stuck_mask_b[stuck_bit] = 1'b1;
+
+  task automatic plant_stuck_bit();
+    int stuck_macro;
+    int stuck_bit;
+    string stuck_port;
+
+    if (!$value$plusargs("stuck_macro=%d", stuck_macro) || stuck_macro < 0 || stuck_macro >= MACROS) begin
+      check(1'b0, "fault sweep without a macro index from 0 to 11 in +stuck_macro");
+      return;
+    end
+    stuck_bit = (5 + 7 * stuck_macro) % width[stuck_macro];
+    stuck_port = (stuck_macro % 3 == 1 && stuck_macro / 3 % 2 == 0) ? "B" : "A";
+
+    `PLANT_1P(0, dut.\u_core.g_lane[0].u_lane.u_state.u_macro )
+    `PLANT_2P(1, dut.\u_core.g_lane[0].u_lane.u_ring.u_macro )
+    `PLANT_1P(2, dut.\u_core.g_lane[0].u_lane.u_synapse.u_macro )
+    `PLANT_1P(3, dut.\u_core.g_lane[1].u_lane.u_state.u_macro )
+    `PLANT_2P(4, dut.\u_core.g_lane[1].u_lane.u_ring.u_macro )
+    `PLANT_1P(5, dut.\u_core.g_lane[1].u_lane.u_synapse.u_macro )
+    `PLANT_1P(6, dut.\u_core.g_lane[2].u_lane.u_state.u_macro )
+    `PLANT_2P(7, dut.\u_core.g_lane[2].u_lane.u_ring.u_macro )
+    `PLANT_1P(8, dut.\u_core.g_lane[2].u_lane.u_synapse.u_macro )
+    `PLANT_1P(9, dut.\u_core.g_lane[3].u_lane.u_state.u_macro )
+    `PLANT_2P(10, dut.\u_core.g_lane[3].u_lane.u_ring.u_macro )
+    `PLANT_1P(11, dut.\u_core.g_lane[3].u_lane.u_synapse.u_macro )
+
+    $display("bist_netlist_tb: stuck bit in macro %0d %s: read bit %0d of %0d at 1 on port %s", stuck_macro,
+             macro_name[stuck_macro], stuck_bit, width[stuck_macro], stuck_port);
+  endtask
+`endif
 
   task automatic check(input bit condition, input string what);
     if (!condition) begin
@@ -120,12 +167,19 @@ module bist_netlist_tb;
       depth[3 * lane] = 256;
       depth[3 * lane + 1] = 1024;
       depth[3 * lane + 2] = 1024;
+      width[3 * lane] = 64;
+      width[3 * lane + 1] = 32;
+      width[3 * lane + 2] = 64;
     end
     for (int index = 0; index < MACROS; index++)
       reads[index] = 0;
 
     // Reset with the clocks running
     repeat (4) @(posedge clk);
+`ifdef FAULT_SWEEP
+    // Plant the sweep's stuck bit
+    plant_stuck_bit();
+`endif
     rst_n = 1'b0;
     repeat (8) @(posedge clk);
     rst_n = 1'b1;

@@ -45,6 +45,10 @@ module reset_xsim_tb;
 
   `include "spi_host.svh"
 
+`ifdef NETLIST
+  `include "reset_xsim_registers.svh"
+`endif
+
   always #(CLK_PERIOD_NS / 2.0) clk = ~clk;
 
   initial begin
@@ -172,8 +176,13 @@ module reset_xsim_tb;
     $display("reset_xsim_tb: %0d cycles after rst_n, outputs %s", cycles_after, errors == 0 ? "PASS" : "FAIL");
 
     // Dump one snapshot of the core's registers for the control register check
+    // The netlist is flat, so its snapshot is a table of every flop's Q instead of a VCD of u_core.
+`ifdef NETLIST
+    write_registers(dump_file);
+`else
     $dumpfile(dump_file);
     $dumpvars(0, dut.u_core);
+`endif
     #1.0;
     $display("reset_xsim_tb: snapshot written to %s", dump_file);
     $finish;

@@ -241,8 +241,8 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | `make eco-example` | both repair rounds on the kit's small example routed by the stock flow, which must pass at a 2.2 ns clock and fail at 10 ns, where nothing is left to repair |
 | `make gds` | the GDS with seal ring and density fill |
 | `make views` | the hand-off views in `build/roskilde_nsc/views`: GDS, abstract, netlists, and timing models, parasitics and constraints by corner and mode, each checked |
-| `make signoff` | everything above from a clean checkout, the whole `signoff run`, then the project's own checks |
-| `make own-checks` | four-state reset, scan shift and BIST simulations on the final netlist, floorplan targets on the final database, clock skew, electromigration, the fill density self-test and the gate-level bench from 20 power-up states |
+| `make signoff` | everything above from a clean checkout, the whole `signoff run` with the project's own checks on the layout beside it, then those that read its results |
+| `make own-checks` | `own-checks-layout`: four-state reset (RTL and final netlist), scan shift, BIST and the BIST fault sweep over the 12 macros on the final netlist, floorplan targets on the final database and the fill density self-test; `own-checks-signoff`: clock skew, electromigration and the gate-level bench from 20 power-up states, on the sign-off run's results |
 | `make pad-map` | the board's pad map, its table and the ring picture from the final database, held to the floorplan's pad map; `make pad-map-self-test` swaps two pads in a copy and expects the failure |
 | `make cases` | regenerates the exponential table and every test case from the model |
 | `make area-report` | synthesizes the design flat and with its hierarchy kept, and prints the cells and area of every unit against the flat total, into `build/area` |
