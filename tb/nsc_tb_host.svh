@@ -242,6 +242,11 @@
       fail("spi_miso high during rst_n");
   end
 
+  // The port is judged low during rst_n from the second out_clk fall of the reset on. A fall of rst_n on a fall
+  // of clk would otherwise be judged in its own time step, before a zero-delay netlist's reset had passed its
+  // synchronizer; the first fall is covered by the check 1 ns after rst_n fell.
+  bit              reset_held = 1'b0;
+
   always @(negedge out_clk) begin
     out_clk_falls++;
     if (clk !== 1'b0)
@@ -266,9 +271,10 @@
         step_time.push_back($realtime);
         steps_seen++;
       end
-    end else if (output_armed && (out_valid !== 1'b0 || out_step !== 1'b0 || out_data !== '0)) begin
+    end else if (output_armed && reset_held && (out_valid !== 1'b0 || out_step !== 1'b0 || out_data !== '0)) begin
       fail("output port active during rst_n");
     end
+    reset_held = output_armed && rst_n === 1'b0;
   end
 
   task automatic wait_step(input int step);
