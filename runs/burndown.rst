@@ -300,3 +300,29 @@ Both runs were judged at global route (``run11_run12_global_route_trials.rst``).
   recover when their own legalization cannot place a buffer, and the routing
   obstructions in the corner's margin.
 
+
+After trial12f
+--------------
+
+trial12f's routes were signed off without a repair round (so13 on
+trial12fr, ``trial12f_routes_and_repair.rst``) and its first repair round
+ran on them (trial12fe).
+
+- Setup. -2.83 ns on the routes against run10r's -5.20 ns: the west column
+  halved the loss between global route and extraction. The worst paths are
+  the SRAM read registers' long nets (lane 1's ring BIST compare, 367 fF on
+  one read register). Next step: the repair round on extracted parasitics,
+  then the read registers' loads at placement.
+- Hold. ``func`` -0.19 ns at SRAM data inputs behind a late macro clock, output
+  hold -0.22 ns (the pad's rising forwarded clock against falling data),
+  ``shift`` -0.69 ns at the slow corner on ``spi_mosi``. Commit 29b1de2 adds
+  the outputs' delay cells and a slow-corner ``shift`` session to the rounds.
+- Clocks. The port skew class passes. Clock slew 274 ps at the input port's
+  capture registers, whose in_clk leaf buffers stood 800 um away; commit
+  29b1de2 moves such leaves to their sinks in the round. Register pairs up to
+  +1,382 ps in lane 2 and its insertion 4.58 ns stay open.
+- Electrical and antenna. The routes without repair: 245 slew and 251 load
+  misses, 139 antenna nets; the round is the measure.
+- Gate-level bench. A bench race at a reset on a clock edge, corrected in the
+  bench (commit 7521b9b).
+- Run time. Detailed routing 79.6 min (run10: 1 h 43 min).

@@ -228,18 +228,32 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - global routing 24 min 38 s
    * - trial12f
      - 20cad38
-     - global routing, lane 2's column at the west side of its cell; detailed
-       routing started after the record
+     - detailed routing, lane 2's column at the west side of its cell
      - 93,678
      - 1.43
      - 4,054 x 3,217
-     - -0.30 placed, -1.14 after the tree, -0.86 after global routing
-     - -8.3 placed, -114.7 after the tree, -124.0 after global routing
-     - -0.34 after global routing (flow SDC)
+     - -0.30 placed, -1.14 after the tree, -0.86 after global routing, -2.50
+       extracted after detailed routing (flow SDC)
+     - -8.3 placed, -114.7 after the tree, -124.0 after global routing, -148.7
+       extracted
+     - -0.34 after global routing, -0.79 extracted (flow SDC)
      - 0
-     - not routed when recorded
+     - 0 routing violations after 22 iterations
      - placement 9.4 min, clock trees 37.8 min (beside two other runs),
-       global routing 15.6 min
+       global routing 15.6 min, detailed routing 79.6 min
+   * - trial12fr
+     - 20cad38
+     - trial12f's routes through the final and GDS stages, no repair round;
+       sign-off run so13
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -2.83 extracted, slow corner, sign-off constraints
+     - -147 (461 endpoints)
+     - -0.19 ``func`` (fast), output hold -0.22, -0.69 ``shift`` (slow)
+     - 0
+     - see so13 in the record
+     - final views and GDS 18 min; so13 beside the repair round
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -251,4 +265,7 @@ routed database; ``run10_routed.png`` shows run10's routed database, whose
 record is ``run10_padded_routing.rst``. run10e's record, with so12 and the
 clock and scan trial on run10's placement, is ``run10e_first_repair.rst``.
 run11, run12 and trial12f, judged at global route, are recorded in
-``run11_run12_global_route_trials.rst``.
+``run11_run12_global_route_trials.rst``; trial12f's detailed routes, so13 on
+them (trial12fr) and their first repair round in
+``trial12f_routes_and_repair.rst``, and ``trial12fr_final.png`` shows
+trial12fr's final database.

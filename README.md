@@ -10,57 +10,35 @@ around its exact arrival time. Recorded spikes enter as virtual sources on the
 input port, and model spikes leave on the output port. The die holds 12 SRAM
 macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
-![Routed database of run10 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/run10_routed.png)
+![Final database of trial12fr (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fr_final.png)
 
-**The design is not signed off.** The last whole sign-off run, so12, is on
-run10e: run10's routed database (RTL of commit 20cad38, flow of commits
-da0a489 and c3c42b6 through detailed routing) after the first repair round
-(repair stages of commit 7dbc193), taken through the final and GDS stages;
-the second round did not run. It ended SIGNOFF FAIL with 26 groups passed, DRC,
-LVS, routing, grid, IR drop, power, goals and the function checks among them;
-antenna, slack, clocks and electrical are open, and `record` failed only on a
-pending row that so12's own figures made stale (now removed); the repair round took antenna nets from 127
-to 3, setup from -5.20 to -4.86 ns and the electrical misses at the slow
-corner from 653 to 243 pins (record in `runs/run10e_first_repair.rst`). The
-project's electromigration, floorplan, scan shift and BIST checks pass on
-run10e; its clock skew check fails (lane 2's insertion 4.75 ns).
+**The design is not signed off.** The last whole sign-off run, so13, is on
+trial12fr: the routes of trial12f (lane 2's macro column at the west side of
+its cell, commit 2d90263, and the clock and scan structure of commit daa662c;
+RTL of commit 20cad38) taken through the final and GDS stages without a repair
+round (record in `runs/trial12f_routes_and_repair.rst`). Against so11, the
+same stages on run10's routes, setup at the slow corner went from -5.20 to
+-2.83 ns, `func` hold from -0.33 to -0.19 ns, output hold from -0.43 to
+-0.22 ns, `shift` hold from -2.78 to -0.69 ns and clock slew from 470 to
+274 ps, the port skew class passes in every mode, and slew misses fell from
+392 to 245 pins. so13's gate-level check failed every run from one power-up
+seed: the bench judged the output port in the same time step as the fall of
+`rst_n`, before the zero-delay netlist's reset had passed its synchronizer;
+commit 7521b9b corrects the bench, and that seed then passes on so13's
+netlist. Antenna (139 nets) and electrical misses are those of routes that no
+repair round has touched; the best figures of those two classes are still
+so12's, on run10e (run10's routes after one repair round): 3 antenna nets,
+123 slew and 120 load misses.
 
-The misses left have causes that the record traces: the detailed router's
-detours through the parameter bank's crowded channel, which the repair,
-working on global-route estimates, cannot see (setup and most slew and load
-misses); and the forwarded-clock outputs and shift mode, which no flow
-session timed, and the test clock muxes fed from a leaf of the core tree
-(output hold, shift hold and shift port skew). The flow now repairs hold at
-the fast corner alone in `func` and `shift` mode in each round (commit
-f8342c8), and feeds the test clock muxes from the top of the tree, clocks the
-out_data registers from below the forwarded clock and starts and ends each
-scan chain beside its pads (commit daa662c); tried on run10's placement,
-these took shift hold after the tree from -1.62 to -0.55 ns and out_data
-hold from -0.39 to +0.82 ns, but have not been routed. `runs/burndown.rst`
-gives the next step for each open class.
-
-Since so12, two runs were judged at global route and neither was routed in
-detail (record in `runs/run11_run12_global_route_trials.rst`). Placement
-judged by global routes (run11) was dropped: it placed at -1.38 ns against
-run10's -0.08 ns and its global routing stopped on congestion. run12 took the
-new clock and scan structure through global routing: hold at the end of the
-stage -0.24 ns against run10's -0.84 ns, setup -0.94 ns against -0.67 ns.
-Its stops gave three flow fixes: a legalization reach out of the reserved
-corner, buffering repairs that recover when their own legalization cannot
-place a buffer, and routing obstructions in the core margin round the corner,
-through which the global router had taken nets from lane 2 to lane 3. The
-cause of the detours behind the setup and electrical misses is now traced to
-lane 2's macro column, which stands 20 um from the reserved corner, so that
-every vertical route between the shared cell and lane 2's integrator channel
-and state bank climbs one 307 um strip beside lane 1's channel (lane 2's
-state read data: 990 um of half-perimeter in 4,130 um of global route).
-Lane 2's column now stands at the west side of its cell, so that its strip
-meets the shared cell on its own; judged at global route on the same netlist
-(trial12f), setup TNS fell from -203.0 to -124.0 ns and the longest detour
-from 5,666 to 4,435 um, and hold moved from -0.24 to -0.34 ns.
-The repair rounds now give the antenna misses of their starting routes diodes
-before the repair, so that one detailed route takes them (tried on run10's
-routes: 127 nets, 228 diodes in 65 s); no round of the design has run with it.
+The first repair round on trial12f's routes (trial12fe) was running when this
+was written: it repaired setup to -0.405 ns on its own estimate and routed its
+changed nets without violation, and its antenna passes had begun. The repair
+rounds now also give outputs that miss their hold margin against `out_clk`
+delay cells ahead of their pads, repair `shift` hold at the slow corner, move
+a tree's last-level buffer to sinks that all stand far from it, and accept
+congestion in their repair sessions' estimate routes (commit 29b1de2); those
+changes have been tried on trial12fr's database but have not run in a round.
+`runs/burndown.rst` gives the next step for each open class.
 
 ## Targets and measured results
 
