@@ -57,22 +57,22 @@ changes have been tried on trial12fr's database but have not run in a round.
 | Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on run10e (so12) |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
 | Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | run10e, one repair round: setup -4.86 ns in `func` and `bist` at the slow corner (178 of 33,517 endpoints, lane 2's reads of the parameter bank), hold -0.11 ns in `func` at the fast corner (25 endpoints, SRAM data inputs), output hold -0.37 to -0.43 ns at the data bits, hold -2.24 ns in `shift` at the slow corner (179 endpoints); output setup passes (miss; run10r: -5.20, -0.33, -0.43 and -2.78 ns) | sign-off slack check on run10e (so12) |
+| Setup and hold in every mode, extracted | no negative slack | trial12fr, no repair round: setup -2.83 ns in `func` and `bist` at the slow corner (461 of 33,566 endpoints, lane 1's ring BIST compare), hold -0.19 ns in `func` at the fast corner (65 endpoints, SRAM data inputs), output hold -0.22 ns at out_step and out_valid, hold -0.69 ns in `shift` at the slow corner (12 endpoints); output setup passes (miss; run10r, the same stages on run10's routes: -5.20, -0.33, -0.43 and -2.78 ns; run10e after one repair round: -4.86, -0.11, -0.43 and -2.24 ns) | sign-off slack check on trial12fr (so13) |
 | Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run10e (so12) |
 | Netlist equal to the RTL | proved | pass | sign-off rtl check on run10e (so12) |
-| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run10e's final netlists; run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on run10e (so12), gate-level sweep on so9's bench |
+| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run10e's final netlists; on trial12fr's final netlist every run from power-up seed 2 failed on a bench race at a reset on a clock edge, corrected in commit 7521b9b, after which that seed passes the latency and workload runs (miss until a sign-off run shows it); run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on run10e (so12) and trial12fr (so13), gate-level sweep on so9's bench |
 | Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources; burst power 103.9 mW | sign-off ir, power and grid checks on run10e (so12) |
 | Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 22.7%, pad connections 10.4% (run8: 94.7%) | electromigration check on so12's current files, run10e |
 | Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run10e (so12) |
-| SRAM clock pins against their registers | within 300 ps | pass: within 181 ps at the slow corner (run8: +374 ps) | clock skew check on run10e with so12's parasitics |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to +1,395 ps in lane 2 and -968 ps in the shared cell, insertion up to 4.75 ns in lane 2 at the slow corner (miss) | clock skew check on run10e with so12's parasitics |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | 384 ps at 13 of 14,786 clock pins (run8: 229 pins); port skew 2.09 ns at the slow corner (miss) | sign-off clocks check on run10e (so12) |
-| Electrical (slew, load, fanout) | no miss at any corner | 123 slew and 120 load pins at the slow corner, 1 slew pin at the fast corner, no fanout miss (miss; run10r: 392, 261 and 2) | sign-off electrical check on run10e (so12) |
-| Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on run10e's final netlist |
-| BIST on the netlist | pass on all 12 macros | 12 of 12 | BIST simulation on run10e's final netlist |
-| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.5% on run10e (run10r: 52.3%) | floorplan check on run10e's final database |
-| No unknown control output after reset | none | none | four-state reset simulation on the RTL of commit 20cad38 |
-| Antennas | none | 3 nets on run10e (worst ratio 695.88 on Metal2; run10r: 127) | sign-off antenna check on run10e (so12) |
+| SRAM clock pins against their registers | within 300 ps | pass: within 287 ps at the slow corner on trial12fr, 181 ps on run10e (run8: +374 ps) | clock skew check on trial12fr with so13's parasitics, and on run10e with so12's |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to +1,382 ps in lane 2 and +617 ps in the shared cell, insertion up to 4.58 ns in lane 2 at the slow corner (miss; run10e: +1,395 ps, 4.75 ns) | clock skew check on trial12fr with so13's parasitics |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 274 ps at 20 of 14,786 clock pins (miss; run10e: 384 ps); port skew passes in every mode, 0.31 ns at the slow corner (run10e: 2.09 ns) | sign-off clocks check on trial12fr (so13) |
+| Electrical (slew, load, fanout) | no miss at any corner | 123 slew and 120 load pins at the slow corner, 1 slew pin at the fast corner, no fanout miss after one repair round (miss; run10r: 392, 261 and 2; trial12fr without repair: 245, 251 and none) | sign-off electrical check on run10e (so12) and trial12fr (so13) |
+| Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fr's and run10e's final netlists |
+| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 on run10e's netlist | BIST simulation on trial12fr's and run10e's final netlists, fault sweep on run10e's |
+| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.3% on trial12fr, 52.5% on run10e | floorplan check on trial12fr's and run10e's final databases |
+| No unknown control output after reset | none | none, and no unknown control register | four-state reset simulation on the RTL of commit 20cad38 and on trial12fr's and run10e's final netlists |
+| Antennas | none | 3 nets on run10e after one repair round (worst ratio 695.88 on Metal2; run10r: 127; trial12fr without repair: 139) | sign-off antenna check on run10e (so12) and trial12fr (so13) |
 | Fill density of the final GDS | every layer within the kit's limits | every layer passes; without its fill the same GDS misses 172 limits | GDS stage and fill density self-test on run8 |
 | DRC | clean | pass on run10e's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run10e (so12) |
 | LVS | clean | pass, the macros and pads as black boxes | sign-off lvs check on run10e (so12) |
@@ -96,37 +96,40 @@ fault. The size class is closed at 93,678 of 188,000 cells.
 
 On run10e (run10's routes after one repair round) DRC, LVS, routing, grid,
 the static drop, power, the die goal and the function checks pass sign-off
-(so12), and the project's electromigration, floorplan, scan shift and BIST
-checks pass. The electromigration and utilization classes are closed (22.7%
-at the worst rail, 52.5% of the free area), detailed routing ends in 1 h
-43 min with no violation, and the fanout misses are gone.
+(so12). On trial12fr (trial12f's routes, lane 2's west column, no repair
+round) so13 passed design, size, bench, coverage, structure, crossings,
+equivalence, placement, parasitics, corners, grid, power and the three
+constraint groups before the out-of-memory killer stopped it, and the
+project's floorplan, scan shift, BIST and four-state reset checks pass on its
+database and netlist. The electromigration and utilization classes are closed
+(22.7% at the worst rail on run10e, 52.3% of the free area on trial12fr),
+detailed routing ends in 79.6 min with no violation, the fanout misses are
+gone, and the port skew class passes in every mode.
 
 Open, with their figures in `signoff/pending`:
-- Setup: -4.86 ns on run10e (lane 2's reads of the parameter bank), where
-  the detailed router took a 320 um net round the bank's crowded channel
-  with 0.33 pF; the repair works on global-route estimates and cannot see
-  such detours. Placement judged by global routes made it worse (run11).
-  The detours are lane 2's: its vertical routes to the shared cell shared one
-  strip (run12). Lane 2's column now stands at the west side of its cell
-  (commit 2d90263); at global route, setup -0.86 ns and TNS -124.0 ns against
-  run12's -0.94 and -203.0 ns, still 0.19 ns behind run10. Its detailed
-  routing had not ended when this was written.
-- Hold: -0.11 ns in `func` at SRAM data inputs, output hold -0.37 to -0.43
-  ns, -2.24 ns in `shift`. The flow changes of commits f8342c8 and daa662c
-  are aimed at the last two and have been judged only after the tree.
-- Clocks: clock slew 384 ps at 13 pins; `shift` port skew 2.09 ns; lane 2's
-  insertion 4.75 ns and register pairs 1,395 ps apart.
-- Electrical and antenna: 123 slew and 120 load misses at the slow corner,
-  1 slew miss at the fast corner, 3 antenna nets; the second repair round did
-  not run.
-- Run time: one repair round took 3 h 44 min, over half of it in two antenna
-  passes; with two rounds, the GDS and sign-off `make signoff` would take
-  about 9 h, over the five hours asked. The rounds now repair the antennas
-  of their starting routes before their one detailed route (commit fd012d4),
-  which should remove the first antenna pass; no round has run with it.
+- Setup: -2.83 ns on trial12fr without repair (run10r: -5.20 ns). The worst
+  paths start at the SRAM read registers, which drive long nets (lane 1's
+  ring BIST compare, 367 fF on one read register); the repair round buffers
+  them on extracted parasitics.
+- Hold: -0.19 ns in `func` at SRAM data inputs behind a late macro clock,
+  output hold -0.22 ns at out_step and out_valid (the pad's rising `out_clk`
+  into the board load against falling data), -0.69 ns in `shift` at the slow
+  corner. Commit 29b1de2 puts delay cells ahead of such output pads and adds a
+  slow-corner `shift` session to the repair rounds; neither has run in a
+  round.
+- Clocks: clock slew 274 ps at the input port's capture registers, whose
+  in_clk leaf buffers stood 800 um away (commit 29b1de2 moves such leaves);
+  lane 2's insertion 4.58 ns and register pairs up to 1,382 ps apart.
+- Electrical and antenna: 123 slew and 120 load misses and 3 antenna nets
+  after run10e's repair round; trial12f's repair round had not been signed
+  off when this was written.
+- Gate-level bench: a bench race at a reset on a clock edge failed so13's runs
+  from one power-up seed; corrected in the bench, not yet in a sign-off run.
+- Run time: trial12f's detailed routing took 79.6 min; its first repair round
+  took 30 min up to its stop and then about 2 h beside so13 and a CI run; a
+  whole `make signoff` has not run.
 - Hand-off items that need the closed database: views, pad map and power
-  tables from it, release notes and release 1.0. The final-netlist scan and
-  BIST simulations pass on run10e.
+  tables from it, release notes and release 1.0.
 
 ## RTL freeze
 
@@ -153,17 +156,22 @@ test, and the commit that makes it names that reason.
   its own estimate (-0.505 ns) and the extraction after its routing (-4.86
   ns) differ because the router took nets round the parameter bank's crowded
   channel, several times their global route's length.
-- The rounds' hold sessions at the fast corner (`flow/eco_hold.tcl`) see no
-  slow-corner setup. In `func` mode they are held to the outputs against
-  `out_clk`, whose setup has the 5 ns output budget; in `shift` mode every
-  path has the 40 ns period. On the kit's small example, whose hold session is
-  given 0.35 ns of extra hold uncertainty to have work, the round's setup
-  gain fell from -1.42 to -0.77 ns to -1.42 to -1.25 ns. Neither session has
-  run on this design.
-- Lane 2's west column (commit 2d90263) has been judged only at global
-  route. The power document's drop map and electromigration figures, the
-  layout picture and every sign-off figure are of run10e, whose lane 2 column
-  stood at the east side of its cell; the pad ring is the same in both.
+- The rounds' hold sessions (`flow/eco_hold.tcl`) load one corner alone, so
+  the fast-corner sessions see no slow-corner setup. In `func` mode they are
+  held to the outputs against `out_clk`, whose setup has the 5 ns output
+  budget; in `shift` mode every path has the 40 ns period. On the kit's small
+  example, whose hold session is given 0.35 ns of extra hold uncertainty to
+  have work, the round's setup gain fell from -1.42 to -0.77 ns to -1.42 to
+  -1.25 ns. On trial12f's first round the `func` session inserted nothing
+  (out_step's miss sits at a pad input, which repair_timing does not buffer)
+  and the `shift` session 10 hold buffers; the output delay cells and the
+  slow-corner `shift` session of commit 29b1de2 have not run in a round.
+- The repair rounds' own detailed routes make new antenna misses: trial12f's
+  first round left 112 nets after its routing and 10 after its first antenna
+  pass, each pass a detailed route over the die (18 min for the first).
+- The power document's drop map and electromigration figures are of run10e,
+  whose lane 2 column stood at the east side of its cell, since so13 did not
+  reach its drop analysis; the pad ring and grid are the same in both.
 - A buffering repair whose own legalization cannot place a buffer (the
   detailed placer's default reach inside it cannot be widened) stops; the flow
   moves the buffer to the nearest row, legalizes and runs the repair again
