@@ -9,7 +9,7 @@ from collections import OrderedDict
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from vcd_unknowns import CONTROL  # noqa: E402
+from vcd_unknowns import CONTROL, report_unknowns  # noqa: E402
 
 FLOP = re.compile(r"^sg13g2_(s?df\w*|dl[hl]\w*)_\d+$")
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.M | re.S)
@@ -163,15 +163,7 @@ def check_table(arguments):
 
     control = sum(1 for entry in registers.values() if entry["control"])
     log(f"{checked} control flops in {control} registers checked of {rows} flops")
-    for bit, value in sorted(unknown)[: arguments.show]:
-        log(f"unknown {bit} = {value}")
-    if len(unknown) > arguments.show:
-        log(f"and {len(unknown) - arguments.show} more")
-    if not checked:
-        log("FAIL (no control register found)")
-        return 1
-    log(f"{len(unknown)} unknown")
-    return 1 if unknown else 0
+    return report_unknowns(log, unknown, checked, arguments.show)
 
 
 def main():

@@ -15,6 +15,19 @@ CONTROL = re.compile(
     r"event_write|load_|reported|bus_|clear|^host_write$)")
 
 
+# Print the unknown control bits and give the exit status
+def report_unknowns(say, unknown, checked, show):
+    for path, value in sorted(unknown)[:show]:
+        say(f"unknown {path} = {value}")
+    if len(unknown) > show:
+        say(f"and {len(unknown) - show} more")
+    if not checked:
+        say("FAIL (no control register found)")
+        return 1
+    say(f"{len(unknown)} unknown")
+    return 1 if unknown else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("vcd")
@@ -75,15 +88,7 @@ def main():
         print(f"vcd_unknowns: data registers still unknown, not checked: {', '.join(sorted(other_unknown))}")
 
     print(f"vcd_unknowns: {len(checked)} control registers checked in {len(names)} signals")
-    for path, value in sorted(unknown)[: arguments.show]:
-        print(f"vcd_unknowns: unknown {path} = {value}")
-    if len(unknown) > arguments.show:
-        print(f"vcd_unknowns: and {len(unknown) - arguments.show} more")
-    if not checked:
-        print("vcd_unknowns: FAIL (no control register found)")
-        return 1
-    print(f"vcd_unknowns: {len(unknown)} unknown")
-    return 1 if unknown else 0
+    return report_unknowns(lambda message: print(f"vcd_unknowns: {message}"), unknown, len(checked), arguments.show)
 
 
 if __name__ == "__main__":
