@@ -254,6 +254,20 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 0
      - see so13 in the record
      - final views and GDS 18 min; so13 beside the repair round
+   * - trial12fe
+     - 20cad38
+     - trial12f's routes after the first repair round (repair stages of
+       commit fd012d4 with the sessions' congestion setting of commit
+       29b1de2); sign-off run so14
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -1.44 on the round's own extraction (flow SDC)
+     - -35.2
+     - -0.25 (flow SDC)
+     - 0
+     - 0 routing violations; 3 antenna nets
+     - repair round 2 h 5 min (beside so13 and CI)
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,

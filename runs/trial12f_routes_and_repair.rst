@@ -138,4 +138,33 @@ inserted 320 buffers and resized 103 cells in repair_design, then 141 buffers,
 and 131 hold buffers (+0.05 ns). The hold sessions then found -0.22 ns at
 out_step in ``func`` (nothing inserted) and repaired ``shift`` with 10 buffers.
 The round changed 4,979 nets, unrouted 4,312 of them and the 3,244 nets of
-ports, pads and SRAMs, and routed them in detail.
+ports, pads and SRAMs, and routed them in detail: 54,061 violations in the
+first pass, none after the eighth. Its new routes broke the antenna ratio on
+112 nets; the first antenna pass left 10, the second 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round's own extraction (implementation constraints, slow and fast)
+     - routes (start of round)
+     - after round 1
+   * - setup WNS, TNS
+     - -2.50 ns, -148.7 ns
+     - -1.44 ns, -35.2 ns
+   * - hold WNS, TNS
+     - -0.79 ns, -4.36 ns
+     - -0.25 ns, -9.17 ns
+   * - slew, load and fanout misses (the pad pins' board loads among them)
+     - 603
+     - 217 (22 at pads)
+   * - antenna nets
+     - 139
+     - 3
+
+The round took 7,473 s (run10e's first round: 3 h 44 min), beside so13 and a
+CI run for most of it: about 32 min of repair sessions, 53 min of detailed
+routing, 18 and 17 min for the two antenna passes and 3 min for the closing
+extraction. The antenna repair ahead of the round removed the pass that
+run10e's round spent on its starting routes' 127 nets; the passes left are
+those of the round's own routes. trial12fe, the round's database through the
+final and GDS stages, goes to the sign-off run so14.
