@@ -30,9 +30,11 @@ repair round has touched; the best figures of those two classes are still
 so12's, on run10e (run10's routes after one repair round): 3 antenna nets,
 123 slew and 120 load misses.
 
-The first repair round on trial12f's routes (trial12fe) was running when this
-was written: it repaired setup to -0.405 ns on its own estimate and routed its
-changed nets without violation, and its antenna passes had begun. The repair
+The first repair round on trial12f's routes (trial12fe) took 2 h 5 min and,
+on its own extraction with the implementation constraints, took setup from
+-2.50 to -1.44 ns (TNS -148.7 to -35.2 ns), the slew, load and fanout misses
+from 603 to 217 and the antenna nets from 139 to 3, with hold at -0.25 ns; its
+sign-off run so14 had not ended when this was written. The repair
 rounds now also give outputs that miss their hold margin against `out_clk`
 delay cells ahead of their pads, repair `shift` hold at the slow corner, move
 a tree's last-level buffer to sinks that all stand far from it, and accept
@@ -125,9 +127,9 @@ Open, with their figures in `signoff/pending`:
   off when this was written.
 - Gate-level bench: a bench race at a reset on a clock edge failed so13's runs
   from one power-up seed; corrected in the bench, not yet in a sign-off run.
-- Run time: trial12f's detailed routing took 79.6 min; its first repair round
-  took 30 min up to its stop and then about 2 h beside so13 and a CI run; a
-  whole `make signoff` has not run.
+- Run time: trial12f's detailed routing took 79.6 min and its first repair
+  round 2 h 5 min beside so13 and a CI run (run10e's: 3 h 44 min); a whole
+  `make signoff` has not run.
 - Hand-off items that need the closed database: views, pad map and power
   tables from it, release notes and release 1.0.
 
