@@ -36,7 +36,8 @@ run's figures, gatesim had failed (below), and mutants, rtl, macros, routing,
 ir, drc, lvs, goals and record never reported. The project's floorplan check
 (utilization 52.3%), scan shift simulation and the final-netlist checks were
 run on trial12fr's database and netlist afterwards: all pass, BIST 12 of 12,
-the four-state reset simulation with no unknown output or control register.
+the four-state reset simulation with no unknown output or control register,
+and the fault sweep 12 of 12.
 
 .. list-table::
    :header-rows: 1

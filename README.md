@@ -71,7 +71,7 @@ changes have been tried on trial12fr's database but have not run in a round.
 | Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 274 ps at 20 of 14,786 clock pins (miss; run10e: 384 ps); port skew passes in every mode, 0.31 ns at the slow corner (run10e: 2.09 ns) | sign-off clocks check on trial12fr (so13) |
 | Electrical (slew, load, fanout) | no miss at any corner | 123 slew and 120 load pins at the slow corner, 1 slew pin at the fast corner, no fanout miss after one repair round (miss; run10r: 392, 261 and 2; trial12fr without repair: 245, 251 and none) | sign-off electrical check on run10e (so12) and trial12fr (so13) |
 | Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fr's and run10e's final netlists |
-| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 on run10e's netlist | BIST simulation on trial12fr's and run10e's final netlists, fault sweep on run10e's |
+| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on trial12fr's and run10e's final netlists |
 | Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.3% on trial12fr, 52.5% on run10e | floorplan check on trial12fr's and run10e's final databases |
 | No unknown control output after reset | none | none, and no unknown control register | four-state reset simulation on the RTL of commit 20cad38 and on trial12fr's and run10e's final netlists |
 | Antennas | none | 3 nets on run10e after one repair round (worst ratio 695.88 on Metal2; run10r: 127; trial12fr without repair: 139) | sign-off antenna check on run10e (so12) and trial12fr (so13) |
