@@ -326,3 +326,20 @@ ran on them (trial12fe).
 - Gate-level bench. A bench race at a reset on a clock edge, corrected in the
   bench (commit 7521b9b).
 - Run time. Detailed routing 79.6 min (run10: 1 h 43 min).
+
+After trial12fe
+---------------
+
+so14 on trial12fe (the first repair round on trial12f's routes) passed 26
+groups. Next steps, by class:
+
+- Setup -1.44 ns at lane 2's reads of the parameter bank: the second repair
+  round on the round's routes.
+- Hold at lane 2's ring macro (-0.25 ns) and its clock pins +365 ps: the
+  trim buffer stands at the end of a 373 fF net; re-trim the macros' clocks on
+  extracted parasitics in the round, or place each trim buffer beside its
+  driver.
+- Output hold, clock slew: run a round with commit 29b1de2.
+- Electrical (74 and 99 pins) and antenna (3 nets): the second round.
+- Run time: a whole ``make signoff`` from a clean checkout, started at the
+  beginning of a session.

@@ -262,12 +262,14 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 93,678
      - 1.43
      - 4,054 x 3,217
-     - -1.44 on the round's own extraction (flow SDC)
-     - -35.2
-     - -0.25 (flow SDC)
+     - -1.44 on the round's own extraction (flow SDC); -1.44 extracted, slow
+       corner, sign-off constraints (so14)
+     - -35.2 (136 endpoints)
+     - -0.25 ``func`` (fast), output hold -0.22; ``shift`` passes
      - 0
-     - 0 routing violations; 3 antenna nets
-     - repair round 2 h 5 min (beside so13 and CI)
+     - DRC and LVS pass
+     - repair round 2 h 5 min (beside so13 and CI); final views and GDS about
+       20 min; so14 1 h 23 min
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -281,5 +283,5 @@ clock and scan trial on run10's placement, is ``run10e_first_repair.rst``.
 run11, run12 and trial12f, judged at global route, are recorded in
 ``run11_run12_global_route_trials.rst``; trial12f's detailed routes, so13 on
 them (trial12fr) and their first repair round in
-``trial12f_routes_and_repair.rst``, and ``trial12fr_final.png`` shows
-trial12fr's final database.
+``trial12f_routes_and_repair.rst``; ``trial12fr_final.png`` and
+``trial12fe_final.png`` show trial12fr's and trial12fe's final databases.

@@ -168,4 +168,72 @@ routing, 18 and 17 min for the two antenna passes and 3 min for the closing
 extraction. The antenna repair ahead of the round removed the pass that
 run10e's round spent on its starting routes' 127 nets; the passes left are
 those of the round's own routes. trial12fe, the round's database through the
-final and GDS stages, goes to the sign-off run so14.
+final and GDS stages, went to the sign-off run so14.
+
+Sign-off after the repair round (so14)
+--------------------------------------
+
+so14 ran the whole sign-off on trial12fe from the repository, alone on the
+machine, with 10 jobs and ``--record`` (``runs/signoff.csv`` holds its
+figures), in 1 h 23 min. It ended SIGNOFF OPEN with 26 groups passed, DRC
+(3 of 3), LVS (26 of 26), routing, grid, IR drop (0.48%, 5.7 mV), power
+(102.4 mW at burst), goals, gatesim (22 of 22), mutants and rtl among them;
+antenna, slack, clocks and electrical are open. Against so13 on the same
+routes without repair and so12 on run10e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - run10e (so12)
+     - trial12fr (so13)
+     - trial12fe (so14)
+   * - setup, slow corner, ``func``
+     - -4.86 ns, 178 endpoints
+     - -2.83 ns, 461 endpoints
+     - -1.44 ns, 136 endpoints, TNS -35.1 ns
+   * - hold, ``func``, fast corner
+     - -0.11 ns
+     - -0.19 ns, 65 endpoints
+     - -0.25 ns, 107 endpoints
+   * - output hold, fast corner
+     - -0.43 ns
+     - -0.22 ns
+     - -0.22 ns
+   * - hold, ``shift``
+     - -2.24 ns
+     - -0.69 ns
+     - passes
+   * - clock slew, typical corner
+     - 384 ps
+     - 274 ps
+     - 272 ps at 20 pins
+   * - slew and load misses, slow corner
+     - 123 and 120
+     - 245 and 251
+     - 74 and 99
+   * - antenna nets
+     - 3
+     - 139
+     - 3
+   * - gate-level bench
+     - 22 of 22
+     - 12 of 22 (bench race)
+     - 22 of 22
+
+The worst setup path is again lane 2's ``param_index`` into the parameter
+bank's read registers (run10e's path class), now at -1.44 ns. The ``func``
+hold misses sit at lane 2's ring macro inputs: its clock arrives 0.55 ns after
+the registers that feed it at the fast corner, through ``clk_trim_buffer_24``
+at the end of a 373 fF net that takes 0.50 ns, against the macro's 0.31 ns
+hold time; the round repaired hold on estimates before that net was routed
+again. Output hold is unchanged, since the round ran without the output
+delay cells of commit 29b1de2, and the clock slew is unchanged, since it ran
+without that commit's leaf moves. The three antenna nets are on nets of the
+round's own buffers (a hold buffer input at a ratio of 1,511).
+
+The project's clock skew check on trial12fe with so14's parasitics fails:
+insertion up to 4.38 ns in lane 2 at the slow corner (at most 4.35; trial12fr
+4.58 ns), lane 2's ring macro clock pins +365 ps from their registers (at most
+300; trial12fr +287 ps), and register pairs up to -1,143 ps in lane 2, +985 ps
+in lane 1 and +619 ps in the shared cell.

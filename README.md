@@ -10,36 +10,33 @@ around its exact arrival time. Recorded spikes enter as virtual sources on the
 input port, and model spikes leave on the output port. The die holds 12 SRAM
 macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
-![Final database of trial12fr (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fr_final.png)
+![Final database of trial12fe (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe_final.png)
 
-**The design is not signed off.** The last whole sign-off run, so13, is on
-trial12fr: the routes of trial12f (lane 2's macro column at the west side of
+**The design is not signed off.** The last whole sign-off run, so14, is on
+trial12fe: the routes of trial12f (lane 2's macro column at the west side of
 its cell, commit 2d90263, and the clock and scan structure of commit daa662c;
-RTL of commit 20cad38) taken through the final and GDS stages without a repair
-round (record in `runs/trial12f_routes_and_repair.rst`). Against so11, the
-same stages on run10's routes, setup at the slow corner went from -5.20 to
--2.83 ns, `func` hold from -0.33 to -0.19 ns, output hold from -0.43 to
--0.22 ns, `shift` hold from -2.78 to -0.69 ns and clock slew from 470 to
-274 ps, the port skew class passes in every mode, and slew misses fell from
-392 to 245 pins. so13's gate-level check failed every run from one power-up
-seed: the bench judged the output port in the same time step as the fall of
-`rst_n`, before the zero-delay netlist's reset had passed its synchronizer;
-commit 7521b9b corrects the bench, and that seed then passes on so13's
-netlist. Antenna (139 nets) and electrical misses are those of routes that no
-repair round has touched; the best figures of those two classes are still
-so12's, on run10e (run10's routes after one repair round): 3 antenna nets,
-123 slew and 120 load misses.
+RTL of commit 20cad38) after one repair round, taken through the final and
+GDS stages (record in `runs/trial12f_routes_and_repair.rst`). It ended
+SIGNOFF OPEN with 26 groups passed, DRC, LVS, routing, grid, IR drop, power,
+goals, the gate-level bench and the function checks among them, and antenna,
+slack, clocks and electrical open. Against so12 on run10e (run10's routes
+after one repair round), setup at the slow corner went from -4.86 to -1.44 ns,
+`shift` hold from -2.24 ns to passing, output hold from -0.43 to -0.22 ns,
+clock slew from 384 to 272 ps, the port skew class passes in every mode, and
+the slew and load misses fell from 123 and 120 to 74 and 99 pins; `func` hold
+is -0.25 ns (so12: -0.11 ns) at lane 2's ring macro, whose clock arrives
+0.55 ns late, and 3 antenna nets are left, as on run10e. The repair round took
+2 h 5 min (run10e's: 3 h 44 min).
 
-The first repair round on trial12f's routes (trial12fe) took 2 h 5 min and,
-on its own extraction with the implementation constraints, took setup from
--2.50 to -1.44 ns (TNS -148.7 to -35.2 ns), the slew, load and fanout misses
-from 603 to 217 and the antenna nets from 139 to 3, with hold at -0.25 ns; its
-sign-off run so14 had not ended when this was written. The repair
-rounds now also give outputs that miss their hold margin against `out_clk`
-delay cells ahead of their pads, repair `shift` hold at the slow corner, move
-a tree's last-level buffer to sinks that all stand far from it, and accept
-congestion in their repair sessions' estimate routes (commit 29b1de2); those
-changes have been tried on trial12fr's database but have not run in a round.
+so13, on the same routes without repair (trial12fr), was stopped by the
+out-of-memory killer after 15 groups; its timing figures are in the record.
+Its gate-level check failed on a bench race at a reset on a clock edge, which
+commit 7521b9b corrects; so14 passes it. The repair rounds now also give
+outputs that miss their hold margin against `out_clk` delay cells ahead of
+their pads, repair `shift` hold at the slow corner, move a tree's last-level
+buffer to sinks that all stand far from it, and accept congestion in their
+repair sessions' estimate routes (commit 29b1de2); only the last of these ran
+in trial12fe's round, the others have been tried on trial12fr's database.
 `runs/burndown.rst` gives the next step for each open class.
 
 ## Targets and measured results
@@ -53,31 +50,31 @@ changes have been tried on trial12fr's database but have not run in a round.
 | Bench runs | all pass, under 40 s together | 11 of 11 pass and the BIST fault bench, 38.8 s together run one at a time beside the flow | sign-off bench check, commit 2a5c688; times from a serial run of the same benches |
 | Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 2a5c688 |
 | Mutants caught, control logic | 14 of 20 | 19 of 20 (survivor 103; 92 proved equivalent in this run) | sign-off mutants check, commit 2a5c688 |
-| Routing | no open or short, signals up to Metal5 | pass on run10e; the repair round's routing ended with no violation | sign-off routing check on run10e (so12) |
+| Routing | no open or short, signals up to Metal5 | pass on trial12fe; the repair round's routing ended with no violation | sign-off routing check on trial12fe (so14) |
 | Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 2a5c688 |
 | Standard cells | about 94,000 planned, 188,000 allowed | 93,678 | sign-off size check on run9's synthesized netlist |
-| Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on run10e (so12) |
+| Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on trial12fe (so14) |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
 | Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | trial12fr, no repair round: setup -2.83 ns in `func` and `bist` at the slow corner (461 of 33,566 endpoints, lane 1's ring BIST compare), hold -0.19 ns in `func` at the fast corner (65 endpoints, SRAM data inputs), output hold -0.22 ns at out_step and out_valid, hold -0.69 ns in `shift` at the slow corner (12 endpoints); output setup passes (miss; run10r, the same stages on run10's routes: -5.20, -0.33, -0.43 and -2.78 ns; run10e after one repair round: -4.86, -0.11, -0.43 and -2.24 ns) | sign-off slack check on trial12fr (so13) |
-| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run10e (so12) |
-| Netlist equal to the RTL | proved | pass | sign-off rtl check on run10e (so12) |
-| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run10e's final netlists; on trial12fr's final netlist every run from power-up seed 2 failed on a bench race at a reset on a clock edge, corrected in commit 7521b9b, after which that seed passes the latency and workload runs (miss until a sign-off run shows it); run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on run10e (so12) and trial12fr (so13), gate-level sweep on so9's bench |
-| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources; burst power 103.9 mW | sign-off ir, power and grid checks on run10e (so12) |
+| Setup and hold in every mode, extracted | no negative slack | trial12fe, one repair round: setup -1.44 ns in `func` and `bist` at the slow corner (136 of 33,566 endpoints, lane 2's reads of the parameter bank), hold -0.25 ns in `func` at the fast corner (107 endpoints, lane 2's ring macro inputs behind its late clock), output hold -0.22 ns at out_step and out_valid; `shift` hold and output setup pass (miss; run10e: -4.86, -0.11, -0.43 and -2.24 ns; trial12fr without repair: -2.83, -0.19, -0.22 and -0.69 ns) | sign-off slack check on trial12fe (so14) |
+| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on trial12fe (so14) |
+| Netlist equal to the RTL | proved | pass | sign-off rtl check on trial12fe (so14) |
+| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and trial12fe's final netlists (so13 on trial12fr failed every run from power-up seed 2 on a bench race, corrected in commit 7521b9b); run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on trial12fe (so14), gate-level sweep on so9's bench |
+| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.48% (5.7 mV); burst power 102.4 mW | sign-off ir, power and grid checks on trial12fe (so14) |
 | Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 22.7%, pad connections 10.4% (run8: 94.7%) | electromigration check on so12's current files, run10e |
-| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run10e (so12) |
-| SRAM clock pins against their registers | within 300 ps | pass: within 287 ps at the slow corner on trial12fr, 181 ps on run10e (run8: +374 ps) | clock skew check on trial12fr with so13's parasitics, and on run10e with so12's |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to +1,382 ps in lane 2 and +617 ps in the shared cell, insertion up to 4.58 ns in lane 2 at the slow corner (miss; run10e: +1,395 ps, 4.75 ns) | clock skew check on trial12fr with so13's parasitics |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 274 ps at 20 of 14,786 clock pins (miss; run10e: 384 ps); port skew passes in every mode, 0.31 ns at the slow corner (run10e: 2.09 ns) | sign-off clocks check on trial12fr (so13) |
-| Electrical (slew, load, fanout) | no miss at any corner | 123 slew and 120 load pins at the slow corner, 1 slew pin at the fast corner, no fanout miss after one repair round (miss; run10r: 392, 261 and 2; trial12fr without repair: 245, 251 and none) | sign-off electrical check on run10e (so12) and trial12fr (so13) |
+| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on trial12fe (so14) |
+| SRAM clock pins against their registers | within 300 ps | lane 2's ring macro +365 ps at the slow corner on trial12fe, behind a trim buffer at the end of a 373 fF net (miss; trial12fr: within 287 ps, run10e: 181 ps) | clock skew check on trial12fe with so14's parasitics |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to -1,143 ps in lane 2, +985 ps in lane 1 and +619 ps in the shared cell, insertion up to 4.38 ns in lane 2 at the slow corner (miss; run10e: +1,395 ps, 4.75 ns) | clock skew check on trial12fe with so14's parasitics |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 272 ps at 20 of 14,786 clock pins (miss; run10e: 384 ps); port skew passes in every mode, 0.33 ns at the slow corner (run10e: 2.09 ns) | sign-off clocks check on trial12fe (so14) |
+| Electrical (slew, load, fanout) | no miss at any corner | 74 slew and 99 load pins at the slow corner, 8 load pins at the fast corner, no fanout miss after one repair round (miss; run10e: 123 and 120; trial12fr without repair: 245 and 251) | sign-off electrical check on trial12fe (so14) |
 | Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fr's and run10e's final netlists |
 | BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on trial12fr's and run10e's final netlists |
 | Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.3% on trial12fr, 52.5% on run10e | floorplan check on trial12fr's and run10e's final databases |
 | No unknown control output after reset | none | none, and no unknown control register | four-state reset simulation on the RTL of commit 20cad38 and on trial12fr's and run10e's final netlists |
-| Antennas | none | 3 nets on run10e after one repair round (worst ratio 695.88 on Metal2; run10r: 127; trial12fr without repair: 139) | sign-off antenna check on run10e (so12) and trial12fr (so13) |
+| Antennas | none | 3 nets after one repair round (worst ratio 1,511 on Metal2 at a hold buffer's input; run10e: 3; trial12fr without repair: 139) | sign-off antenna check on trial12fe (so14) |
 | Fill density of the final GDS | every layer within the kit's limits | every layer passes; without its fill the same GDS misses 172 limits | GDS stage and fill density self-test on run8 |
-| DRC | clean | pass on run10e's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run10e (so12) |
-| LVS | clean | pass, the macros and pads as black boxes | sign-off lvs check on run10e (so12) |
+| DRC | clean | pass on trial12fe's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on trial12fe (so14) |
+| LVS | clean | pass, the macros and pads as black boxes | sign-off lvs check on trial12fe (so14) |
 
 ## What is closed and what is open
 
@@ -96,40 +93,33 @@ the floorplan targets, clock skew with insertion and register-pair skew by
 lane, electromigration, fill density and the pad map, each with a planted
 fault. The size class is closed at 93,678 of 188,000 cells.
 
-On run10e (run10's routes after one repair round) DRC, LVS, routing, grid,
-the static drop, power, the die goal and the function checks pass sign-off
-(so12). On trial12fr (trial12f's routes, lane 2's west column, no repair
-round) so13 passed design, size, bench, coverage, structure, crossings,
-equivalence, placement, parasitics, corners, grid, power and the three
-constraint groups before the out-of-memory killer stopped it, and the
-project's floorplan, scan shift, BIST and four-state reset checks pass on its
-database and netlist. The electromigration and utilization classes are closed
-(22.7% at the worst rail on run10e, 52.3% of the free area on trial12fr),
-detailed routing ends in 79.6 min with no violation, the fanout misses are
-gone, and the port skew class passes in every mode.
+On trial12fe (trial12f's routes after one repair round) DRC, LVS, routing,
+grid, the static drop, power, the die goal, the gate-level bench and the
+function checks pass sign-off (so14), and the project's floorplan, scan shift,
+BIST, BIST fault sweep and four-state reset checks pass on trial12fr's
+database and netlist (the same routes before the round). The electromigration
+and utilization classes are closed (22.7% at the worst rail on run10e, 52.3%
+of the free area on trial12fr), detailed routing ends in 79.6 min with no
+violation, the fanout misses are gone, and the port skew class and `shift`
+hold pass.
 
 Open, with their figures in `signoff/pending`:
-- Setup: -2.83 ns on trial12fr without repair (run10r: -5.20 ns). The worst
-  paths start at the SRAM read registers, which drive long nets (lane 1's
-  ring BIST compare, 367 fF on one read register); the repair round buffers
-  them on extracted parasitics.
-- Hold: -0.19 ns in `func` at SRAM data inputs behind a late macro clock,
-  output hold -0.22 ns at out_step and out_valid (the pad's rising `out_clk`
-  into the board load against falling data), -0.69 ns in `shift` at the slow
-  corner. Commit 29b1de2 puts delay cells ahead of such output pads and adds a
-  slow-corner `shift` session to the repair rounds; neither has run in a
-  round.
-- Clocks: clock slew 274 ps at the input port's capture registers, whose
-  in_clk leaf buffers stood 800 um away (commit 29b1de2 moves such leaves);
-  lane 2's insertion 4.58 ns and register pairs up to 1,382 ps apart.
-- Electrical and antenna: 123 slew and 120 load misses and 3 antenna nets
-  after run10e's repair round; trial12f's repair round had not been signed
-  off when this was written.
-- Gate-level bench: a bench race at a reset on a clock edge failed so13's runs
-  from one power-up seed; corrected in the bench, not yet in a sign-off run.
-- Run time: trial12f's detailed routing took 79.6 min and its first repair
-  round 2 h 5 min beside so13 and a CI run (run10e's: 3 h 44 min); a whole
-  `make signoff` has not run.
+- Setup: -1.44 ns on trial12fe (136 endpoints, lane 2's reads of the
+  parameter bank; run10e: -4.86 ns).
+- Hold: -0.25 ns in `func` at lane 2's ring macro inputs, whose clock arrives
+  0.55 ns late through a trim buffer at the end of a 373 fF net; output hold
+  -0.22 ns at out_step and out_valid (the pad's rising `out_clk` into the
+  board load against falling data). Commit 29b1de2 puts delay cells ahead of
+  such output pads in the rounds; it has not run in a round.
+- Clocks: clock slew 272 ps at the input port's capture registers, whose
+  in_clk leaf buffers stood 800 um away (commit 29b1de2 moves such leaves in
+  the round; not yet run); lane 2's insertion 4.38 ns, its ring macro clock
+  +365 ps from its registers, and register pairs up to 1,143 ps apart.
+- Electrical and antenna: 74 slew and 99 load misses at the slow corner and
+  3 antenna nets after the round, on the round's own buffers.
+- Run time: detailed routing 79.6 min, the repair round 2 h 5 min beside
+  other runs, the final and GDS stages about 20 min and the sign-off run
+  1 h 23 min; a whole `make signoff` from a clean checkout has not run.
 - Hand-off items that need the closed database: views, pad map and power
   tables from it, release notes and release 1.0.
 
@@ -172,8 +162,8 @@ test, and the commit that makes it names that reason.
   first round left 112 nets after its routing and 10 after its first antenna
   pass, each pass a detailed route over the die (18 min for the first).
 - The power document's drop map and electromigration figures are of run10e,
-  whose lane 2 column stood at the east side of its cell, since so13 did not
-  reach its drop analysis; the pad ring and grid are the same in both.
+  whose lane 2 column stood at the east side of its cell; so14's drop (0.48%)
+  is within 0.02 points of so12's, and the pad ring and grid are the same.
 - A buffering repair whose own legalization cannot place a buffer (the
   detailed placer's default reach inside it cannot be widened) stops; the flow
   moves the buffer to the nearest row, legalizes and runs the repair again
