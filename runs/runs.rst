@@ -265,7 +265,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -1.44 on the round's own extraction (flow SDC); -1.44 extracted, slow
        corner, sign-off constraints (so14)
      - -35.2 (136 endpoints)
-     - -0.25 ``func`` (fast), output hold -0.22; ``shift`` passes
+     - -0.25 ``func`` (fast), output hold -0.22, -0.17 ``shift`` (slow)
      - 0
      - DRC and LVS pass
      - repair round 2 h 5 min (beside so13 and CI); final views and GDS about

@@ -200,10 +200,10 @@ routes without repair and so12 on run10e:
      - -0.43 ns
      - -0.22 ns
      - -0.22 ns
-   * - hold, ``shift``
+   * - hold, ``shift``, slow corner
      - -2.24 ns
      - -0.69 ns
-     - passes
+     - -0.17 ns (the input port's write reset synchronizer)
    * - clock slew, typical corner
      - 384 ps
      - 274 ps

@@ -21,7 +21,7 @@ SIGNOFF OPEN with 26 groups passed, DRC, LVS, routing, grid, IR drop, power,
 goals, the gate-level bench and the function checks among them, and antenna,
 slack, clocks and electrical open. Against so12 on run10e (run10's routes
 after one repair round), setup at the slow corner went from -4.86 to -1.44 ns,
-`shift` hold from -2.24 ns to passing, output hold from -0.43 to -0.22 ns,
+`shift` hold from -2.24 to -0.17 ns at the slow corner, output hold from -0.43 to -0.22 ns,
 clock slew from 384 to 272 ps, the port skew class passes in every mode, and
 the slew and load misses fell from 123 and 120 to 74 and 99 pins; `func` hold
 is -0.25 ns (so12: -0.11 ns) at lane 2's ring macro, whose clock arrives
@@ -56,7 +56,7 @@ in trial12fe's round, the others have been tried on trial12fr's database.
 | Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on trial12fe (so14) |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
 | Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | trial12fe, one repair round: setup -1.44 ns in `func` and `bist` at the slow corner (136 of 33,566 endpoints, lane 2's reads of the parameter bank), hold -0.25 ns in `func` at the fast corner (107 endpoints, lane 2's ring macro inputs behind its late clock), output hold -0.22 ns at out_step and out_valid; `shift` hold and output setup pass (miss; run10e: -4.86, -0.11, -0.43 and -2.24 ns; trial12fr without repair: -2.83, -0.19, -0.22 and -0.69 ns) | sign-off slack check on trial12fe (so14) |
+| Setup and hold in every mode, extracted | no negative slack | trial12fe, one repair round: setup -1.44 ns in `func` and `bist` at the slow corner (136 of 33,566 endpoints, lane 2's reads of the parameter bank), hold -0.25 ns in `func` at the fast corner (107 endpoints, lane 2's ring macro inputs behind its late clock), output hold -0.22 ns at out_step and out_valid, hold -0.17 ns in `shift` at the slow corner (u_input_port's write reset synchronizer); output setup passes (miss; run10e: -4.86, -0.11, -0.43 and -2.24 ns; trial12fr without repair: -2.83, -0.19, -0.22 and -0.69 ns) | sign-off slack check on trial12fe (so14) |
 | Netlist equal to the synthesized one | proved | pass | sign-off equiv check on trial12fe (so14) |
 | Netlist equal to the RTL | proved | pass | sign-off rtl check on trial12fe (so14) |
 | Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and trial12fe's final netlists (so13 on trial12fr failed every run from power-up seed 2 on a bench race, corrected in commit 7521b9b); run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on trial12fe (so14), gate-level sweep on so9's bench |
@@ -100,8 +100,7 @@ BIST, BIST fault sweep and four-state reset checks pass on trial12fr's
 database and netlist (the same routes before the round). The electromigration
 and utilization classes are closed (22.7% at the worst rail on run10e, 52.3%
 of the free area on trial12fr), detailed routing ends in 79.6 min with no
-violation, the fanout misses are gone, and the port skew class and `shift`
-hold pass.
+violation, the fanout misses are gone, and the port skew class passes.
 
 Open, with their figures in `signoff/pending`:
 - Setup: -1.44 ns on trial12fe (136 endpoints, lane 2's reads of the
@@ -109,8 +108,10 @@ Open, with their figures in `signoff/pending`:
 - Hold: -0.25 ns in `func` at lane 2's ring macro inputs, whose clock arrives
   0.55 ns late through a trim buffer at the end of a 373 fF net; output hold
   -0.22 ns at out_step and out_valid (the pad's rising `out_clk` into the
-  board load against falling data). Commit 29b1de2 puts delay cells ahead of
-  such output pads in the rounds; it has not run in a round.
+  board load against falling data); `shift` hold -0.17 ns at the slow corner
+  at the input port's write reset synchronizer. Commit 29b1de2 puts delay
+  cells ahead of such output pads and adds a slow-corner `shift` session to
+  the rounds; it has not run in a round.
 - Clocks: clock slew 272 ps at the input port's capture registers, whose
   in_clk leaf buffers stood 800 um away (commit 29b1de2 moves such leaves in
   the round; not yet run); lane 2's insertion 4.38 ns, its ring macro clock
