@@ -26,7 +26,11 @@ clock slew from 384 to 272 ps, the port skew class passes in every mode, and
 the slew and load misses fell from 123 and 120 to 74 and 99 pins; `func` hold
 is -0.25 ns (so12: -0.11 ns) at lane 2's ring macro, whose clock arrives
 0.55 ns late, and 3 antenna nets are left, as on run10e. The repair round took
-2 h 5 min (run10e's: 3 h 44 min).
+2 h 5 min (run10e's: 3 h 44 min). so14 ran from the repository at commit
+067709c (bench, constraints and sign-off configuration); trial12f's layout
+stages ran from the flow of commit fc12c69 with lane 2's column moved
+(commit 2d90263) and, in the repair round, the sessions' congestion setting of
+commit 29b1de2.
 
 so13, on the same routes without repair (trial12fr), was stopped by the
 out-of-memory killer after 15 groups; its timing figures are in the record.
