@@ -236,4 +236,7 @@ The project's clock skew check on trial12fe with so14's parasitics fails:
 insertion up to 4.38 ns in lane 2 at the slow corner (at most 4.35; trial12fr
 4.58 ns), lane 2's ring macro clock pins +365 ps from their registers (at most
 300; trial12fr +287 ps), and register pairs up to -1,143 ps in lane 2, +985 ps
-in lane 1 and +619 ps in the shared cell.
+in lane 1 and +619 ps in the shared cell. The electromigration check on
+so14's current files passes (worst Metal1 rail 20.5% of its DC limit at 1.25
+times the burst load, pad connections 10.4%), and the floorplan check passes
+on trial12fe's final database (utilization 52.6% of the free area).

@@ -65,7 +65,7 @@ in trial12fe's round, the others have been tried on trial12fr's database.
 | Netlist equal to the RTL | proved | pass | sign-off rtl check on trial12fe (so14) |
 | Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and trial12fe's final netlists (so13 on trial12fr failed every run from power-up seed 2 on a bench race, corrected in commit 7521b9b); run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on trial12fe (so14), gate-level sweep on so9's bench |
 | Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.48% (5.7 mV); burst power 102.4 mW | sign-off ir, power and grid checks on trial12fe (so14) |
-| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 22.7%, pad connections 10.4% (run8: 94.7%) | electromigration check on so12's current files, run10e |
+| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 20.5%, pad connections 10.4% (run10e: 22.7%; run8: 94.7%) | electromigration check on so14's current files, trial12fe |
 | Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on trial12fe (so14) |
 | SRAM clock pins against their registers | within 300 ps | lane 2's ring macro +365 ps at the slow corner on trial12fe, behind a trim buffer at the end of a 373 fF net (miss; trial12fr: within 287 ps, run10e: 181 ps) | clock skew check on trial12fe with so14's parasitics |
 | Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to -1,143 ps in lane 2, +985 ps in lane 1 and +619 ps in the shared cell, insertion up to 4.38 ns in lane 2 at the slow corner (miss; run10e: +1,395 ps, 4.75 ns) | clock skew check on trial12fe with so14's parasitics |
@@ -73,7 +73,7 @@ in trial12fe's round, the others have been tried on trial12fr's database.
 | Electrical (slew, load, fanout) | no miss at any corner | 74 slew and 99 load pins at the slow corner, 8 load pins at the fast corner, no fanout miss after one repair round (miss; run10e: 123 and 120; trial12fr without repair: 245 and 251) | sign-off electrical check on trial12fe (so14) |
 | Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fr's and run10e's final netlists |
 | BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on trial12fr's and run10e's final netlists |
-| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.3% on trial12fr, 52.5% on run10e | floorplan check on trial12fr's and run10e's final databases |
+| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.6% on trial12fe, 52.3% on trial12fr | floorplan check on trial12fe's and trial12fr's final databases |
 | No unknown control output after reset | none | none, and no unknown control register | four-state reset simulation on the RTL of commit 20cad38 and on trial12fr's and run10e's final netlists |
 | Antennas | none | 3 nets after one repair round (worst ratio 1,511 on Metal2 at a hold buffer's input; run10e: 3; trial12fr without repair: 139) | sign-off antenna check on trial12fe (so14) |
 | Fill density of the final GDS | every layer within the kit's limits | every layer passes; without its fill the same GDS misses 172 limits | GDS stage and fill density self-test on run8 |
@@ -102,8 +102,8 @@ grid, the static drop, power, the die goal, the gate-level bench and the
 function checks pass sign-off (so14), and the project's floorplan, scan shift,
 BIST, BIST fault sweep and four-state reset checks pass on trial12fr's
 database and netlist (the same routes before the round). The electromigration
-and utilization classes are closed (22.7% at the worst rail on run10e, 52.3%
-of the free area on trial12fr), detailed routing ends in 79.6 min with no
+and utilization classes are closed (20.5% at the worst rail and 52.6% of the
+free area on trial12fe), detailed routing ends in 79.6 min with no
 violation, the fanout misses are gone, and the port skew class passes.
 
 Open, with their figures in `signoff/pending`:
