@@ -454,11 +454,12 @@ proc repair_round {round} {
     # The antenna misses take diodes and the far sinks are split off ahead of the global route and the
     # estimates: a netlist change after the extracted routes were read stopped the next repair (EST-0104,
     # inconsistent parasitics state, on run10). The touched nets lose their wires and are routed again.
+    # Every round moves far sinks: on trial12fe the in_clk leaves stood 800 um from the input port's capture
+    # registers after round 1, since that round's procedure still took only the register trees' leaves. A
+    # round that finds no far sink changes nothing.
     repair_antennas_ahead 8_eco_$round
-    if {$round == 1} {
-        remove_fillers
-        split_far_clock_sinks 300 150
-    }
+    remove_fillers
+    split_far_clock_sinks 300 150
     set guides [save_guides]
     remove_fillers
 
