@@ -114,6 +114,12 @@ eco-example:
 	tests/flow/eco_example.sh build/eco_example
 	! ECO_EXAMPLE_PERIOD=10 tests/flow/eco_example.sh build/eco_example_relaxed
 
+# Port margins at the pads in every mode at the slow and fast corners, on the sign-off run's extraction, for the
+# interface and integration documents
+.PHONY: port-margins
+port-margins: final
+	scripts/port_margins.sh $(abspath $(FLOW_BUILD))/9_final.odb $(abspath build/signoff/roskilde_nsc/parasitics) build/port_margins
+
 # The project's own checks, each run even when another fails: those on the layout alone, and those that read the
 # sign-off run's parasitics, drop analysis and gate-level build
 .PHONY: own-checks-layout own-checks-signoff
@@ -123,7 +129,7 @@ own-checks-layout:
 	$(MAKE) -k reset-sim netlist-sims netlist-self-tests check-final gds-self-test
 
 own-checks-signoff:
-	$(MAKE) -k clock-skew electromigration gatesim-sweep
+	$(MAKE) -k clock-skew electromigration gatesim-sweep port-margins
 
 # Continuous integration: function, unit benches, flow through placement, early sign-off, floorplan targets
 ci: function unit reset-sim check-floorplan early faults

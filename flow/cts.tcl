@@ -199,6 +199,57 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_8 \
     -sink_clustering_buffer sg13g2_buf_4
 
+# Pull each tree buffer whose sinks all stand far from it to their middle
+# On trial12f the tree builder left three of lane 2's last-level buffers (clkbuf_7_56, 7_58 and 7_59) at the south
+# edge of the lane's macro column, 370 to 940 um from the middle of their sinks north of it. Routed, the 1,937 um
+# net of clkbuf_7_58 (Metal2 and Metal3) held lane 2's ring macro clock back by 0.5 ns at the fast corner, which
+# so14 read as a func hold miss of -0.25 ns at the macro's inputs. A tree buffer whose nearest sink is more than
+# reach um away, and whose sinks' middle is too, moves to that middle, so that the long wire is its input's,
+# driven by the level above and shared by no sink. Passes repeat until none moves, so that a parent counts its
+# children's new places.
+proc pull_far_tree_buffers {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$reach * $dbu}]
+    set total 0
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm X]
+            set net [$output getNet]
+            if {$net eq "NULL"} continue
+            lassign [$output getAvgXY] ok dx dy
+            set nearest 1e18
+            set count 0
+            set sx 0.0
+            set sy 0.0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                lassign [$iterm getAvgXY] ok x y
+                set nearest [expr {min($nearest, abs($x - $dx) + abs($y - $dy))}]
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                incr count
+            }
+            # A repeater (one sink) keeps its place, and so does a branch point whose sinks stand round it
+            if {$count < 2 || $nearest <= $limit} continue
+            set cx [expr {int($sx / $count)}]
+            set cy [expr {int($sy / $count)}]
+            if {abs($cx - $dx) + abs($cy - $dy) <= $limit} continue
+            puts [format "Tree buffer %s: nearest of %d sinks %.0f um away, moved %.0f um to their middle" \
+                [$inst getName] $count [expr {$nearest / $dbu}] [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($dbu)}]]
+            $inst setLocation $cx $cy
+            incr moved
+        }
+        incr total $moved
+        if {$moved == 0} break
+    }
+    return $total
+}
+puts "Tree buffers pulled to their sinks: [pull_far_tree_buffers 250]"
+legalize_placement
+
 # Tell whether a net lies on the core clock's own tree, above any clock gate
 proc on_root_tree {net root_net} {
     for {set depth 0} {$depth < 40} {incr depth} {
