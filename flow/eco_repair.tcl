@@ -42,7 +42,12 @@ global_route -start_incremental
 unset_case_analysis [get_ports $test_port]
 repair_reaching repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports $test_port]
-repair_reaching repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10 -verbose
+# The setup margin (REPAIR_SETUP_MARGIN, 0.05 ns unless set) covers the routes of the nets that the repair
+# changes, which it times on global-route estimates: on trial12f's routes the first round's repair ended at
+# -0.41 ns and its routes read -1.44 ns, the second's -0.18 ns and -1.15 ns, on the same lane 2 reads of the
+# parameter bank.
+set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.05}]
+repair_reaching repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
 repair_reaching repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
 
 # Legalize only new and resized cells
