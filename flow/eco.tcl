@@ -205,13 +205,17 @@ proc split_far_clock_sinks {max_reach group_reach} {
                 break
             }
         }
-        if {!$leaf} continue
+        # On a buffer that drives buffers, only its other sinks count: on trial12fe2 lane 3's
+        # current_fifo_read_q hung on clkbuf_6_47__f_clk_root_regs beside its five leaf buffers, 1,000 um away
+        # on a 1,227 um net, and had 229 ps of clock slew at the typical corner (so15). Such a sink takes a copy of
+        # the buffer, while the buffer and its buffer sinks stay where the tree put them.
         set input [[$inst findITerm A] getNet]
         if {$input eq "NULL"} continue
         lassign [$driver getAvgXY] ok dx dy
         set far {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
+            if {!$leaf && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} continue
             lassign [$iterm getAvgXY] ok x y
             if {abs($x - $dx) + abs($y - $dy) > $reach} {
                 lappend far [list $x $y $iterm]
@@ -222,7 +226,7 @@ proc split_far_clock_sinks {max_reach group_reach} {
         # the buffer driving nothing, and the detailed router stopped on such an output pin that no guide
         # reached (DRT-0222 on run10).
         set index 0
-        set all_far [expr {[llength $far] == [llength [$net getITerms]] - 1}]
+        set all_far [expr {$leaf && [llength $far] == [llength [$net getITerms]] - 1}]
         while {[llength $far] > 0} {
             lassign [lindex $far 0] x0 y0
             set group {}
