@@ -120,6 +120,13 @@ eco-example:
 port-margins: final
 	scripts/port_margins.sh $(abspath $(FLOW_BUILD))/9_final.odb $(abspath build/signoff/roskilde_nsc/parasitics) build/port_margins
 
+# The power document's drop map from the sign-off run's voltage files; RUN names the run in the picture's text
+DIE_UM ?= 4054 3217
+RUN ?= $(notdir $(abspath $(FLOW_BUILD)))
+.PHONY: drop-map
+drop-map:
+	python3 scripts/drop_map.py build/signoff/roskilde_nsc/ir doc/drop_map.png --die $(DIE_UM) --run "$(RUN)"
+
 # The project's own checks, each run even when another fails: those on the layout alone, and those that read the
 # sign-off run's parasitics, drop analysis and gate-level build
 .PHONY: own-checks-layout own-checks-signoff

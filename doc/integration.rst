@@ -210,71 +210,74 @@ or from the wrong corner or mode, and it is run again on planted faults.
      - ``roskilde_nsc.gds``
      - any
      - tape-out and the bond plan, with seal ring and density fill
-     - *placeholder: closing run*
+     - trial12fe2
    * - abstract
      - ``roskilde_nsc.lef``
      - any
      - outline and pins for a package or a system floorplan
-     - *placeholder: closing run*
+     - trial12fe2
    * - timing model
      - ``roskilde_nsc_slow_1p08V_125C.lib``
      - slow, 1.08 V, 125 C, pads at 3.0 V, ``func``
      - setup at the board or system
-     - *placeholder: closing run*
+     - trial12fe2
    * - timing model
      - ``roskilde_nsc_typ_1p20V_25C.lib``
      - typical, 1.20 V, 25 C, pads at 3.3 V, ``func``
      - typical timing
-     - *placeholder: closing run*
+     - trial12fe2
    * - timing model
      - ``roskilde_nsc_fast_1p32V_m40C.lib``
      - fast, 1.32 V, -40 C, pads at 3.6 V, ``func``
      - hold at the board or system
-     - *placeholder: closing run*
+     - trial12fe2
    * - netlist
      - ``roskilde_nsc.v``
      - any
      - gate-level simulation and equivalence
-     - *placeholder: closing run*
+     - trial12fe2
    * - physical netlist
      - ``roskilde_nsc_physical.v``
      - any
      - LVS and power analysis
-     - *placeholder: closing run*
+     - trial12fe2
    * - parasitics
      - ``roskilde_nsc_slow_1p08V_125C.spef``
      - slow, wire capacitance x 1.12
      - static timing at the slow corner
-     - *placeholder: closing run*
+     - trial12fe2
    * - parasitics
      - ``roskilde_nsc_typ_1p20V_25C.spef``
      - typical extraction
      - static timing at the typical corner
-     - *placeholder: closing run*
+     - trial12fe2
    * - parasitics
      - ``roskilde_nsc_fast_1p32V_m40C.spef``
      - fast, wire capacitance x 0.88
      - static timing at the fast corner
-     - *placeholder: closing run*
+     - trial12fe2
    * - constraints
      - ``roskilde_nsc_func.sdc``
      - ``func``
      - normal operation
-     - *placeholder: closing run*
+     - trial12fe2
    * - constraints
      - ``roskilde_nsc_bist.sdc``
      - ``bist``
      - memory BIST, the same constraints as ``func``
-     - *placeholder: closing run*
+     - trial12fe2
    * - constraints
      - ``roskilde_nsc_shift.sdc``
      - ``shift``
      - scan shift at 25 MHz
-     - *placeholder: closing run*
+     - trial12fe2
 
-Each *placeholder* stands until the closing run makes the views. It will then
-name that run and the commit its database was built from. No view in this
-table has yet been made from a closed design.
+The views in this table were made by ``make views`` (``flow/views.py`` of
+commit aa10209) from trial12fe2, the best routed database so far: trial12f's
+routes after two repair rounds, taken through the final and GDS stages. The
+design is not signed off (see the README and the release notes), so these
+views serve integration trials and not tape-out. They are made again from the
+database that the release run signs off.
 
 The abstract gives the die outline, each signal pin as its bond pad's Metal5
 terminal and the supply pins on the top straps. It obstructs every layer from
@@ -334,33 +337,47 @@ die.
    * - ``in_valid``, ``in_data[17:0]``
      - ``in_clk``
      - input delay 4.5 ns maximum, 0 ns minimum
-     - not yet measured
+     - setup +0.865 ns slow (``in_data[3]``), +3.705 ns fast; hold +1.138 ns
+       slow, +0.414 ns fast (``in_data[4]``)
    * - ``out_valid``, ``out_step``, ``out_data[17:0]``
      - ``out_clk``
      - output delay 5.0 ns maximum, 0 ns minimum
-     - not yet measured
+     - setup +1.361 ns slow (``out_data[1]``), +3.446 ns fast; hold
+       +0.993 ns slow, +0.112 ns fast (``out_data[12]``)
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sck``
      - input delay 16.0 ns maximum, 0 ns minimum
-     - not yet measured
+     - setup +19.08 ns slow, +22.02 ns fast (``spi_mosi``); hold +1.594 ns
+       slow, +0.424 ns fast (``spi_cs_n``)
    * - ``spi_miso``
      - ``spi_sck``
      - output delay 18.0 ns maximum, 0 ns minimum
-     - not yet measured
+     - setup +13.56 ns slow, +18.34 ns fast; hold +6.834 ns slow,
+       +2.598 ns fast
    * - ``rst_n``
      - none
      - 10 ns maximum delay from the pad, no hold check
-     - not yet measured
+     - +3.775 ns slow, +7.764 ns fast against the 10 ns bound
    * - in ``shift``, every input but ``clk``, ``test_mode`` and ``scan_en``,
        and every output but ``out_clk``
      - ``clk`` at 40 ns
      - input and output delay 10.0 ns maximum, 0 ns minimum
-     - not yet measured
+     - inputs: setup +25.95 ns slow, +28.51 ns fast (``in_data[3]``), hold
+       +0.488 ns slow, +0.079 ns fast (``in_data[4]``); outputs: setup
+       +20.28 ns slow, +25.79 ns fast, hold +7.178 ns slow, +2.785 ns fast
+       (``out_data[12]``)
    * - ``test_mode``, ``scan_en``
      - none
      - held by case analysis, low in ``func`` and ``bist``, high in ``shift``
      - not timed
 
-The margins at the pads will be measured on the closed design at every corner
-and mode. The budgets and estimated margins of the design are derived in the
+The margins are the worst slack of each group at the pads, from
+``make port-margins`` (``scripts/port_margins.sh``): one OpenROAD session a
+mode and corner, on trial12fe2's final database with so15's extraction of
+that corner and the mode's sign-off constraints, board drivers and loads
+included. ``bist`` gives the same figures as ``func``. Every group passes at
+the slow and fast corners in every mode, but trial12fe2 is not signed off
+(setup inside the core misses by 1.15 ns), so these are the margins of the
+best routed database, not of a released one; the typical corner was not run.
+The budgets and estimated margins of the design are derived in the
 Roskilde-NSC specification (section Timing budgets).

@@ -259,7 +259,8 @@ pad cells with their bond pads, which take no fill, and they are averaged with
 the core because the rule is global. The GDS stage measures the global density
 of each layer against these limits. run8's GDS with fill met every limit in
 the GDS stage and in the sign-off DRC density check (so9), and the same GDS
-without fill missed 172 of them. run9's GDS has not been made.
+without fill missed 172 of them. trial12fe2's GDS with fill passed the
+sign-off DRC deck with its density rules (so15).
 
 Burst workload
 ==============
@@ -267,8 +268,9 @@ Burst workload
 The sign-off power check runs the testbench's population burst run on the
 final netlist with extracted parasitics, over the busy window that the bench
 reports (``burst_start_ns`` to ``burst_end_ns``), and the drop analysis takes
-that power. In run8's sign-off run the window ran from 322,420 ns to
-381,840 ns, 59.42 us or the 5,942 cycles of the burst step.
+that power. In so15, the sign-off run on trial12fe2 (the best routed
+database, not signed off), the window ran from 322,450 ns to 381,870 ns,
+59.42 us or the 5,942 cycles of the burst step.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +280,9 @@ that power. In run8's sign-off run the window ran from 322,420 ns to
      - Burst power
      - Source
    * - typical, 1.2 V, 25 C
-     - 103.0 mW
-     - sign-off power check on run8 (so10)
+     - 102.45 mW (internal 68.8, switching 33.6, leakage 0.04; clock 28.6,
+       macros 16.2, pads 14.2)
+     - sign-off power check on trial12fe2 (so15)
    * - slow, 1.08 V, 125 C
      - not computed
      - the power check runs at the typical corner alone
@@ -287,17 +290,18 @@ that power. In run8's sign-off run the window ran from 322,420 ns to
      - not computed
      - the power check runs at the typical corner alone
 
-At 1.25 times 103.0 mW a rail carries at most 107 mA, less the pads' own
-current, which the drop analysis leaves out. That is about a third of the
-0.31 A the grid was sized for.
+Without the pads' own 14.2 mW the core draws 88.3 mW, 73.6 mA a rail, and
+92.0 mA at 1.25 times the burst load. That is under a third of the 0.31 A the
+grid was sized for.
 
 Measured results
 ================
 
-The committed flow (run9) has not yet been measured by the sign-off drop
-analysis or by the electromigration check, because neither has a routed
-database of run9 to read. Every figure below is of run8 or earlier, on the grid
-whose row rails joined the ring.
+Every figure in this section is of trial12fe2 (trial12f's routes after two
+repair rounds, record ``trial12fe2_second_round.rst`` in ``runs/``), from
+so15's drop analysis and power figure and from the electromigration check
+(``make electromigration``) on so15's current files. The grid is the one of
+the committed flow.
 
 .. list-table::
    :header-rows: 1
@@ -306,118 +310,117 @@ whose row rails joined the ring.
    * - Figure
      - Result
      - Run
-   * - static drop at burst power, pads as sources
-     - within 1.6% on VDD and VSS (the run record gives no value)
-     - run8 (so9, so10)
+   * - static drop at burst power, the 6 VDD and 6 VSS pad pins as sources
+     - 0.48% of 1.2 V: VSS rises 5.73 mV, VDD drops 3.69 mV (limit 1.6% at
+       burst power, which is 2% at 1.25 times burst); scaled linearly to
+       1.25 times burst, 7.2 mV or 0.60%
+     - so15
    * - every strap joined, every supply pin on the grid
      - pass
-     - run8 (so9, so10)
-   * - Metal1 rail segments at 1.25 times burst
-     - 94 VSS segments at or over 70% of the DC limit, worst 94.7%
-     - run8, electromigration on so9's current files
+     - so15 (grid)
+   * - worst Metal1 rail segment at 1.25 times burst
+     - 13.9% of the DC limit, VSS at (1,795.7, 1,731.2) um, at the south edge
+       of lane 2's macro column (trial12fe: 20.5%; run8, whose rails joined
+       the ring: 94.7%)
+     - electromigration on so15's current files
    * - vias and straps at 1.25 times burst
-     - every one under 15%
-     - run8, electromigration on so9's current files
+     - every via under 3.5%, every strap under 9%
+     - electromigration on so15's current files
    * - share of each rail's current through the bond pads in that check
-     - 41%
-     - run8, electromigration on so9's current files
-   * - Metal1 rail segments, earlier ring outside the pads
-     - two at 73.7%, vias under 4%, straps under 23% (TopMetal1 22.3%)
-     - run6, electromigration on its sign-off run's current files
+     - 41% (37.5 mA of 92.0 on VDD, 37.6 of 92.0 on VSS)
+     - electromigration on so15's current files
 
 The bond pads carry only part of each rail's current in the electromigration
 check because the drop analysis feeds the grid at the supply pins' Metal5
 shapes, so a pad connection is judged with that share and not with the whole
-current of its pad.
-
-From the next sign-off run
-==========================
-
-The tables and the picture of this section are filled from the next sign-off
-run on run9 or a later run of the committed flow. Until then they hold no
-figure.
+current of its pad. The table below therefore understates each pad's own
+current. The largest pad connection in the table carries 15.6 mA in
+``u_pad_vss_west0``'s TopMetal1 at 5.8% of its limit; the whole 92.0 mA of a
+rail through that one connection would be 34%, under the 70% target.
 
 Core supply pads
 ----------------
 
 From the electromigration check's summary of the largest current in each core
-supply pad and its bond pad, at 1.25 times burst.
+supply pad and its bond pad, at 1.25 times burst (so15's current files).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 20 20 20
+   :widths: 28 10 20 20 22
 
    * - Pad
      - Net
-     - Current (mA)
-     - Layer
-     - Share of the DC limit
+     - Pad cell, TopMetal1 (mA)
+     - Bond pad, TopMetal2 (mA)
+     - Pad cell's share of the DC limit
    * - ``u_pad_vdd_west0``
      - VDD
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 9.97
+     - 9.17
+     - 3.7%
    * - ``u_pad_vdd_west1``
      - VDD
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 12.08
+     - 12.12
+     - 4.5%
    * - ``u_pad_vdd_south0``
      - VDD
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 0.85
+     - 0.93
+     - 0.3%
    * - ``u_pad_vdd_north0``
      - VDD
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 4.66
+     - 3.13
+     - 1.7%
    * - ``u_pad_vdd_north1``
      - VDD
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 1.60
+     - 1.06
+     - 0.6%
    * - ``u_pad_vdd_east0``
      - VDD
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 12.05
+     - 11.08
+     - 4.5%
    * - ``u_pad_vss_west0``
      - VSS
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 15.58
+     - 12.18
+     - 5.8%
    * - ``u_pad_vss_south0``
      - VSS
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 5.57
+     - 3.55
+     - 2.1%
    * - ``u_pad_vss_south1``
      - VSS
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 0.63
+     - 0.41
+     - 0.2%
    * - ``u_pad_vss_north0``
      - VSS
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 4.59
+     - 3.53
+     - 1.7%
    * - ``u_pad_vss_east0``
      - VSS
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 12.85
+     - 8.97
+     - 4.8%
    * - ``u_pad_vss_east1``
      - VSS
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 11.95
+     - 8.96
+     - 4.4%
 
 Worst item of each layer
 ------------------------
 
-From the electromigration check's table of the worst item of each layer, and
-its lists of the worst straps, vias and pad connections, at 1.25 times burst.
+From the electromigration check's lists of the worst straps, vias and pad
+connections of each layer, at 1.25 times burst (so15's current files). A
+share is of the layer's DC limit in the technology LEF; the target is under
+70%.
 
 .. list-table::
    :header-rows: 1
@@ -425,35 +428,47 @@ its lists of the worst straps, vias and pad connections, at 1.25 times burst.
 
    * - Layer
      - Worst strap or rail
-     - Worst via
+     - Worst via below it
      - Worst pad connection
    * - Metal1
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
-   * - Metal2 to Metal4
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 13.9%, VSS rail at (1,795.7, 1,731.2) um
+     - Via1 1.4%, same place
+     - none on Metal1
+   * - Metal2
+     - 1.5%, VDD at (1,717.3, 1,251.2) um
+     - Via2 1.4%
+     - 1.5%, ``u_pad_vss_west0``'s bond pad
+   * - Metal3, Metal4
+     - Metal4 8.7% at an SRAM supply pin, (2,900.4, 678.5) um; pad ring 7.4%
+     - Via3 1.4%
+     - 10.4%, ``u_pad_vdd_west1``
    * - Metal5
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 8.1%, VSS strap at (2,895.4, 684.3) um
+     - Via4 3.2%, (3,667.9, 528.3) um
+     - 10.4%, ``u_pad_vdd_west1``
    * - TopMetal1
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 3.6%, VDD ring at (294.9, 2,091.1) um; pad ring 4.0%
+     - TopVia1 3.2%, (3,645.0, 684.3) um
+     - 5.8%, ``u_pad_vss_west0``
    * - TopMetal2
-     - next sign-off run
-     - next sign-off run
-     - next sign-off run
+     - 6.1%, VSS strap at (3,645.0, 1,447.9) um
+     - TopVia2 2.8%, (3,721.1, 1,447.9) um
+     - 1.1%, ``u_pad_vss_west0``'s bond pad
 
 Drop map
 --------
 
-A picture of the static drop of VDD and VSS over the die, drawn from the
-sign-off drop analysis' voltage files, will be added from the next sign-off
-run, together with the worst drop of each net.
+.. image:: drop_map.png
+   :alt: Static drop of VDD and rise of VSS over the die in so15
+
+``drop_map.png`` is generated by ``scripts/drop_map.py`` from so15's voltage
+files (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) and says so in its
+text chunks. The left panel is VDD's drop below 1.2 V, the right VSS's rise
+above 0 V, at the burst load, in 10 um pixels, each the worst node in it, on
+one scale from 0 mV (blue) to 5.73 mV (red); grey has no node (the SRAMs, the
+reserved corner and the pad ring). The worst drop of both nets lies at the
+south edge of lane 2's macro column, about (2,040, 1,733) um; the south and
+north pads carry the least current (0.4 to 5.6 mA).
 
 Running the reports
 ===================

@@ -343,3 +343,34 @@ groups. Next steps, by class:
 - Electrical (74 and 99 pins) and antenna (3 nets): the second round.
 - Run time: a whole ``make signoff`` from a clean checkout, started at the
   beginning of a session.
+
+After trial12fe2
+----------------
+
+so15 on trial12fe2 (trial12f's routes after two repair rounds) passed 26
+groups; every hold check now passes, with the output port's delay cells and
+the slow-corner ``shift`` session. Next steps, by class:
+
+- Setup -1.15 ns at lane 2's reads of the parameter bank: the repair's
+  estimates of the nets it changes read about 1 ns better than their routes
+  in both rounds. A round with the setup margin raised by that gap
+  (``REPAIR_SETUP_MARGIN``, commit aa48c12), and on the next placement
+  repeaters on the decoder's long nets; the lane 2 clock reaches the launch
+  0.49 ns after the bank's capture.
+- Clock slew 229 ps at one register on a tree buffer that drives buffers:
+  commit ec570f3 moves it in the next round. Lane 2's insertion, its ring
+  macro's +370 ps and the register-pair skew: the tree-buffer pull of commit
+  ac07a86 (cts14: lane 2's pair skew +894 to +684 ps on the tree's
+  estimates, +1,382 to +1,106 ps and insertion 4.58 to 4.20 ns on the
+  extracted routes before repair) from the next full run.
+- Electrical (37 slew and 85 load pins) and antenna (1 net): the repair
+  buffers' own long nets; the next round.
+- Run time: the stage times measured on this machine (placement 9.4 min,
+  clock trees 24.3 min, global routing 9.2 min, detailed routing 79.6 min,
+  the first round 2 h 5 min beside other runs, the second 63 min, final and
+  GDS 12.4 min, so15 1 h 30 min) add up to about 7 hours for a clean
+  ``make signoff``, more than the five-hour target and more than a session
+  leaves with its records; no clean run has been started. The rounds' routing
+  passes over the whole die, since every net of a port, pad or SRAM pin is
+  routed again (DRT-1010), and sign-off's DRC and LVS end 70 and 90 min into
+  its run.

@@ -270,6 +270,36 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - DRC and LVS pass
      - repair round 2 h 5 min (beside so13 and CI); final views and GDS about
        20 min; so14 1 h 23 min
+   * - trial12fe2
+     - 20cad38
+     - trial12fe's database after the second repair round (repair stages of
+       commit aa10209), final and GDS stages; sign-off run so15
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -1.15 on the round's own extraction (flow SDC); -1.15 extracted, slow
+       corner, sign-off constraints (so15)
+     - -19.0 (100 endpoints)
+     - +0.033 ``func`` (fast), output hold +0.112, ``shift`` +0.109 (slow),
+       all pass
+     - 0
+     - DRC and LVS pass
+     - repair round 63 min (beside cts14); final views and GDS 12.4 min; so15
+       1 h 30 min (beside cts14's routing)
+   * - cts14
+     - 20cad38
+     - clock trees of commit ac07a86 on trial12f's placement, global and
+       detailed routing (trial; no repair round)
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -1.13 after the tree, -0.95 after global routing (flow SDC)
+     - -115.6 after the tree, -147.4 after global routing
+     - +0.03 after the tree, -0.31 after global routing
+     - 0
+     - 0 routing violations; 107 antenna nets
+     - clock trees 24.3 min, global routing 9.2 min, detailed routing
+       89.5 min on 10 threads beside so15
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -285,3 +315,6 @@ run11, run12 and trial12f, judged at global route, are recorded in
 them (trial12fr) and their first repair round in
 ``trial12f_routes_and_repair.rst``; ``trial12fr_final.png`` and
 ``trial12fe_final.png`` show trial12fr's and trial12fe's final databases.
+The second repair round, so15 on its result (trial12fe2) and the cts14 trial
+are recorded in ``trial12fe2_second_round.rst``; ``trial12fe2_final.png``
+shows trial12fe2's final database.

@@ -10,38 +10,37 @@ around its exact arrival time. Recorded spikes enter as virtual sources on the
 input port, and model spikes leave on the output port. The die holds 12 SRAM
 macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
-![Final database of trial12fe (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe_final.png)
+![Final database of trial12fe2 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe2_final.png)
 
-**The design is not signed off.** The last whole sign-off run, so14, is on
-trial12fe: the routes of trial12f (lane 2's macro column at the west side of
+**The design is not signed off.** The last whole sign-off run, so15, is on
+trial12fe2: the routes of trial12f (lane 2's macro column at the west side of
 its cell, commit 2d90263, and the clock and scan structure of commit daa662c;
-RTL of commit 20cad38) after one repair round, taken through the final and
-GDS stages (record in `runs/trial12f_routes_and_repair.rst`). It ended
-SIGNOFF OPEN with 26 groups passed, DRC, LVS, routing, grid, IR drop, power,
-goals, the gate-level bench and the function checks among them, and antenna,
-slack, clocks and electrical open. Against so12 on run10e (run10's routes
-after one repair round), setup at the slow corner went from -4.86 to -1.44 ns,
-`shift` hold from -2.24 to -0.17 ns at the slow corner, output hold from -0.43 to -0.22 ns,
-clock slew from 384 to 272 ps, the port skew class passes in every mode, and
-the slew and load misses fell from 123 and 120 to 74 and 99 pins; `func` hold
-is -0.25 ns (so12: -0.11 ns) at lane 2's ring macro, whose clock arrives
-0.55 ns late, and 3 antenna nets are left, as on run10e. The repair round took
-2 h 5 min (run10e's: 3 h 44 min). so14 ran from the repository at commit
-067709c (bench, constraints and sign-off configuration); trial12f's layout
-stages ran from the flow of commit fc12c69 with lane 2's column moved
-(commit 2d90263) and, in the repair round, the sessions' congestion setting of
-commit 29b1de2.
+RTL of commit 20cad38) after two repair rounds, taken through the final and
+GDS stages (record in `runs/trial12fe2_second_round.rst`). It ended SIGNOFF
+OPEN with 26 groups passed, DRC, LVS, routing, grid, IR drop, power, goals,
+the gate-level bench and the function checks among them, and antenna, slack,
+clocks and electrical open. Every hold check now passes: `func` hold +0.033 ns
+at the fast corner (so14 on one round: -0.25 ns), output hold +0.112 ns
+(-0.22 ns) and `shift` hold +0.109 ns at the slow corner (-0.17 ns). Setup at
+the slow corner went from -1.44 to -1.15 ns (100 endpoints, lane 2's reads of
+the parameter bank), clock slew from 272 to 229 ps (7 pins), the slew and load
+misses from 74 and 99 to 37 and 85 pins, and the antenna nets from 3 to 1.
+so15 ran from the repository at commit ac07a86 (bench, constraints and
+sign-off configuration as at so14); the second round ran the repair stage of
+commit aa10209, whose output delay cells, slow-corner `shift` session and
+far-sink moves ran in a round for the first time; trial12f's earlier stages
+and first round are described in `runs/trial12f_routes_and_repair.rst`.
 
-so13, on the same routes without repair (trial12fr), was stopped by the
-out-of-memory killer after 15 groups; its timing figures are in the record.
-Its gate-level check failed on a bench race at a reset on a clock edge, which
-commit 7521b9b corrects; so14 passes it. The repair rounds now also give
-outputs that miss their hold margin against `out_clk` delay cells ahead of
-their pads, repair `shift` hold at the slow corner, move a tree's last-level
-buffer to sinks that all stand far from it, and accept congestion in their
-repair sessions' estimate routes (commit 29b1de2); only the last of these ran
-in trial12fe's round, the others have been tried on trial12fr's database.
-`runs/burndown.rst` gives the next step for each open class.
+Two flow changes made after so15 have not yet run in a round: commit ec570f3
+moves a register that hangs far from a tree buffer driving buffers (the cause
+of so15's clock slew miss), and commit aa48c12 lets a round raise the repair's
+setup margin by the 1 ns that its estimates have read better than the routes
+in both rounds. Commit ac07a86 pulls tree buffers to sinks that all stand far
+from them; on trial12f's placement (cts14) it takes lane 2's register-pair
+skew from +894 to +684 ps on the tree's estimates and, on the extracted
+routes before repair, from +1,382 to +1,106 ps with lane 2's insertion from
+4.58 to 4.20 ns; it has not run through a repair round. `runs/burndown.rst` gives the next step for
+each open class.
 
 ## Targets and measured results
 
@@ -54,31 +53,32 @@ in trial12fe's round, the others have been tried on trial12fr's database.
 | Bench runs | all pass, under 40 s together | 11 of 11 pass and the BIST fault bench, 38.8 s together run one at a time beside the flow | sign-off bench check, commit 2a5c688; times from a serial run of the same benches |
 | Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 2a5c688 |
 | Mutants caught, control logic | 14 of 20 | 19 of 20 (survivor 103; 92 proved equivalent in this run) | sign-off mutants check, commit 2a5c688 |
-| Routing | no open or short, signals up to Metal5 | pass on trial12fe; the repair round's routing ended with no violation | sign-off routing check on trial12fe (so14) |
+| Routing | no open or short, signals up to Metal5 | pass on trial12fe2; both repair rounds' routing ended with no violation | sign-off routing check on trial12fe2 (so15) |
 | Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 2a5c688 |
 | Standard cells | about 94,000 planned, 188,000 allowed | 93,678 | sign-off size check on run9's synthesized netlist |
-| Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on trial12fe (so14) |
+| Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on trial12fe2 (so15) |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
 | Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | trial12fe, one repair round: setup -1.44 ns in `func` and `bist` at the slow corner (136 of 33,566 endpoints, lane 2's reads of the parameter bank), hold -0.25 ns in `func` at the fast corner (107 endpoints, lane 2's ring macro inputs behind its late clock), output hold -0.22 ns at out_step and out_valid, hold -0.17 ns in `shift` at the slow corner (u_input_port's write reset synchronizer); output setup passes (miss; run10e: -4.86, -0.11, -0.43 and -2.24 ns; trial12fr without repair: -2.83, -0.19, -0.22 and -0.69 ns) | sign-off slack check on trial12fe (so14) |
-| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on trial12fe (so14) |
-| Netlist equal to the RTL | proved | pass | sign-off rtl check on trial12fe (so14) |
-| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and trial12fe's final netlists (so13 on trial12fr failed every run from power-up seed 2 on a bench race, corrected in commit 7521b9b); run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on trial12fe (so14), gate-level sweep on so9's bench |
-| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.48% (5.7 mV); burst power 102.4 mW | sign-off ir, power and grid checks on trial12fe (so14) |
-| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 20.5%, pad connections 10.4% (run10e: 22.7%; run8: 94.7%) | electromigration check on so14's current files, trial12fe |
-| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on trial12fe (so14) |
-| SRAM clock pins against their registers | within 300 ps | lane 2's ring macro +365 ps at the slow corner on trial12fe, behind a trim buffer at the end of a 373 fF net (miss; trial12fr: within 287 ps, run10e: 181 ps) | clock skew check on trial12fe with so14's parasitics |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to -1,143 ps in lane 2, +985 ps in lane 1 and +619 ps in the shared cell, insertion up to 4.38 ns in lane 2 at the slow corner (miss; run10e: +1,395 ps, 4.75 ns) | clock skew check on trial12fe with so14's parasitics |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 272 ps at 20 of 14,786 clock pins (miss; run10e: 384 ps); port skew passes in every mode, 0.33 ns at the slow corner (run10e: 2.09 ns) | sign-off clocks check on trial12fe (so14) |
-| Electrical (slew, load, fanout) | no miss at any corner | 74 slew and 99 load pins at the slow corner, 8 load pins at the fast corner, no fanout miss after one repair round (miss; run10e: 123 and 120; trial12fr without repair: 245 and 251) | sign-off electrical check on trial12fe (so14) |
-| Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fr's and run10e's final netlists |
-| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on trial12fr's and run10e's final netlists |
-| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.6% on trial12fe, 52.3% on trial12fr | floorplan check on trial12fe's and trial12fr's final databases |
-| No unknown control output after reset | none | none, and no unknown control register | four-state reset simulation on the RTL of commit 20cad38 and on trial12fr's and run10e's final netlists |
-| Antennas | none | 3 nets after one repair round (worst ratio 1,511 on Metal2 at a hold buffer's input; run10e: 3; trial12fr without repair: 139) | sign-off antenna check on trial12fe (so14) |
-| Fill density of the final GDS | every layer within the kit's limits | every layer passes; without its fill the same GDS misses 172 limits | GDS stage and fill density self-test on run8 |
-| DRC | clean | pass on trial12fe's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on trial12fe (so14) |
-| LVS | clean | pass, the macros and pads as black boxes | sign-off lvs check on trial12fe (so14) |
+| Setup and hold in every mode, extracted | no negative slack | trial12fe2, two repair rounds: setup -1.15 ns in `func` and `bist` at the slow corner (100 of 33,566 endpoints, TNS -19.0 ns, lane 2's reads of the parameter bank) (miss); every hold check passes: `func` +0.033 ns at the fast corner, output hold +0.112 ns, `shift` +0.109 ns at the slow corner; output setup passes (trial12fe, one round: -1.44, -0.25, -0.22 and -0.17 ns; run10e: -4.86, -0.11, -0.43 and -2.24 ns) | sign-off slack check on trial12fe2 (so15) |
+| Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +1.361 and +3.446 ns, hold +0.993 and +0.112 ns | port margins on trial12fe2 with so15's parasitics |
+| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on trial12fe2 (so15) |
+| Netlist equal to the RTL | proved | pass (124 of 48,078 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on trial12fe2 (so15) |
+| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and trial12fe2's final netlists; run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on trial12fe2 (so15), gate-level sweep on so9's bench |
+| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.48% (5.73 mV) at burst power against 1.6%; burst power 102.45 mW | sign-off ir, power and grid checks on trial12fe2 (so15) |
+| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 13.9%, pad connections 10.4%, TopMetal2 6.1% (trial12fe: 20.5%; run8: 94.7%) | electromigration check on so15's current files, trial12fe2 |
+| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on trial12fe2 (so15) |
+| SRAM clock pins against their registers | within 300 ps | lane 2's ring macro +370 ps at the slow corner, +282 ps at the fast one (miss; trial12fe: +365 ps) | clock skew check on trial12fe2 with so15's parasitics |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to -1,144 ps in lane 2, +996 ps in lane 1 and +620 ps in the shared cell, insertion up to 4.39 ns in lane 2 at the slow corner (miss; trial12fe: -1,143 ps, 4.38 ns) | clock skew check on trial12fe2 with so15's parasitics |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 229 ps at 7 of 14,786 clock pins (miss; trial12fe: 272 ps); port skew passes in every mode, 0.32 ns | sign-off clocks check on trial12fe2 (so15) |
+| Electrical (slew, load, fanout) | no miss at any corner | 37 slew and 85 load pins at the slow corner, 1 and 19 at the typical, 3 load pins at the fast corner, no fanout miss (miss; trial12fe: 74 and 99) | sign-off electrical check on trial12fe2 (so15) |
+| Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fe2's final netlist |
+| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on trial12fe2's final netlist |
+| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.7% | floorplan check on trial12fe2's final database |
+| No unknown control output after reset | none | none, and no unknown control register (1,400 control flops) | four-state reset simulation on the RTL of commit 20cad38 and on trial12fe2's final netlist |
+| Antennas | none | 1 net, ratio 225.6 against 200 on Metal2 at a repair buffer's input (miss; trial12fe: 3 nets, worst 1,511) | sign-off antenna check on trial12fe2 (so15) |
+| Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on trial12fe2's GDS; without its fill run8's GDS misses 172 limits | sign-off drc check on trial12fe2 (so15), fill density self-test on run8 |
+| DRC | clean | pass on trial12fe2's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on trial12fe2 (so15) |
+| LVS | clean | pass, the macros and pads as black boxes | sign-off lvs check on trial12fe2 (so15) |
 
 ## What is closed and what is open
 
@@ -97,36 +97,36 @@ the floorplan targets, clock skew with insertion and register-pair skew by
 lane, electromigration, fill density and the pad map, each with a planted
 fault. The size class is closed at 93,678 of 188,000 cells.
 
-On trial12fe (trial12f's routes after one repair round) DRC, LVS, routing,
-grid, the static drop, power, the die goal, the gate-level bench and the
-function checks pass sign-off (so14), and the project's floorplan, scan shift,
-BIST, BIST fault sweep and four-state reset checks pass on trial12fr's
-database and netlist (the same routes before the round). The electromigration
-and utilization classes are closed (20.5% at the worst rail and 52.6% of the
-free area on trial12fe), detailed routing ends in 79.6 min with no
-violation, the fanout misses are gone, and the port skew class passes.
+On trial12fe2 (trial12f's routes after two repair rounds) DRC, LVS,
+routing, grid, the static drop, power, the die goal, the gate-level bench and
+the function checks pass sign-off (so15), every hold check passes in every
+mode and corner, and the project's floorplan, scan shift, BIST, BIST fault
+sweep, four-state reset, electromigration and port-margin checks pass on its
+database, netlist and so15's results. The electromigration and utilization
+classes are closed (13.9% at the worst rail and 52.7% of the free area),
+detailed routing ends with no violation, the fanout misses are gone, and the
+port skew class passes. The hand-off views, the pad map, the power tables and
+drop map and the port margins are made from trial12fe2, the best routed
+database, which is not signed off.
 
 Open, with their figures in `signoff/pending`:
-- Setup: -1.44 ns on trial12fe (136 endpoints, lane 2's reads of the
-  parameter bank; run10e: -4.86 ns).
-- Hold: -0.25 ns in `func` at lane 2's ring macro inputs, whose clock arrives
-  0.55 ns late through a trim buffer at the end of a 373 fF net; output hold
-  -0.22 ns at out_step and out_valid (the pad's rising `out_clk` into the
-  board load against falling data); `shift` hold -0.17 ns at the slow corner
-  at the input port's write reset synchronizer. Commit 29b1de2 puts delay
-  cells ahead of such output pads and adds a slow-corner `shift` session to
-  the rounds; it has not run in a round.
-- Clocks: clock slew 272 ps at the input port's capture registers, whose
-  in_clk leaf buffers stood 800 um away (commit 29b1de2 moves such leaves in
-  the round; not yet run); lane 2's insertion 4.38 ns, its ring macro clock
-  +365 ps from its registers, and register pairs up to 1,143 ps apart.
-- Electrical and antenna: 74 slew and 99 load misses at the slow corner and
-  3 antenna nets after the round, on the round's own buffers.
-- Run time: detailed routing 79.6 min, the repair round 2 h 5 min beside
-  other runs, the final and GDS stages about 20 min and the sign-off run
-  1 h 23 min; a whole `make signoff` from a clean checkout has not run.
-- Hand-off items that need the closed database: views, pad map and power
-  tables from it, release notes and release 1.0.
+- Setup: -1.15 ns on trial12fe2 (100 endpoints, lane 2's reads of the
+  parameter bank; trial12fe: -1.44 ns, run10e: -4.86 ns). The repair's
+  estimates of the nets it changes read about 1 ns better than their routes
+  in both rounds.
+- Clocks: clock slew 229 ps at 7 pins, a register hung on a tree buffer that
+  drives buffers, 1,000 um from it (commit ec570f3 moves such sinks; not yet
+  run in a round); lane 2's insertion 4.39 ns, its ring macro clock +370 ps
+  from its registers, and register pairs up to 1,144 ps apart.
+- Electrical and antenna: 37 slew and 85 load misses at the slow corner and
+  1 antenna net (ratio 225.6) after the second round, on the rounds' own
+  buffers.
+- Run time: the measured stages add up to about 7 hours for a clean
+  `make signoff` (detailed routing 79.6 min, the two rounds 2 h 5 min beside
+  other runs and 63 min, final and GDS 12.4 min, sign-off 1 h 30 min), against
+  the 5-hour target; a whole `make signoff` from a clean checkout has not run.
+- Release 1.0: not made, since the design is not signed off and no release
+  run has been made (`doc/release_notes.rst`).
 
 ## RTL freeze
 
@@ -148,27 +148,31 @@ test, and the commit that makes it names that reason.
   router cannot read back its own wires into those off-track pins (DRT-1010),
   and the round's detailed routing passes over the whole die (run10's first
   round: 48,571 violations in its first pass, mostly where the changed nets
-  were unrouted). The second round has run only on the kit's small example
-  (`make eco-example`); the first ran in full on run10 (run10e). On run10e
-  its own estimate (-0.505 ns) and the extraction after its routing (-4.86
-  ns) differ because the router took nets round the parameter bank's crowded
-  channel, several times their global route's length.
+  were unrouted). Both rounds have run in full on trial12f's routes
+  (trial12fe, trial12fe2), the first also on run10 (run10e). On run10e its
+  own estimate (-0.505 ns) and the extraction after its routing (-4.86 ns)
+  differ because the router took nets round the parameter bank's crowded
+  channel, several times their global route's length; on trial12f's rounds
+  the gap was about 1 ns (-0.41 against -1.44 ns, -0.18 against -1.15 ns),
+  with the decoder's nets routed 1.0 to 1.5 times their half-perimeter.
 - The rounds' hold sessions (`flow/eco_hold.tcl`) load one corner alone, so
   the fast-corner sessions see no slow-corner setup. In `func` mode they are
   held to the outputs against `out_clk`, whose setup has the 5 ns output
   budget; in `shift` mode every path has the 40 ns period. On the kit's small
   example, whose hold session is given 0.35 ns of extra hold uncertainty to
   have work, the round's setup gain fell from -1.42 to -0.77 ns to -1.42 to
-  -1.25 ns. On trial12f's first round the `func` session inserted nothing
-  (out_step's miss sits at a pad input, which repair_timing does not buffer)
-  and the `shift` session 10 hold buffers; the output delay cells and the
-  slow-corner `shift` session of commit 29b1de2 have not run in a round.
+  -1.25 ns. repair_timing inserts nothing at a pad input (out_step's miss on
+  trial12f's first round), so the `func` session puts delay cells ahead of
+  output pads that miss a 0.1 ns margin: 12 in trial12f's second round,
+  after which output hold passes at +0.112 ns.
 - The repair rounds' own detailed routes make new antenna misses: trial12f's
   first round left 112 nets after its routing and 10 after its first antenna
-  pass, each pass a detailed route over the die (18 min for the first).
-- The power document's drop map and electromigration figures are of run10e,
-  whose lane 2 column stood at the east side of its cell; so14's drop (0.48%)
-  is within 0.02 points of so12's, and the pad ring and grid are the same.
+  pass, each pass a detailed route over the die (18 min for the first); its
+  second round left 21, then 2, then 1.
+- The power document's figures and drop map are of trial12fe2, which is not
+  signed off; the drop analysis feeds the grid at the supply pins' Metal5
+  shapes, so the bond pads carry 41% of each rail's current in the
+  electromigration check (the document bounds the rest).
 - A buffering repair whose own legalization cannot place a buffer (the
   detailed placer's default reach inside it cannot be widened) stops; the flow
   moves the buffer to the nearest row, legalizes and runs the repair again
@@ -225,7 +229,9 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | `make gds` | the GDS with seal ring and density fill |
 | `make views` | the hand-off views in `build/roskilde_nsc/views`: GDS, abstract, netlists, and timing models, parasitics and constraints by corner and mode, each checked |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run` with the project's own checks on the layout beside it, then those that read its results |
-| `make own-checks` | `own-checks-layout`: four-state reset (RTL and final netlist), scan shift, BIST and the BIST fault sweep over the 12 macros on the final netlist, floorplan targets on the final database and the fill density self-test; `own-checks-signoff`: clock skew, electromigration and the gate-level bench from 20 power-up states, on the sign-off run's results |
+| `make own-checks` | `own-checks-layout`: four-state reset (RTL and final netlist), scan shift, BIST and the BIST fault sweep over the 12 macros on the final netlist, floorplan targets on the final database and the fill density self-test; `own-checks-signoff`: clock skew, electromigration, the gate-level bench from 20 power-up states and the port margins, on the sign-off run's results |
+| `make port-margins` | the worst setup and hold slack of each port group at the pads in every mode at the slow and fast corners, on the final database with the sign-off run's extraction (also run by `own-checks-signoff`) |
+| `make drop-map` | the power document's drop map (`doc/drop_map.png`) from the sign-off run's voltage files; `RUN` names the run in the picture's text |
 | `make pad-map` | the board's pad map, its table and the ring picture from the final database, held to the floorplan's pad map; `make pad-map-self-test` swaps two pads in a copy and expects the failure |
 | `make cases` | regenerates the exponential table and every test case from the model |
 | `make area-report` | synthesizes the design flat and with its hierarchy kept, and prints the cells and area of every unit against the flat total, into `build/area` |
