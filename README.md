@@ -195,9 +195,11 @@ test, and the commit that makes it names that reason.
   proves 92 equivalent when its proof finishes in time and leaves it
   undecided otherwise, so its verdict varies between runs. Survivor 5 (the
   BIST end guard) is now caught by the exact BIST length of 20,493 cycles.
-- The BIST fault bench plants stuck read bits in the kit's SRAM models and
-  runs only in the coverage and mutants checks, not on a netlist; the
-  netlist's own BIST simulation plants no fault.
+- The RTL BIST fault bench plants stuck read bits in the kit's SRAM models
+  and runs in the coverage and mutants checks; on a netlist the fault sweep
+  (`scripts/bist_netlist_sim.sh --fault-sweep`) plants one stuck read bit in
+  each macro in turn. Both plant stuck read bits only, no address or write
+  fault in a macro.
 - Eight lines and five branches are never reached: the BIST controller's
   default state, the parameter bank's last `else`, the output port's marker
   branch, the output overflow flag and the sequencer's step length above
