@@ -17,6 +17,13 @@ The figures below are those of the best routed database so far, trial12fe2
 sign-off run so15, which ran from the repository at commit ac07a86. The run
 records are ``runs/trial12fe2_second_round.rst`` and the records it names.
 
+A third repair round, which the flow does not run, was tried on trial12fe2:
+so16 on its result (trial12fe3, from the repository at commit 21f276d) passed
+the same 26 groups with every hold check passing, and read setup -0.97 ns
+(26 endpoints, TNS -4.13 ns), clock slew 219 ps at 4 pins, 24 slew and 77
+load misses and 2 antenna nets (ratios 312.4 and 223.3). It is recorded with
+trial12fe2; the tables below are of the flow's own two rounds.
+
 What passes sign-off on trial12fe2
 ==================================
 

@@ -374,3 +374,11 @@ the slow-corner ``shift`` session. Next steps, by class:
   passes over the whole die, since every net of a port, pad or SRAM pin is
   routed again (DRT-1010), and sign-off's DRC and LVS end 70 and 90 min into
   its run.
+
+A third round on trial12fe2 (trial12fe3, so16; not part of the flow) with the
+setup margin raised to 1.0 ns took setup to -0.97 ns (26 endpoints, TNS
+-4.13 ns), the slew and load misses to 24 and 77, and left 2 antenna nets;
+the gap between the repair's estimate and the routes stayed at about 0.9 ns,
+so a margin does not remove it. Its cause is the next step for setup: the
+repair's global-route estimates of the nets that it changes against their
+detailed routes, read net by net on the worst paths.

@@ -286,6 +286,22 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - DRC and LVS pass
      - repair round 63 min (beside cts14); final views and GDS 12.4 min; so15
        1 h 30 min (beside cts14's routing)
+   * - trial12fe3
+     - 20cad38
+     - trial12fe2's database after a third round (the second round's script
+       of commit ec570f3 with a 1.0 ns setup margin), final and GDS stages;
+       sign-off run so16 (trial: the flow runs two rounds)
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -0.97 on the round's own extraction (flow SDC); -0.97 extracted, slow
+       corner, sign-off constraints (so16)
+     - -4.1 (26 endpoints)
+     - +0.010 ``func`` (fast), output hold +0.112, ``shift`` +0.001 (fast),
+       all pass
+     - 0
+     - DRC and LVS pass
+     - repair round 86 min; final views and GDS 15 min; so16 66 min
    * - cts14
      - 20cad38
      - clock trees of commit ac07a86 on trial12f's placement, global and
@@ -315,6 +331,7 @@ run11, run12 and trial12f, judged at global route, are recorded in
 them (trial12fr) and their first repair round in
 ``trial12f_routes_and_repair.rst``; ``trial12fr_final.png`` and
 ``trial12fe_final.png`` show trial12fr's and trial12fe's final databases.
-The second repair round, so15 on its result (trial12fe2) and the cts14 trial
-are recorded in ``trial12fe2_second_round.rst``; ``trial12fe2_final.png``
+The second repair round, so15 on its result (trial12fe2), a third round with
+so16 (trial12fe3) and the cts14 trial are recorded in
+``trial12fe2_second_round.rst``; ``trial12fe2_final.png``
 shows trial12fe2's final database.

@@ -1,6 +1,6 @@
-=====================================================================
-trial12fe2: the second repair round on trial12f's routes, and so15
-=====================================================================
+==========================================================================
+trial12fe2 and trial12fe3: the second and a third repair round, so15, so16
+==========================================================================
 
 trial12fe2 is trial12f's routed database after its first repair round (the
 round recorded in ``trial12f_routes_and_repair.rst``, whose result trial12fe
@@ -181,6 +181,94 @@ Excerpt of the clock skew check with so15's parasitics::
       sram_offset_ps                 +370       +320       +282
       lane2_pair_skew_ps            -1144       -839       -650
     clock_skew: FAIL (corners: slow typical fast)
+
+A third round (trial12f3) and so16
+----------------------------------
+
+The flow has two rounds; to see what a further round on the extracted routes
+gains, the second round's script (``ECO_ROUND`` 2, repair stages of commit
+ec570f3) ran once more on trial12fe2's database, from a work tree, with 14
+threads and ``REPAIR_SETUP_MARGIN`` = 1.0 ns (commit aa48c12): the gap that
+both earlier rounds showed between the repair's estimates and the routes. It
+took 5,139 s: repair sessions 26 min, detailed routing 22 min 21 s, two
+antenna passes 13 and 11 min. The tool's lines:
+
+- ``Round start: 1 diodes placed or cells moved, 1 nets left unrouted``;
+  ``Far clock sinks: 23 sinks moved to 14 copies of their drivers`` (commit
+  ec570f3 takes the sinks on buffers that drive buffers).
+- Before repair, own extraction (flow constraints): setup -1.15 ns (TNS
+  -24.0 ns), hold -0.25 ns, 150 slew, load and fanout misses.
+- repair_design: 50 slew, 6 fanout and 193 load misses, 21 buffers.
+  repair_timing, setup with the 1.0 ns margin: 2,044 endpoints under the
+  margin, 560 cells resized up, 312 buffers, ending at -0.106 ns on its
+  estimates (RSZ-0062); hold: 48 endpoints, 40 hold buffers. ``func``
+  session: ``No hold violations found``, ``0 delay cells ahead of output
+  pads``; ``shift`` at the fast corner 4 hold buffers; at the slow corner
+  none.
+- ``Round 2: 1908 nets changed, 1531 of them unrouted``; detailed routing
+  ended with no violation; check_antennas found 13 nets, then 2, then 2.
+- After the round, own extraction: setup -0.97 ns (TNS -4.1 ns), hold
+  +0.01 ns, 130 misses by the flow's own report.
+
+The final and GDS stages took 15 min. so16 ran alone from the repository at
+commit 21f276d (bench, constraints and sign-off configuration as at so15),
+with 10 jobs and ``--record``, beside the project's netlist simulations,
+floorplan check and views. It took 3,940 s and ended SIGNOFF OPEN with the same 26 groups passed, and antenna, slack, clocks and
+electrical open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - trial12fe2, two rounds (so15)
+     - trial12fe3, a third round (so16)
+   * - setup, slow corner, ``func`` and ``bist``
+     - -1.15 ns, 100 endpoints, TNS -19.0 ns
+     - -0.97 ns, 26 of 33,566 endpoints, TNS -4.13 ns
+   * - hold, every mode and corner
+     - pass (``func`` fast +0.033 ns)
+     - pass (``func`` fast +0.010 ns, ``shift`` fast +0.001 ns)
+   * - clock slew, typical corner (at most 150 ps)
+     - 229 ps at 7 pins
+     - 219 ps at 4 pins (the input port's capture registers)
+   * - slew misses, slow corner
+     - 37 pins, worst 2.752 ns
+     - 24 pins, worst 2.690 ns at place49289/A (at most 2.507)
+   * - load misses, slow, typical and fast corner
+     - 85, 19 and 3 pins
+     - 77, 16 and 3 pins, worst 379.8 fF at fanout59932/X (at most 300)
+   * - antenna
+     - 1 net, ratio 225.6
+     - 2 nets: net60569 on Metal3 at lane 2's state collar
+       ``bist_a_address[0]`` (312.4) and net59857 (223.3)
+   * - static drop, burst power
+     - 0.48%, 102.45 mW
+     - 0.48% (5.75 mV), 102.81 mW
+   * - DRC, LVS, routing, goals
+     - pass
+     - pass
+
+The worst setup path has moved: the parameter bank's reads now pass, and the
+worst is lane 3's engine, ``issue_owner[1]`` into ``operand_b_q[3]``
+(-0.97 ns). The round's own extraction read the same -0.97 ns: with the
+1.0 ns margin the repair's estimate (-0.106 ns) and the routes differ by about
+0.9 ns again, so the margin moved the repair's work to 2,044 endpoints but did
+not close the gap. The clock slew miss is now at the input port's capture
+registers, which the round's far-sink moves hung on copies of the in_clk
+entry-gate tree's upper buffers; its cause has not been read further. The
+third round's routes made one new antenna miss that its two passes left.
+
+A third round is not part of the flow (``make final`` runs two); trial12fe3
+is a trial of what one more round gains, and its database is the best routed
+one so far by setup and electrical misses, not by antenna. The hand-off
+outputs (views, pad map, power document, port margins) stay those of
+trial12fe2.
+
+Own checks on trial12fe3: floorplan and scan pass (utilization 52.9%), scan
+shift, BIST, the fault sweep and the four-state reset simulation pass; the
+clock skew check fails as on trial12fe2 (slow corner: lane 2 insertion
+4.42 ns, lane 2's ring macro +404 ps, register pairs up to +1,208 ps in
+lane 2 and +1,021 ps in lane 1).
 
 The tree-buffer trial (cts14)
 -----------------------------

@@ -12,8 +12,8 @@ macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
 ![Final database of trial12fe2 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe2_final.png)
 
-**The design is not signed off.** The last whole sign-off run, so15, is on
-trial12fe2: the routes of trial12f (lane 2's macro column at the west side of
+**The design is not signed off.** The last whole sign-off run of the flow
+as it stands (two repair rounds), so15, is on trial12fe2: the routes of trial12f (lane 2's macro column at the west side of
 its cell, commit 2d90263, and the clock and scan structure of commit daa662c;
 RTL of commit 20cad38) after two repair rounds, taken through the final and
 GDS stages (record in `runs/trial12fe2_second_round.rst`). It ended SIGNOFF
@@ -31,11 +31,19 @@ commit aa10209, whose output delay cells, slow-corner `shift` session and
 far-sink moves ran in a round for the first time; trial12f's earlier stages
 and first round are described in `runs/trial12f_routes_and_repair.rst`.
 
-Two flow changes made after so15 have not yet run in a round: commit ec570f3
-moves a register that hangs far from a tree buffer driving buffers (the cause
-of so15's clock slew miss), and commit aa48c12 lets a round raise the repair's
-setup margin by the 1 ns that its estimates have read better than the routes
-in both rounds. Commit ac07a86 pulls tree buffers to sinks that all stand far
+A third round, which the flow does not run (`make final` runs two), was
+tried on trial12fe2 with the repair stage of commit ec570f3, which moves a
+register that hangs far from a tree buffer driving buffers (the cause of
+so15's clock slew miss), and a 1.0 ns setup margin (commit aa48c12), the gap
+that the repair's estimates had shown against the routes in both rounds. so16
+on its result (trial12fe3, from the repository at commit 21f276d) again
+passed 26 groups with every hold check passing: setup -0.97 ns (26 endpoints,
+TNS -4.13 ns, now at lane 3's engine), clock slew 219 ps at 4 pins (the input
+port's capture registers), 24 slew and 77 load misses, and 2 antenna nets
+(ratios 312.4 and 223.3). The gap between the repair's estimate and the
+routes stayed at about 0.9 ns. The targets table gives so16's figures where
+they differ from so15's; the hand-off outputs stay those of trial12fe2, and
+`runs/signoff.csv` is so16's record. Commit ac07a86 pulls tree buffers to sinks that all stand far
 from them; on trial12f's placement (cts14) it takes lane 2's register-pair
 skew from +894 to +684 ps on the tree's estimates and, on the extracted
 routes before repair, from +1,382 to +1,106 ps with lane 2's insertion from
@@ -59,7 +67,7 @@ each open class.
 | Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on trial12fe2 (so15) |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
 | Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | trial12fe2, two repair rounds: setup -1.15 ns in `func` and `bist` at the slow corner (100 of 33,566 endpoints, TNS -19.0 ns, lane 2's reads of the parameter bank) (miss); every hold check passes: `func` +0.033 ns at the fast corner, output hold +0.112 ns, `shift` +0.109 ns at the slow corner; output setup passes (trial12fe, one round: -1.44, -0.25, -0.22 and -0.17 ns; run10e: -4.86, -0.11, -0.43 and -2.24 ns) | sign-off slack check on trial12fe2 (so15) |
+| Setup and hold in every mode, extracted | no negative slack | trial12fe3, a third repair round: setup -0.97 ns in `func` and `bist` at the slow corner (26 of 33,566 endpoints, TNS -4.13 ns, lane 3's engine) (miss); every hold check passes: `func` +0.010 ns and `shift` +0.001 ns at the fast corner, output hold +0.112 ns (trial12fe2, two rounds, so15: setup -1.15 ns, 100 endpoints, every hold passing; trial12fe, one round: -1.44, -0.25, -0.22 and -0.17 ns) | sign-off slack check on trial12fe3 (so16) and trial12fe2 (so15) |
 | Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +1.361 and +3.446 ns, hold +0.993 and +0.112 ns | port margins on trial12fe2 with so15's parasitics |
 | Netlist equal to the synthesized one | proved | pass | sign-off equiv check on trial12fe2 (so15) |
 | Netlist equal to the RTL | proved | pass (124 of 48,078 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on trial12fe2 (so15) |
@@ -69,13 +77,13 @@ each open class.
 | Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on trial12fe2 (so15) |
 | SRAM clock pins against their registers | within 300 ps | lane 2's ring macro +370 ps at the slow corner, +282 ps at the fast one (miss; trial12fe: +365 ps) | clock skew check on trial12fe2 with so15's parasitics |
 | Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to -1,144 ps in lane 2, +996 ps in lane 1 and +620 ps in the shared cell, insertion up to 4.39 ns in lane 2 at the slow corner (miss; trial12fe: -1,143 ps, 4.38 ns) | clock skew check on trial12fe2 with so15's parasitics |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 229 ps at 7 of 14,786 clock pins (miss; trial12fe: 272 ps); port skew passes in every mode, 0.32 ns | sign-off clocks check on trial12fe2 (so15) |
-| Electrical (slew, load, fanout) | no miss at any corner | 37 slew and 85 load pins at the slow corner, 1 and 19 at the typical, 3 load pins at the fast corner, no fanout miss (miss; trial12fe: 74 and 99) | sign-off electrical check on trial12fe2 (so15) |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 219 ps at 4 of 14,786 clock pins on trial12fe3, 229 ps at 7 on trial12fe2 (miss; trial12fe: 272 ps); port skew passes in every mode, 0.33 ns | sign-off clocks check on trial12fe3 (so16) and trial12fe2 (so15) |
+| Electrical (slew, load, fanout) | no miss at any corner | trial12fe3: 24 slew and 77 load pins at the slow corner, 1 and 16 at the typical, 3 load pins at the fast corner, no fanout miss (miss; trial12fe2: 37 and 85; trial12fe: 74 and 99) | sign-off electrical check on trial12fe3 (so16) and trial12fe2 (so15) |
 | Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fe2's final netlist |
 | BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on trial12fe2's final netlist |
 | Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.7% | floorplan check on trial12fe2's final database |
 | No unknown control output after reset | none | none, and no unknown control register (1,400 control flops) | four-state reset simulation on the RTL of commit 20cad38 and on trial12fe2's final netlist |
-| Antennas | none | 1 net, ratio 225.6 against 200 on Metal2 at a repair buffer's input (miss; trial12fe: 3 nets, worst 1,511) | sign-off antenna check on trial12fe2 (so15) |
+| Antennas | none | trial12fe3: 2 nets (ratios 312.4 and 223.3 against 200); trial12fe2: 1 net (225.6) (miss; trial12fe: 3 nets, worst 1,511) | sign-off antenna check on trial12fe3 (so16) and trial12fe2 (so15) |
 | Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on trial12fe2's GDS; without its fill run8's GDS misses 172 limits | sign-off drc check on trial12fe2 (so15), fill density self-test on run8 |
 | DRC | clean | pass on trial12fe2's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on trial12fe2 (so15) |
 | LVS | clean | pass, the macros and pads as black boxes | sign-off lvs check on trial12fe2 (so15) |
@@ -110,17 +118,20 @@ drop map and the port margins are made from trial12fe2, the best routed
 database, which is not signed off.
 
 Open, with their figures in `signoff/pending`:
-- Setup: -1.15 ns on trial12fe2 (100 endpoints, lane 2's reads of the
+- Setup: -0.97 ns on trial12fe3 (26 endpoints, lane 3's engine) after a
+  third round, -1.15 ns on trial12fe2 (100 endpoints, lane 2's reads of the
   parameter bank; trial12fe: -1.44 ns, run10e: -4.86 ns). The repair's
   estimates of the nets it changes read about 1 ns better than their routes
-  in both rounds.
-- Clocks: clock slew 229 ps at 7 pins, a register hung on a tree buffer that
-  drives buffers, 1,000 um from it (commit ec570f3 moves such sinks; not yet
-  run in a round); lane 2's insertion 4.39 ns, its ring macro clock +370 ps
-  from its registers, and register pairs up to 1,144 ps apart.
+  in every round, also with a 1.0 ns margin.
+- Clocks: clock slew 229 ps at 7 pins on trial12fe2, a register hung on a
+  tree buffer that drives buffers, 1,000 um from it; after the third round,
+  whose far-sink moves took such sinks, 219 ps at 4 pins of the input port's
+  capture registers; lane 2's insertion 4.39 to 4.42 ns, its ring macro clock
+  +370 to +404 ps from its registers, and register pairs up to 1,208 ps
+  apart.
 - Electrical and antenna: 37 slew and 85 load misses at the slow corner and
-  1 antenna net (ratio 225.6) after the second round, on the rounds' own
-  buffers.
+  1 antenna net (ratio 225.6) after the second round, 24 and 77 and 2 antenna
+  nets after the third, on the rounds' own buffers.
 - Run time: the measured stages add up to about 7 hours for a clean
   `make signoff` (detailed routing 79.6 min, the two rounds 2 h 5 min beside
   other runs and 63 min, final and GDS 12.4 min, sign-off 1 h 30 min), against
