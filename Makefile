@@ -127,6 +127,13 @@ RUN ?= $(notdir $(abspath $(FLOW_BUILD)))
 drop-map:
 	python3 scripts/drop_map.py build/signoff/roskilde_nsc/ir doc/drop_map.png --die $(DIE_UM) --run "$(RUN)"
 
+# The flow's per-layer wire values (flow/layer_rc.tcl), fitted to a routed run's DEF and sign-off's typical
+# extraction of it; RUN names the run in the file's header
+SIGNOFF_DIR ?= build/signoff/roskilde_nsc
+.PHONY: layer-rc
+layer-rc:
+	python3 scripts/fit_layer_rc.py $(FLOW_BUILD)/9_final.def $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef flow/layer_rc.tcl "$(RUN)"
+
 # The project's own checks, each run even when another fails: those on the layout alone, and those that read the
 # sign-off run's parasitics, drop analysis and gate-level build
 .PHONY: own-checks-layout own-checks-signoff

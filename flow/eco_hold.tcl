@@ -37,13 +37,13 @@ if {$mode eq "func"} {
         -filter "direction == input"]
 }
 
-# The snapshot has no signal wires: route it globally and read the routed database's extraction over the
-# estimates, as the repair session does
+# The snapshot has no signal wires: route it globally and read the extraction of the nets that the repair
+# session left alone over the estimates, as that session did at its end
 remove_fillers
 set_layer_adjustments
 global_route -congestion_iterations 50 -critical_nets_percentage 0
 estimate_parasitics -global_routing
-read_corner_spefs $::env(REPAIR_SPEF)
+read_corner_spefs $::env(REPAIR_KEPT_SPEF)
 report_repair "Round $round, $mode mode at the $corner corner, before hold repair" \
     $::env(REPAIR_REPORTS)/8_eco_${round}_${mode}_${corner}_before.rpt
 
@@ -57,12 +57,15 @@ legalize_new_cells [lindex $noted 0] 0
 # Accept congestion in the session's own routes
 # They serve only the estimate below; the round routes every changed net again. On trial12f's routes the ten
 # shift-mode hold buffers left the incremental global route congested and stopped the round (GRT-0116).
-global_route -end_incremental -allow_congestion
+end_incremental_route
 check_placement -verbose
-estimate_parasitics -global_routing
-read_corner_spefs $::env(REPAIR_SPEF)
+set kept [file rootname $::env(REPAIR_OUT)]_kept.spef
+estimate_with_kept_extraction $noted $::env(REPAIR_KEPT_SPEF) $kept
 report_repair "Round $round, $mode mode at the $corner corner, after hold repair, estimated" \
     $::env(REPAIR_REPORTS)/8_eco_${round}_${mode}_${corner}_estimated.rpt
 
+foreach path [list $kept [file rootname $kept]_slow.spef [file rootname $kept]_fast.spef] {
+    file delete $path
+}
 write_changes $noted $::env(REPAIR_CHANGES) "flow/eco_hold.tcl, round $round, $mode mode, $corner corner"
 write_db $::env(REPAIR_OUT)

@@ -34,6 +34,66 @@ proc report_repair {label report} {
 }
 
 
+# End the repair's incremental global route, or route the design globally again where it stops
+# When the repair has removed buffers, the incremental route can count an edge's use below zero and stop
+# (GRT-0228, usage 65535, in the kit's small example's second round after 7 buffers were removed). Its routes
+# serve only the estimates, so the design is then routed globally again from its pins.
+proc end_incremental_route {} {
+    if {[catch {global_route -end_incremental -allow_congestion} message]} {
+        puts "Incremental global route stopped ($message): routed globally again"
+        global_route -congestion_iterations 50 -critical_nets_percentage 0 -allow_congestion
+    }
+}
+
+# Give the nets whose extraction no longer holds: every net whose pins changed or that touches a cell that was
+# added, moved or resized since note_netlist
+proc stale_nets {noted} {
+    lassign $noted before pins nets_before
+    set block [ord::get_db_block]
+    set stale [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        set moved [expr {![dict exists $before $name] || [dict get $before $name] ne $state}]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            set key [list $name [[$iterm getMTerm] getName]]
+            if {$moved || ![dict exists $pins $key] || [dict get $pins $key] ne [$net getName]} {
+                dict set stale [$net getName] 1
+            }
+        }
+    }
+    # A net that lost a pin of a removed cell
+    dict for {key net} $pins {
+        if {$net ne "" && [$block findInst [lindex $key 0]] eq "NULL"} {
+            dict set stale $net 1
+        }
+    }
+    return [dict keys $stale]
+}
+
+# Estimate every net on global routes and read the extraction over the nets that the repair left alone
+# Reading the whole extraction back over the repair's nets gave them their old routes: on trial12f's third round
+# (trial12fe3) that read -0.25 ns where the routes then read -0.97 ns, and timed lane 3's engine path through a
+# 35-buffer chain on its old, shorter branch.
+# kept names the filtered extraction, which stays for the sessions after this one.
+proc estimate_with_kept_extraction {noted spef kept} {
+    estimate_parasitics -global_routing
+    set stale [stale_nets $noted]
+    set list_path [file rootname $kept]_stale.txt
+    set stream [open $list_path w]
+    puts $stream [join $stale "\n"]
+    close $stream
+    exec python3 flow/spef_keep.py $spef $list_path $kept >@ stdout 2>@ stderr
+    file delete $list_path
+    foreach corner {slow fast} {
+        file delete [file rootname $kept]_$corner.spef
+    }
+    read_corner_spefs $kept
+    puts "[llength $stale] nets timed on global routes, the rest on their extraction"
+}
+
 # Legalize only new and resized cells
 # before gives each cell that was there before the repair a list whose element master_index is its master.
 # Every other placed cell is locked for the legalization and placed again after it.

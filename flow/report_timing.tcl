@@ -6,6 +6,7 @@ puts "Reading $build_dir/5_place.odb in mode $mode"
 read_db $build_dir/5_place.odb
 read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 # Report setup at the slow corner and hold at the fast corner

@@ -43,6 +43,8 @@ proc open_stage {database {constraints constraints/flow.sdc}} {
 
     read_sdc $constraints
     source $platform_dir/setRC.tcl
+    # The design's own wire values, fitted to its extraction, over the platform's (see flow/layer_rc.tcl)
+    source flow/layer_rc.tcl
 }
 
 # Connect every supply pin
