@@ -197,7 +197,10 @@ proc split_far_clock_sinks {max_reach group_reach} {
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
         set master [$inst getMaster]
-        if {![regexp {^sg13g2_buf_} [$master getName]] || ![string match "clkbuf_*" [$inst getName]]} continue
+        # The placement repair's wire buffers on a clock net count as tree buffers: on trial12fe3 wire58043, a
+        # sg13g2_buf_16 of the in_clk tree at (1252, 798) um, drove the input port's capture registers 900 um west
+        # of it by the pads, which had 219 ps of clock slew at the typical corner (so16).
+        if {![regexp {^sg13g2_buf_} [$master getName]] || !([string match "clkbuf_*" [$inst getName]] || [string match "wire*" [$inst getName]])} continue
         set leaf 1
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
