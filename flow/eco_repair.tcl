@@ -35,46 +35,6 @@ report_repair "Round $round before repair" $::env(REPAIR_REPORTS)/8_eco_${round}
 set noted [note_netlist]
 set before [lindex $noted 0]
 
-# Take out series chains of the setup repair's buffers
-# repair_timing strings rebuffer cells in series at one point, where it times their short nets as nearly free;
-# legalized, they stand tens of um apart, and on trial12fe3 a chain of 35 sg13g2_buf_1 added 5 ns to lane 3's
-# engine path (issue_owner[1] into operand_b_q[3], -0.97 ns at sign-off). A rebuffer cell goes when it is in
-# series (its input net has no other load and its output net has one load and no port), and its driver and load
-# stand within max_span um, so that it repeats no long wire. The chain's first cell stays.
-proc remove_rebuffer_chains {max_span} {
-    set block [ord::get_db_block]
-    set span [expr {$max_span * [$block getDbUnitsPerMicron]}]
-    set names {}
-    foreach inst [$block getInsts] {
-        if {![string match rebuffer* [$inst getName]] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        if {$input eq "NULL" || $output eq "NULL"} continue
-        if {[$input getITermCount] != 2 || [llength [$input getBTerms]] > 0} continue
-        if {[$output getITermCount] != 2 || [llength [$output getBTerms]] > 0} continue
-        set driver [$input getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set load {}
-        foreach iterm [$output getITerms] {
-            if {![$iterm isOutputSignal]} {
-                set load $iterm
-            }
-        }
-        lassign [$driver getAvgXY] ok dx dy
-        lassign [$load getAvgXY] ok lx ly
-        if {abs($dx - $lx) + abs($dy - $ly) > $span} continue
-        lappend names [$inst getName]
-    }
-    # remove_buffers with no name strips every buffer, the clock tree's too
-    if {[llength $names] == 0} {
-        puts "Rebuffer chains: none"
-        return 0
-    }
-    remove_buffers {*}$names
-    puts "Rebuffer chains: [llength $names] series cells removed"
-    return [llength $names]
-}
-
 # Repair slew, load and fanout with a margin for the new routes, then setup, then hold
 # The flow holds test_mode low by case analysis, and repair skips a constant net, which left 6.3 ns edges on the
 # test multiplexers' selects. The case is lifted for this repair only.
@@ -89,15 +49,15 @@ set_case_analysis 0 [get_ports $test_port]
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.05}]
 repair_reaching repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
 
-# A second setup pass on legal places, without the chains, timed as the routes will be
+# A second setup pass on legal places, timed as the routes will be
 # The first pass times its new cells where it put them, before legalization; the second sees them legalized
-# and globally routed, with the extraction kept only for the nets that neither pass touched.
+# and globally routed, with the extraction kept only for the nets that neither pass touched. The chains that
+# the passes string are taken out at the next round's start (see flow/eco.tcl).
 legalize_new_cells $before 0
 end_incremental_route
 estimate_with_kept_extraction $noted $::env(REPAIR_SPEF) $::env(REPAIR_KEPT_SPEF)
 report_repair "Round $round after the first setup pass, estimated" $::env(REPAIR_REPORTS)/8_eco_${round}_electrical_setup1.rpt
 global_route -start_incremental
-remove_rebuffer_chains 100
 repair_reaching repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
 repair_reaching repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
 
