@@ -546,8 +546,8 @@ proc repair_round {round} {
     set ::env(REPAIR_REPORTS) $build_dir/reports
     set ::env(REPAIR_CHANGES) $changes
     set ::env(REPAIR_OUT) $build_dir/8_eco_${round}_repaired.odb
-    # The extraction of the nets that the repair leaves alone, for the hold sessions
-    set ::env(REPAIR_KEPT_SPEF) $build_dir/8_eco_${round}_kept.spef
+    # The nets that the repair session changes, whose extraction the hold sessions leave aside too
+    set ::env(REPAIR_STALE) $build_dir/8_eco_${round}_stale.txt
     file delete $changes
     exec openroad -no_init -threads 8 -exit flow/eco_repair.tcl >@ stdout 2>@ stderr
     file delete $snapshot
@@ -572,10 +572,7 @@ proc repair_round {round} {
         lappend change_scripts $::env(REPAIR_CHANGES)
     }
     file delete $::env(REPAIR_OUT)
-    set kept $::env(REPAIR_KEPT_SPEF)
-    foreach path [list $kept [file rootname $kept]_slow.spef [file rootname $kept]_fast.spef] {
-        file delete $path
-    }
+    file delete $::env(REPAIR_STALE)
 
     # Note each cell's place and size and each net's pins
     set before [dict create]

@@ -42,8 +42,7 @@ if {$mode eq "func"} {
 remove_fillers
 set_layer_adjustments
 global_route -congestion_iterations 50 -critical_nets_percentage 0
-estimate_parasitics -global_routing
-read_corner_spefs $::env(REPAIR_KEPT_SPEF)
+read_merged_parasitics $::env(REPAIR_SPEF) $::env(REPAIR_STALE)
 report_repair "Round $round, $mode mode at the $corner corner, before hold repair" \
     $::env(REPAIR_REPORTS)/8_eco_${round}_${mode}_${corner}_before.rpt
 
@@ -59,13 +58,12 @@ legalize_new_cells [lindex $noted 0] 0
 # shift-mode hold buffers left the incremental global route congested and stopped the round (GRT-0116).
 end_incremental_route
 check_placement -verbose
-set kept [file rootname $::env(REPAIR_OUT)]_kept.spef
-estimate_with_kept_extraction $noted $::env(REPAIR_KEPT_SPEF) $kept
+set stale [file rootname $::env(REPAIR_OUT)]_stale.txt
+estimate_with_kept_extraction $noted $::env(REPAIR_SPEF) $stale $::env(REPAIR_STALE)
 report_repair "Round $round, $mode mode at the $corner corner, after hold repair, estimated" \
     $::env(REPAIR_REPORTS)/8_eco_${round}_${mode}_${corner}_estimated.rpt
 
-foreach path [list $kept [file rootname $kept]_slow.spef [file rootname $kept]_fast.spef] {
-    file delete $path
-}
+# The next session of the round inherits this one's changes too
+file rename -force $stale $::env(REPAIR_STALE)
 write_changes $noted $::env(REPAIR_CHANGES) "flow/eco_hold.tcl, round $round, $mode mode, $corner corner"
 write_db $::env(REPAIR_OUT)

@@ -46,15 +46,16 @@ proc end_incremental_route {} {
 }
 
 # Give the nets whose extraction no longer holds: every net whose pins changed or that touches a cell that was
-# added, moved or resized since note_netlist
+# added or moved since note_netlist
+# A cell resized in place keeps its nets' wires, so their extraction stays.
 proc stale_nets {noted} {
     lassign $noted before pins nets_before
     set block [ord::get_db_block]
     set stale [dict create]
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-        set moved [expr {![dict exists $before $name] || [dict get $before $name] ne $state}]
+        set moved [expr {![dict exists $before $name] ||
+            [lrange [dict get $before $name] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]}]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
@@ -73,36 +74,65 @@ proc stale_nets {noted} {
     return [dict keys $stale]
 }
 
-# Estimate every net on global routes and read the extraction over the nets that the repair left alone
+# Time every net on the routes' extraction where it holds and on global-route estimates elsewhere
+# read_spef drops the session's estimates, so that a net which the file leaves out has no wire at all (trial12fe3's
+# round 4 try: host_write_data[48], 1,200 um long, read 17 fF for about 310 fF). The session therefore writes its
+# estimates for each corner and reads one merge a corner (flow/spef_merge.py) of the extraction of every net not
+# listed in stale_path and the estimate of every other net, the extraction's capacitance scaled by 1.12 at the
+# slow corner and 0.88 at the fast one as sign-off scales it.
+proc read_merged_parasitics {spef stale_path} {
+    set root [file rootname $stale_path]
+    estimate_parasitics -global_routing -spef_file ${root}_estimate.spef
+    foreach corner $::flow_corners {
+        set scale [dict get {slow 1.12 fast 0.88} $corner]
+        set estimate ${root}_estimate_$corner.spef
+        if {![file exists $estimate]} {
+            if {[llength $::flow_corners] != 1 || ![file exists ${root}_estimate.spef]} {
+                error "No estimate written for the $corner corner"
+            }
+            set estimate ${root}_estimate.spef
+        }
+        exec python3 flow/spef_merge.py $spef $scale $estimate $stale_path ${root}_merged_$corner.spef >@ stdout 2>@ stderr
+        read_spef -corner $corner ${root}_merged_$corner.spef
+        file delete $estimate ${root}_merged_$corner.spef
+    }
+}
+
+# Estimate every net on global routes and read the extraction over the nets that no session of the round changed
 # Reading the whole extraction back over the repair's nets gave them their old routes: on trial12f's third round
 # (trial12fe3) that read -0.25 ns where the routes then read -0.97 ns, and timed lane 3's engine path through a
-# 35-buffer chain on its old, shorter branch.
-# kept names the filtered extraction, which stays for the sessions after this one.
-proc estimate_with_kept_extraction {noted spef kept} {
-    estimate_parasitics -global_routing
+# 35-buffer chain on its old, shorter branch. stale_path receives the list of the changed nets, with those of
+# the file inherited, which an earlier session of the round wrote.
+proc estimate_with_kept_extraction {noted spef stale_path {inherited ""}} {
     set stale [stale_nets $noted]
-    set list_path [file rootname $kept]_stale.txt
-    set stream [open $list_path w]
+    if {$inherited ne ""} {
+        set stream [open $inherited]
+        lappend stale {*}[split [string trim [read $stream]] "\n"]
+        close $stream
+    }
+    set stale [lsort -unique $stale]
+    set stream [open $stale_path w]
     puts $stream [join $stale "\n"]
     close $stream
-    exec python3 flow/spef_keep.py $spef $list_path $kept >@ stdout 2>@ stderr
-    file delete $list_path
-    foreach corner {slow fast} {
-        file delete [file rootname $kept]_$corner.spef
-    }
-    read_corner_spefs $kept
+    read_merged_parasitics $spef $stale_path
     puts "[llength $stale] nets timed on global routes, the rest on their extraction"
 }
 
-# Legalize only new and resized cells
-# before gives each cell that was there before the repair a list whose element master_index is its master.
-# Every other placed cell is locked for the legalization and placed again after it.
+# Legalize only new, moved and resized cells
+# before gives each cell that was there before the repair a list whose element master_index is its master and
+# whose next two elements (master_index 0) or first two (otherwise) its place. Every other placed cell is locked
+# for the legalization and placed again after it. A cell counts as new when its place changed too: the repair
+# reuses the name of a buffer that it removed (rebuffer188 on the kit's example, round 2, whose new copy stood
+# locked over a neighbour and failed check_placement).
 proc legalize_new_cells {before master_index} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-        if {[lindex [dict get $before $name] $master_index] ne [[$inst getMaster] getName]} continue
+        set state [dict get $before $name]
+        if {[lindex $state $master_index] ne [[$inst getMaster] getName]} continue
+        set place [expr {$master_index == 0 ? [lrange $state 1 2] : [lrange $state 0 1]}]
+        if {$place ne [$inst getLocation]} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }

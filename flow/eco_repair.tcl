@@ -27,8 +27,10 @@ foreach net [$block getNets] {
 remove_fillers
 set_layer_adjustments
 global_route -congestion_iterations 50 -critical_nets_percentage 0
-estimate_parasitics -global_routing
-read_corner_spefs $::env(REPAIR_SPEF)
+# Nets that the extraction lacks (those that the round's start unrouted) take their estimates
+set stream [open $::env(REPAIR_STALE) w]
+close $stream
+read_merged_parasitics $::env(REPAIR_SPEF) $::env(REPAIR_STALE)
 report_repair "Round $round before repair" $::env(REPAIR_REPORTS)/8_eco_${round}_electrical_before.rpt
 
 # Note the netlist before the repair
@@ -55,7 +57,7 @@ repair_reaching repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # the passes string are taken out at the next round's start (see flow/eco.tcl).
 legalize_new_cells $before 0
 end_incremental_route
-estimate_with_kept_extraction $noted $::env(REPAIR_SPEF) $::env(REPAIR_KEPT_SPEF)
+estimate_with_kept_extraction $noted $::env(REPAIR_SPEF) $::env(REPAIR_STALE)
 report_repair "Round $round after the first setup pass, estimated" $::env(REPAIR_REPORTS)/8_eco_${round}_electrical_setup1.rpt
 global_route -start_incremental
 repair_reaching repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
@@ -66,7 +68,7 @@ legalize_new_cells $before 0
 # Accept congestion in the session's own routes, which serve only the estimate below (see flow/eco_hold.tcl)
 end_incremental_route
 check_placement -verbose
-estimate_with_kept_extraction $noted $::env(REPAIR_SPEF) $::env(REPAIR_KEPT_SPEF)
+estimate_with_kept_extraction $noted $::env(REPAIR_SPEF) $::env(REPAIR_STALE)
 report_repair "Round $round after repair, estimated" $::env(REPAIR_REPORTS)/8_eco_${round}_electrical_estimated.rpt
 
 # Write the changes as a script of database edits, and the repaired snapshot for the hold sessions
