@@ -214,6 +214,11 @@ proc split_far_clock_sinks {max_reach group_reach} {
         # the buffer, while the buffer and its buffer sinks stay where the tree put them.
         set input [[$inst findITerm A] getNet]
         if {$input eq "NULL"} continue
+        # A buffer that a pad drives stays by its pad: moved to its sinks, it leaves the pad a long wire, and on
+        # trial12fe4 spi_sck's wire58046, moved 1,200 um to its registers, gave the pad's output 1.402 ns of slew
+        # at the slow corner (at most 1.2, so17)
+        set source [$input getFirstOutput]
+        if {$source ne "NULL" && [string match PAD* [[[$source getInst] getMaster] getType]]} continue
         lassign [$driver getAvgXY] ok dx dy
         set far {}
         foreach iterm [$net getITerms] {
