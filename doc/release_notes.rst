@@ -22,7 +22,13 @@ so16 on its result (trial12fe3, from the repository at commit 21f276d) passed
 the same 26 groups with every hold check passing, and read setup -0.97 ns
 (26 endpoints, TNS -4.13 ns), clock slew 219 ps at 4 pins, 24 slew and 77
 load misses and 2 antenna nets (ratios 312.4 and 223.3). It is recorded with
-trial12fe2; the tables below are of the flow's own two rounds.
+trial12fe2. A fourth round on trial12fe3 with the repair's estimates fixed
+(commit 15a6293) gave trial12fe4: so17 (from the repository at commit
+2031f80) passed 24 groups and the clocks class in full (clock slew 116 ps),
+lock and faults in a run of their own, with setup -0.109 ns (18 endpoints),
+hold -0.114 ns at the fast corner (63 endpoints), 28 slew and 7 load misses
+and 1 antenna net (``runs/trial12fe4_repair_view.rst``). The tables below are
+of the flow's own two rounds, whose every hold check passes.
 
 What passes sign-off on trial12fe2
 ==================================

@@ -382,3 +382,31 @@ the gap between the repair's estimate and the routes stayed at about 0.9 ns,
 so a margin does not remove it. Its cause is the next step for setup: the
 repair's global-route estimates of the nets that it changes against their
 detailed routes, read net by net on the worst paths.
+
+After trial12fe4
+----------------
+
+The repair's estimate of its own changes was read against the routes on
+trial12fe3 and fixed at four causes (``trial12fe4_repair_view.rst``): Metal5
+at half its extracted capacitance in the platform's wire values, estimates
+dropped by ``read_spef`` (changed and unrouted nets timed with no wire),
+rebuffer chains, and rerouted neighbours (not fixed). so17 on the fourth
+round's result passed 24 groups and the clocks class in full. Next steps, by
+class:
+
+- Setup -0.109 ns (18 endpoints) and hold -0.114 ns (63 scan inputs): a
+  round with the merged parasitics of commit 2031f80, which the fourth round
+  lacked; then the two rounds of the flow from placement with every fix, which
+  have not run together.
+- Clock skew: lane 2's insertion 4.59 ns and its pairs +1,411 ps on
+  trial12fe4; the tree-buffer pull (cts14) took lane 2 to 4.29 ns and
+  -1,066 ps after two rounds. The next full run takes the pull from the tree
+  stage, with the fitted wire values in the tree builder's estimates.
+- Electrical: spi_sck's pad output (1.402 ns), which commit 0458215 stops in
+  new runs, lane 0's state macro ``A_REN`` and 7 load pins on the rounds'
+  ``fanout`` buffers; antenna: net59857, which no antenna pass has taken since
+  so15.
+- Run time: the rounds routed again 3,455 to 3,523 nets of ports, pads and
+  SRAMs each, and the fourth took 92 min on 7 threads; sign-off's DRC and LVS
+  hold about 35 GB, so nothing large can run beside them (the fifth round was
+  ended by the kernel for memory).

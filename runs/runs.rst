@@ -316,6 +316,38 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 0 routing violations; 107 antenna nets
      - clock trees 24.3 min, global routing 9.2 min, detailed routing
        89.5 min on 10 threads beside so15
+   * - trial12fe4
+     - 20cad38
+     - trial12fe3's database after a fourth round (the second round's script
+       of commit 15a6293: fitted wire values, rebuffer chains out, a second
+       setup pass), final and GDS stages; sign-off run so17 (trial: the flow
+       runs two rounds)
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -0.11 on the round's own extraction (flow SDC); -0.109 extracted,
+       slow corner, sign-off constraints (so17)
+     - -0.82 (18 endpoints)
+     - -0.114 ``func`` and ``shift`` (fast, 63 endpoints), -0.082 (slow)
+     - 0
+     - DRC and LVS pass
+     - repair round 92 min on 7 threads (beside cts14's second round); final
+       views and GDS 14 min; so17 69 min
+   * - cts14e
+     - 20cad38
+     - cts14's routes after two repair rounds (commit 37d2450, then commit
+       15a6293); no final stage (trial)
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -1.56 after round 1, -1.08 after round 2, on the rounds' own
+       extraction (flow SDC)
+     - -53.7 after round 1, -6.0 after round 2
+     - -0.03 after round 1, +0.03 after round 2
+     - 0
+     - rounds' routing without violation
+     - round 1 76 min on 12 threads, round 2 104 min on 7 threads
+       (beside the fourth round and so17)
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -334,4 +366,7 @@ them (trial12fr) and their first repair round in
 The second repair round, so15 on its result (trial12fe2), a third round with
 so16 (trial12fe3) and the cts14 trial are recorded in
 ``trial12fe2_second_round.rst``; ``trial12fe2_final.png``
-shows trial12fe2's final database.
+shows trial12fe2's final database. The reading of the repair's estimates, the
+fourth round with so17 (trial12fe4) and cts14's two rounds are recorded in
+``trial12fe4_repair_view.rst``; ``trial12fe4_final.png`` shows trial12fe4's
+final database.

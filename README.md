@@ -10,45 +10,38 @@ around its exact arrival time. Recorded spikes enter as virtual sources on the
 input port, and model spikes leave on the output port. The die holds 12 SRAM
 macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
-![Final database of trial12fe2 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe2_final.png)
+![Final database of trial12fe4 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe4_final.png)
 
-**The design is not signed off.** The last whole sign-off run of the flow
-as it stands (two repair rounds), so15, is on trial12fe2: the routes of trial12f (lane 2's macro column at the west side of
+**The design is not signed off.** The last whole sign-off run, so17, is on
+trial12fe4: the routes of trial12f (lane 2's macro column at the west side of
 its cell, commit 2d90263, and the clock and scan structure of commit daa662c;
-RTL of commit 20cad38) after two repair rounds, taken through the final and
-GDS stages (record in `runs/trial12fe2_second_round.rst`). It ended SIGNOFF
-OPEN with 26 groups passed, DRC, LVS, routing, grid, IR drop, power, goals,
-the gate-level bench and the function checks among them, and antenna, slack,
-clocks and electrical open. Every hold check now passes: `func` hold +0.033 ns
-at the fast corner (so14 on one round: -0.25 ns), output hold +0.112 ns
-(-0.22 ns) and `shift` hold +0.109 ns at the slow corner (-0.17 ns). Setup at
-the slow corner went from -1.44 to -1.15 ns (100 endpoints, lane 2's reads of
-the parameter bank), clock slew from 272 to 229 ps (7 pins), the slew and load
-misses from 74 and 99 to 37 and 85 pins, and the antenna nets from 3 to 1.
-so15 ran from the repository at commit ac07a86 (bench, constraints and
-sign-off configuration as at so14); the second round ran the repair stage of
-commit aa10209, whose output delay cells, slow-corner `shift` session and
-far-sink moves ran in a round for the first time; trial12f's earlier stages
-and first round are described in `runs/trial12f_routes_and_repair.rst`.
+RTL of commit 20cad38) after four repair rounds, taken through the final and
+GDS stages (record in `runs/trial12fe4_repair_view.rst`). The flow runs two
+rounds; the third (commit ec570f3 with a 1.0 ns setup margin, so16 on
+trial12fe3) and the fourth are trials that read and fixed why every round had
+ended about 1 ns worse on its routes than on its own estimate: the repair
+timed Metal5 at half its extracted capacitance, `read_spef` dropped its
+estimates so that nets it had changed or unrouted had no wire, and it strung
+chains of up to 35 `rebuffer` cells in series. The fourth round ran the
+repair stage of commit 15a6293 (per-layer wire values fitted to the design's
+extraction, the chains taken out at the round's start, a second setup pass,
+far clock sinks taken off wire buffers); so17 ran from commit 2031f80.
 
-A third round, which the flow does not run (`make final` runs two), was
-tried on trial12fe2 with the repair stage of commit ec570f3, which moves a
-register that hangs far from a tree buffer driving buffers (the cause of
-so15's clock slew miss), and a 1.0 ns setup margin (commit aa48c12), the gap
-that the repair's estimates had shown against the routes in both rounds. so16
-on its result (trial12fe3, from the repository at commit 21f276d) again
-passed 26 groups with every hold check passing: setup -0.97 ns (26 endpoints,
-TNS -4.13 ns, now at lane 3's engine), clock slew 219 ps at 4 pins (the input
-port's capture registers), 24 slew and 77 load misses, and 2 antenna nets
-(ratios 312.4 and 223.3). The gap between the repair's estimate and the
-routes stayed at about 0.9 ns. The targets table gives so16's figures where
-they differ from so15's; the hand-off outputs stay those of trial12fe2, and
-`runs/signoff.csv` is so16's record. Commit ac07a86 pulls tree buffers to sinks that all stand far
-from them; on trial12f's placement (cts14) it takes lane 2's register-pair
-skew from +894 to +684 ps on the tree's estimates and, on the extracted
-routes before repair, from +1,382 to +1,106 ps with lane 2's insertion from
-4.58 to 4.20 ns; it has not run through a repair round. `runs/burndown.rst` gives the next step for
-each open class.
+so17 passed 24 groups (DRC, LVS, routing, grid, IR drop, power, goals, the
+gate-level bench and the function checks among them); lock and faults, which
+need the repository's own checkout, passed in a run of their own on the same
+database; and the clocks class now passes in full (clock slew 116 ps, at
+most 150; its pending row is gone). Setup went from -0.97 ns (so16) to
+-0.109 ns at 18 endpoints (TNS -0.82 ns), the load misses from 77 to 7 and
+the antenna nets from 2 to 1. Hold now misses by -0.114 ns at the fast corner
+at 63 endpoints (scan inputs; so16 passed), where the round's sessions still
+timed changed nets with no wire, and a far-sink move left spi_sck's pad a
+2,100 um wire (1.402 ns of slew, the worst of 28 slew misses). Commit
+2031f80 merges each session's estimates with the extraction and commit
+0458215 leaves pad-driven buffers by their pads; neither has run through a
+round to its sign-off. The hand-off outputs (views, pad map, power tables and
+drop map, port margins) stay those of trial12fe2; `runs/signoff.csv` is so17's
+record. `runs/burndown.rst` gives the next step for each open class.
 
 ## Targets and measured results
 
@@ -61,13 +54,13 @@ each open class.
 | Bench runs | all pass, under 40 s together | 11 of 11 pass and the BIST fault bench, 38.8 s together run one at a time beside the flow | sign-off bench check, commit 2a5c688; times from a serial run of the same benches |
 | Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 2a5c688 |
 | Mutants caught, control logic | 14 of 20 | 19 of 20 (survivor 103; 92 proved equivalent in this run) | sign-off mutants check, commit 2a5c688 |
-| Routing | no open or short, signals up to Metal5 | pass on trial12fe2; both repair rounds' routing ended with no violation | sign-off routing check on trial12fe2 (so15) |
+| Routing | no open or short, signals up to Metal5 | pass on trial12fe2 and trial12fe4; every repair round's routing ended with no violation | sign-off routing check on trial12fe2 (so15) and trial12fe4 (so17) |
 | Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 2a5c688 |
 | Standard cells | about 94,000 planned, 188,000 allowed | 93,678 | sign-off size check on run9's synthesized netlist |
 | Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on trial12fe2 (so15) |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
 | Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | trial12fe3, a third repair round: setup -0.97 ns in `func` and `bist` at the slow corner (26 of 33,566 endpoints, TNS -4.13 ns, lane 3's engine) (miss); every hold check passes: `func` +0.010 ns and `shift` +0.001 ns at the fast corner, output hold +0.112 ns (trial12fe2, two rounds, so15: setup -1.15 ns, 100 endpoints, every hold passing; trial12fe, one round: -1.44, -0.25, -0.22 and -0.17 ns) | sign-off slack check on trial12fe3 (so16) and trial12fe2 (so15) |
+| Setup and hold in every mode, extracted | no negative slack | trial12fe4, four repair rounds: setup -0.109 ns in `func` and `bist` at the slow corner (18 of 33,566 endpoints, TNS -0.82 ns, the interpolator's remainder carries), hold -0.114 ns at the fast corner (63 endpoints, scan inputs) and -0.082 ns at the slow one (miss); trial12fe3, three rounds (so16): setup -0.97 ns, every hold check passing (`func` +0.010 ns, `shift` +0.001 ns, output hold +0.112 ns); trial12fe2, two rounds (so15): -1.15 ns, every hold passing | sign-off slack check on trial12fe4 (so17), trial12fe3 (so16) and trial12fe2 (so15) |
 | Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +1.361 and +3.446 ns, hold +0.993 and +0.112 ns | port margins on trial12fe2 with so15's parasitics |
 | Netlist equal to the synthesized one | proved | pass | sign-off equiv check on trial12fe2 (so15) |
 | Netlist equal to the RTL | proved | pass (124 of 48,078 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on trial12fe2 (so15) |
@@ -75,18 +68,18 @@ each open class.
 | Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.48% (5.73 mV) at burst power against 1.6%; burst power 102.45 mW | sign-off ir, power and grid checks on trial12fe2 (so15) |
 | Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 13.9%, pad connections 10.4%, TopMetal2 6.1% (trial12fe: 20.5%; run8: 94.7%) | electromigration check on so15's current files, trial12fe2 |
 | Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on trial12fe2 (so15) |
-| SRAM clock pins against their registers | within 300 ps | lane 2's ring macro +370 ps at the slow corner, +282 ps at the fast one (miss; trial12fe: +365 ps) | clock skew check on trial12fe2 with so15's parasitics |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | up to -1,144 ps in lane 2, +996 ps in lane 1 and +620 ps in the shared cell, insertion up to 4.39 ns in lane 2 at the slow corner (miss; trial12fe: -1,143 ps, 4.38 ns) | clock skew check on trial12fe2 with so15's parasitics |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 219 ps at 4 of 14,786 clock pins on trial12fe3, 229 ps at 7 on trial12fe2 (miss; trial12fe: 272 ps); port skew passes in every mode, 0.33 ns | sign-off clocks check on trial12fe3 (so16) and trial12fe2 (so15) |
-| Electrical (slew, load, fanout) | no miss at any corner | trial12fe3: 24 slew and 77 load pins at the slow corner, 1 and 16 at the typical, 3 load pins at the fast corner, no fanout miss (miss; trial12fe2: 37 and 85; trial12fe: 74 and 99) | sign-off electrical check on trial12fe3 (so16) and trial12fe2 (so15) |
+| SRAM clock pins against their registers | within 300 ps | trial12fe4: lane 2's ring macro +519 ps at the slow corner (miss; trial12fe3 +404 ps, trial12fe2 +370 ps) | clock skew check on trial12fe4 with so17's parasitics |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | trial12fe4: up to +1,411 ps in lane 2, +1,181 ps in lane 1 and +722 ps in the shared cell, insertion up to 4.59 ns in lane 2 at the slow corner (miss; trial12fe3: +1,208 ps, 4.42 ns; cts14's two rounds, on their own extraction: -1,066 ps, 4.29 ns) | clock skew check on trial12fe4 with so17's parasitics |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | pass on trial12fe4: clock slew 116 ps, `shift` port skew 0.33 ns, every port skew passing (trial12fe3: 219 ps at 4 pins; trial12fe2: 229 ps at 7; trial12fe: 272 ps) | sign-off clocks check on trial12fe4 (so17) |
+| Electrical (slew, load, fanout) | no miss at any corner | trial12fe4: 28 slew and 7 load pins at the slow corner, 1 load pin at the typical and fast corners, no fanout miss (miss; trial12fe3: 24 and 77; trial12fe2: 37 and 85; trial12fe: 74 and 99) | sign-off electrical check on trial12fe4 (so17) |
 | Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fe2's final netlist |
 | BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on trial12fe2's final netlist |
 | Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.7% | floorplan check on trial12fe2's final database |
 | No unknown control output after reset | none | none, and no unknown control register (1,400 control flops) | four-state reset simulation on the RTL of commit 20cad38 and on trial12fe2's final netlist |
-| Antennas | none | trial12fe3: 2 nets (ratios 312.4 and 223.3 against 200); trial12fe2: 1 net (225.6) (miss; trial12fe: 3 nets, worst 1,511) | sign-off antenna check on trial12fe3 (so16) and trial12fe2 (so15) |
+| Antennas | none | trial12fe4: 1 net (ratio 225.6 against 200, the net so15 named) (miss; trial12fe3: 2 nets, 312.4 and 223.3; trial12fe: 3 nets, worst 1,511) | sign-off antenna check on trial12fe4 (so17) |
 | Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on trial12fe2's GDS; without its fill run8's GDS misses 172 limits | sign-off drc check on trial12fe2 (so15), fill density self-test on run8 |
-| DRC | clean | pass on trial12fe2's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on trial12fe2 (so15) |
-| LVS | clean | pass, the macros and pads as black boxes | sign-off lvs check on trial12fe2 (so15) |
+| DRC | clean | pass on trial12fe2's and trial12fe4's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on trial12fe2 (so15) and trial12fe4 (so17) |
+| LVS | clean | pass on trial12fe2 and trial12fe4, the macros and pads as black boxes | sign-off lvs check on trial12fe2 (so15) and trial12fe4 (so17) |
 
 ## What is closed and what is open
 
@@ -110,32 +103,40 @@ routing, grid, the static drop, power, the die goal, the gate-level bench and
 the function checks pass sign-off (so15), every hold check passes in every
 mode and corner, and the project's floorplan, scan shift, BIST, BIST fault
 sweep, four-state reset, electromigration and port-margin checks pass on its
-database, netlist and so15's results. The electromigration and utilization
-classes are closed (13.9% at the worst rail and 52.7% of the free area),
-detailed routing ends with no violation, the fanout misses are gone, and the
-port skew class passes. The hand-off views, the pad map, the power tables and
-drop map and the port margins are made from trial12fe2, the best routed
-database, which is not signed off.
+database, netlist and so15's results. On trial12fe4 (four rounds) the same
+groups pass sign-off (so17, with lock and faults in a run of their own) and
+the same project checks pass, and the clock class passes in full: clock slew
+116 ps and every port skew within its bound. The electromigration and
+utilization classes are closed (13.9% at the worst rail and 52.7% of the free
+area on trial12fe2), detailed routing ends with no violation, the fanout
+misses are gone, and the port skew class passes. The hand-off views, the pad
+map, the power tables and drop map and the port margins are made from
+trial12fe2, the best routed database whose every hold check passes, which is
+not signed off.
 
 Open, with their figures in `signoff/pending`:
-- Setup: -0.97 ns on trial12fe3 (26 endpoints, lane 3's engine) after a
-  third round, -1.15 ns on trial12fe2 (100 endpoints, lane 2's reads of the
-  parameter bank; trial12fe: -1.44 ns, run10e: -4.86 ns). The repair's
-  estimates of the nets it changes read about 1 ns better than their routes
-  in every round, also with a 1.0 ns margin.
-- Clocks: clock slew 229 ps at 7 pins on trial12fe2, a register hung on a
-  tree buffer that drives buffers, 1,000 um from it; after the third round,
-  whose far-sink moves took such sinks, 219 ps at 4 pins of the input port's
-  capture registers; lane 2's insertion 4.39 to 4.42 ns, its ring macro clock
-  +370 to +404 ps from its registers, and register pairs up to 1,208 ps
-  apart.
-- Electrical and antenna: 37 slew and 85 load misses at the slow corner and
-  1 antenna net (ratio 225.6) after the second round, 24 and 77 and 2 antenna
-  nets after the third, on the rounds' own buffers.
+- Setup and hold: setup -0.109 ns on trial12fe4 (18 endpoints, the
+  interpolator's remainder carries) after four rounds (trial12fe3: -0.97 ns,
+  trial12fe2: -1.15 ns, trial12fe: -1.44 ns, run10e: -4.86 ns); hold
+  -0.114 ns at the fast corner (63 endpoints, scan inputs in lane 2's engine)
+  and -0.082 ns at the slow one, where the fourth round's sessions timed
+  changed nets with no wire (fixed by commit 2031f80, not yet through a
+  round to its sign-off).
+- Clock skew (the project's check): lane 2's insertion 4.59 ns (at most
+  4.35), its ring macro clock +519 ps from its registers, register pairs up
+  to 1,411 ps apart on trial12fe4; cts14's tree-buffer pull took lane 2 to
+  4.29 ns and -1,066 ps on its own routes after two rounds.
+- Electrical and antenna: 28 slew and 7 load misses at the slow corner on
+  trial12fe4 (the worst at spi_sck's pad, whose buffer a far-sink move took
+  2,100 um away; commit 0458215 stops such moves) and 1 antenna net (ratio
+  225.6), down from 24 and 77 and 2 nets after the third round.
 - Run time: the measured stages add up to about 7 hours for a clean
   `make signoff` (detailed routing 79.6 min, the two rounds 2 h 5 min beside
   other runs and 63 min, final and GDS 12.4 min, sign-off 1 h 30 min), against
   the 5-hour target; a whole `make signoff` from a clean checkout has not run.
+  The fixes of commits e0525c4 to 0458215 change every stage's wire estimates
+  (`flow/layer_rc.tcl`) and add a setup pass and merged parasitics to each
+  round; they have not run from placement.
 - Release 1.0: not made, since the design is not signed off and no release
   run has been made (`doc/release_notes.rst`).
 
@@ -152,20 +153,29 @@ test, and the commit that makes it names that reason.
   taken out, because the global router takes a routed net's detailed wires as
   its route and such routes missed pins (RSZ-0074); the repair therefore sees
   global-route estimates for the nets it changes, not their later detailed
-  routes. Its report after the repair reads the old extraction back onto
-  changed nets and is pessimistic (run10: -3.69 ns against the repair's own
-  -0.505 ns); only the extraction after the round's routing is a result.
-  Each round routes again every net of a port, pad or SRAM pin, since the
-  router cannot read back its own wires into those off-track pins (DRT-1010),
-  and the round's detailed routing passes over the whole die (run10's first
-  round: 48,571 violations in its first pass, mostly where the changed nets
-  were unrouted). Both rounds have run in full on trial12f's routes
-  (trial12fe, trial12fe2), the first also on run10 (run10e). On run10e its
-  own estimate (-0.505 ns) and the extraction after its routing (-4.86 ns)
-  differ because the router took nets round the parameter bank's crowded
-  channel, several times their global route's length; on trial12f's rounds
-  the gap was about 1 ns (-0.41 against -1.44 ns, -0.18 against -1.15 ns),
-  with the decoder's nets routed 1.0 to 1.5 times their half-perimeter.
+  routes. Since commit 2031f80 each session reads, for each corner, one SPEF
+  that merges the round's extraction of the nets that no session has touched
+  with its own estimates of the rest, and the estimates use per-layer wire
+  values fitted to the design's extraction (`flow/layer_rc.tcl`, commit
+  e0525c4). Before, read_spef had dropped every estimate, so that nets
+  unrouted at a round's start had no wire in the repair's view and its
+  closing estimate read the old extraction over its changes, and Metal5 was
+  estimated at 0.086 fF/um against 0.193 extracted: the gap between the
+  closing estimate and the routes was about 1 ns in every round
+  (`runs/trial12fe4_repair_view.rst`). The fit makes short nets' estimates
+  about 1.7 times their extraction, so a session's own view of its changes is
+  pessimistic there. Each round still routes again every net of a port, pad
+  or SRAM pin, since the router cannot read back its own wires into those
+  off-track pins (DRT-1010), and nets that keep their pins can be routed
+  again and longer (trial12fe3's third round: 4,870 nets, 1.71 pF in all),
+  which the repair times on their old extraction.
+- repair_timing strings `rebuffer` cells in series (trial12fe3: chains of up
+  to 35 `sg13g2_buf_1`, 5 ns on lane 3's engine path). `remove_buffers`
+  crashes in any session that has routed globally, so the chains come out of
+  the routed database at the start of the next round (190 cells from
+  trial12fe3), and the chains of a stage's last round stay in its result: the
+  last round's second setup pass times them on legal places, but does not take
+  them out.
 - The rounds' hold sessions (`flow/eco_hold.tcl`) load one corner alone, so
   the fast-corner sessions see no slow-corner setup. In `func` mode they are
   held to the outputs against `out_clk`, whose setup has the 5 ns output
