@@ -395,9 +395,10 @@ round's result passed 24 groups and the clocks class in full. Next steps, by
 class:
 
 - Setup -0.109 ns (18 endpoints) and hold -0.114 ns (63 scan inputs): a
-  round with the merged parasitics of commit 2031f80, which the fourth round
-  lacked; then the two rounds of the flow from placement with every fix, which
-  have not run together.
+  fifth round with the merged parasitics of commit 2031f80, which the fourth
+  round lacked, read -0.08 ns and +0.04 ns on its own extraction; sign it
+  off, then run the two rounds of the flow from placement with every fix,
+  which have not run together.
 - Clock skew: lane 2's insertion 4.59 ns and its pairs +1,411 ps on
   trial12fe4; the tree-buffer pull (cts14) took lane 2 to 4.29 ns and
   -1,066 ps after two rounds. The next full run takes the pull from the tree

@@ -348,6 +348,19 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - rounds' routing without violation
      - round 1 76 min on 12 threads, round 2 104 min on 7 threads
        (beside the fourth round and so17)
+   * - trial12f5
+     - 20cad38
+     - trial12fe4's database after a fifth round (the second round's script of
+       commit 2031f80: merged parasitics); no final stage (trial)
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -0.08 on the round's own extraction (flow SDC)
+     - -0.42
+     - +0.04
+     - 0
+     - routing without violation
+     - repair round 76 min on 10 threads
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -367,6 +380,7 @@ The second repair round, so15 on its result (trial12fe2), a third round with
 so16 (trial12fe3) and the cts14 trial are recorded in
 ``trial12fe2_second_round.rst``; ``trial12fe2_final.png``
 shows trial12fe2's final database. The reading of the repair's estimates, the
-fourth round with so17 (trial12fe4) and cts14's two rounds are recorded in
+fourth round with so17 (trial12fe4), the fifth (trial12f5) and cts14's two
+rounds are recorded in
 ``trial12fe4_repair_view.rst``; ``trial12fe4_final.png`` shows trial12fe4's
 final database.

@@ -8,7 +8,7 @@ own closing estimate (trial12f's round 1: -0.41 against -1.44 ns; round 2:
 against -0.97 ns). This record reads that gap on trial12fe3's database, with
 so16's path reports and the round's files, names its four causes, and gives
 the fourth round that ran with the first three fixed (trial12fe4, signed off
-as so17).
+as so17) and a fifth with the last one fixed (measured on its own extraction).
 
 The worst paths of so16
 -----------------------
@@ -248,6 +248,31 @@ and of the run with ``--only faults,lock``::
     PASS  lock         2 of 2 items passed, 0 s
     PASS  faults       1 of 1 items passed, 15 s
 
+
+The fifth round (trial12f5)
+---------------------------
+
+A fifth round ran the ``eco`` stage (``ECO_ROUND`` 2) of commit 2031f80, the
+merged parasitics with it, on trial12fe4's ``8_eco.odb`` (10 threads, after
+so17's DRC and LVS; a first start beside them was ended by the kernel for
+memory), in 4,549 s. It has no final, GDS or sign-off run. Its lines:
+
+- ``Rebuffer chains: 5 series cells removed``; before repair, on the round's
+  merged parasitics (129,675 nets from the extraction, 6 estimated): setup
+  -0.11 ns, hold -0.11 ns, as so17 and the fourth round's routes read.
+- repair_design: 33 buffers in 91 nets. First setup pass: 44 endpoints,
+  -0.027 ns on its own view, -0.02 ns merged (187 nets estimated); second
+  pass: 12 endpoints, +0.017 ns. Hold: 119 endpoints, 6 hold buffers; the
+  closing estimate read setup -0.02 ns and hold +0.04 ns (400 nets
+  estimated), and the ``func`` and ``shift`` sessions read hold +0.04 ns
+  before and after their repairs.
+- After the round, own extraction: setup -0.08 ns (TNS -0.42 ns), hold
+  +0.04 ns, 49 slew, load and fanout misses by the flow's own report.
+
+The repair's own view and its closing estimate now read 0.10 and 0.06 ns
+better than the routes in setup, and the closing estimate equals them in
+hold; in rounds 1 to 3 the repair's own view read about 1 ns better in setup,
+and in round 4 the closing estimate read hold 0.61 ns worse than the routes.
 
 cts14's two rounds (cts14e)
 ---------------------------

@@ -38,8 +38,10 @@ at 63 endpoints (scan inputs; so16 passed), where the round's sessions still
 timed changed nets with no wire, and a far-sink move left spi_sck's pad a
 2,100 um wire (1.402 ns of slew, the worst of 28 slew misses). Commit
 2031f80 merges each session's estimates with the extraction and commit
-0458215 leaves pad-driven buffers by their pads; neither has run through a
-round to its sign-off. The hand-off outputs (views, pad map, power tables and
+0458215 leaves pad-driven buffers by their pads. A fifth round with commit
+2031f80 on trial12fe4, not signed off, read setup -0.08 ns and hold +0.04 ns
+on its own extraction, 0.06 ns from its closing estimate in setup and equal in
+hold. The hand-off outputs (views, pad map, power tables and
 drop map, port margins) stay those of trial12fe2; `runs/signoff.csv` is so17's
 record. `runs/burndown.rst` gives the next step for each open class.
 
@@ -120,8 +122,9 @@ Open, with their figures in `signoff/pending`:
   trial12fe2: -1.15 ns, trial12fe: -1.44 ns, run10e: -4.86 ns); hold
   -0.114 ns at the fast corner (63 endpoints, scan inputs in lane 2's engine)
   and -0.082 ns at the slow one, where the fourth round's sessions timed
-  changed nets with no wire (fixed by commit 2031f80, not yet through a
-  round to its sign-off).
+  changed nets with no wire (fixed by commit 2031f80: a fifth round with it
+  read setup -0.08 ns and hold +0.04 ns on its own extraction, not signed
+  off).
 - Clock skew (the project's check): lane 2's insertion 4.59 ns (at most
   4.35), its ring macro clock +519 ps from its registers, register pairs up
   to 1,411 ps apart on trial12fe4; cts14's tree-buffer pull took lane 2 to
