@@ -596,6 +596,354 @@ proc pin_arrival {instance names} {
     return [expr {$total / [llength $names]}]
 }
 
+# Balance the core clock's registers within each cell of the L
+# On trial12fe4 the tree builder's clock reached the registers of a lane over 0.74 to 1.51 ns at the slow corner
+# (so17's extraction), and launch and capture registers of timed paths stood up to 1,411 ps apart in lane 2,
+# against the specification's 300 ps: the tree's levels end at different depths behind the clock gates, and lane
+# 2's last H-tree level stood 850 um south of its northern leaf buffers. Each cell of the L gets a target, the
+# arrival that 90% of its registers reach; a subtree whose every register is later than that by more than a step
+# is fed from the net above its parent buffer, and each subtree that is early takes buffers ahead of its highest
+# cell that can take them all, so that no register of it passes the target. A tree cell's own registers take a
+# chain of their own when its other sinks allow less. Three passes on cts14's tree (placement estimate, slow
+# corner) took the spread of the lanes' registers to 0.24 to 0.39 ns with about 1,600 buffers. The SRAMs, the
+# output port's leaf and the test clocks keep their own trims, and the few registers outside the core set no
+# target, since the skew check judges no pair of theirs.
+# Give a register's cell of the L: lane0 to lane3, shared for the rest of the core, or top
+proc grid_cell_of {name} {
+    set name [string map {\\ {}} $name]
+    if {[regexp {^u_core\.g_lane\[([0-3])\]\.u_lane\.} $name -> lane]} {
+        return lane$lane
+    }
+    if {[string match u_core.* $name]} {
+        return shared
+    }
+    return top
+}
+
+# The clock input pin of a tree cell, or "" if the cell is no buffer or clock gate
+proc tree_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_buf_} $master]} {
+        return [$inst findITerm A]
+    }
+    if {$master eq "sg13g2_slgcp_1"} {
+        return [$inst findITerm CLK]
+    }
+    return ""
+}
+
+# Late arrival at a db pin, or "" without one
+proc db_pin_arrival {iterm} {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+        return ""
+    }
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
+}
+
+# Walk the core clock network from its root net and record, for every tree cell, its parent cell, its children
+# and its own registers. Cells named in fixed_patterns hold their subtree where it is.
+proc clock_network {root_net} {
+    global tree_parent tree_children tree_registers tree_fixed
+    array unset tree_parent
+    array unset tree_children
+    array unset tree_registers
+    array unset tree_fixed
+    set root [[$root_net getFirstOutput] getInst]
+    set queue [list $root]
+    set tree_parent([$root getName]) ""
+    set count 0
+    while {[llength $queue]} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set name [$inst getName]
+        set tree_children($name) {}
+        set tree_registers($name) {}
+        incr count
+        set output [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set sink [$iterm getInst]
+            set master [[$sink getMaster] getName]
+            if {[regexp {^sg13g2_s?dfr} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend tree_registers($name) $iterm
+            } elseif {[tree_input $sink] eq $iterm} {
+                lappend tree_children($name) [$sink getName]
+                set tree_parent([$sink getName]) $name
+                if {[regexp {^clk_(port|late|test|trim)} [$sink getName]]} {
+                    set tree_fixed([$sink getName]) 1
+                }
+                lappend queue $sink
+            }
+        }
+    }
+    return $root
+}
+
+# Give, for every tree cell, the least margin below its cell's target over the registers of its subtree
+# and the most (tree_room: below minus a step, the whole subtree is late)
+proc subtree_margin {name targets} {
+    global tree_children tree_registers tree_fixed tree_margin tree_room tree_register_margin register_arrival
+    if {[info exists tree_fixed($name)]} {
+        # A fixed subtree neither moves nor holds back the cells above it
+        set tree_margin($name) Inf
+        set tree_room($name) -Inf
+        return [list Inf -Inf]
+    }
+    set margin Inf
+    set room -Inf
+    foreach iterm $tree_registers($name) {
+        set key [[$iterm getInst] getName]
+        if {![info exists register_arrival($key)] || ![dict exists $targets [grid_cell_of $key]]} continue
+        set value [expr {[dict get $targets [grid_cell_of $key]] - $register_arrival($key)}]
+        set margin [expr {min($margin, $value)}]
+        set room [expr {max($room, $value)}]
+    }
+    set tree_register_margin($name) $margin
+    foreach child $tree_children($name) {
+        lassign [subtree_margin $child $targets] child_margin child_room
+        set margin [expr {min($margin, $child_margin)}]
+        set room [expr {max($room, $child_room)}]
+    }
+    set tree_margin($name) $margin
+    set tree_room($name) $room
+    return [list $margin $room]
+}
+
+# Give the value at a fraction of a sorted list
+proc percentile {values fraction} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+
+# Record the late clock arrival at every register of the network, and give each cell's target
+proc measure_registers {fraction {given ""}} {
+    global tree_registers register_arrival
+    array unset register_arrival
+    set by_cell [dict create]
+    foreach name [array names tree_registers] {
+        foreach iterm $tree_registers($name) {
+            set value [db_pin_arrival $iterm]
+            if {$value eq ""} continue
+            set key [[$iterm getInst] getName]
+            set register_arrival($key) $value
+            dict lappend by_cell [grid_cell_of $key] $value
+        }
+    }
+    set targets [dict create]
+    foreach cell [dict keys $by_cell] {
+        set values [dict get $by_cell $cell]
+        # The registers outside the core share no timed path that the skew check judges, and set no target
+        if {$cell eq "top"} continue
+        if {[dict exists $given $cell]} {
+            dict set targets $cell [dict get $given $cell]
+        } else {
+            dict set targets $cell [percentile $values $fraction]
+        }
+        puts [format "Clock balance: %-7s %5d registers, min %.3f median %.3f p90 %.3f max %.3f, target %.3f ns" $cell \
+            [llength $values] [percentile $values 0] [percentile $values 0.5] [percentile $values 0.9] \
+            [percentile $values 1] [dict get $targets $cell]]
+    }
+    return $targets
+}
+
+# Count a net's sinks
+proc sink_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Feed each wholly late subtree from the net above its parent buffer
+# A subtree whose every register is later than its cell's target by more than a step moves up one level, past its
+# parent buffer, where that buffer has other sinks and the net above it has room under the fanout limit of 8.
+proc lift_late_subtrees {step} {
+    global tree_parent tree_children tree_registers tree_margin tree_room tree_fixed
+    set block [ord::get_db_block]
+    set lifted 0
+    foreach name [array names tree_margin] {
+        if {$tree_room($name) == -Inf || $tree_room($name) >= -$step} continue
+        set parent $tree_parent($name)
+        if {$parent eq "" || [info exists tree_fixed($parent)]} continue
+        # Lift only the highest wholly late cell of a branch
+        if {$tree_room($parent) < -$step} continue
+        set parent_inst [$block findInst $parent]
+        if {![regexp {^sg13g2_buf_} [[$parent_inst getMaster] getName]]} continue
+        if {[llength $tree_children($parent)] + [llength $tree_registers($parent)] < 2} continue
+        set above [[$parent_inst findITerm A] getNet]
+        if {$above eq "NULL" || [sink_count $above] >= 8} continue
+        set input [tree_input [$block findInst $name]]
+        $input disconnect
+        $input connect $above
+        foreach touched [list $above [[$parent_inst findITerm X] getNet]] {
+            if {[$touched getWire] ne "NULL"} {
+                odb::dbWire_destroy [$touched getWire]
+            }
+        }
+        incr lifted
+    }
+    return $lifted
+}
+
+# Delay each early subtree by buffers ahead of its highest cell that can take them
+proc pad_early_subtrees {root step master} {
+    global tree_children tree_margin tree_registers tree_register_margin pad_index
+    set block [ord::get_db_block]
+    set added 0
+    set queue [list [list [$root getName] 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] name above
+        set queue [lrange $queue 1 end]
+        if {$tree_margin($name) == Inf} continue
+        set here [expr {int(floor(max($tree_margin($name), 0.0) / $step))}]
+        set count [expr {$here - $above}]
+        if {$count > 0 && $above >= 0} {
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] x y
+            set input [tree_input $inst]
+            for {set i 0} {$i < $count} {incr i} {
+                set feed [$input getNet]
+                set buffer [odb::dbInst_create $block $master "clk_skew_buffer_$pad_index"]
+                set net [odb::dbNet_create $block "clk_skew_$pad_index"]
+                $net setSigType CLOCK
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                $input disconnect
+                [$buffer findITerm A] connect $feed
+                [$buffer findITerm X] connect $net
+                $input connect $net
+                incr pad_index
+                incr added
+            }
+        }
+        set below [expr {max($here, $above)}]
+        # A cell's own registers, when they are earlier than its subtree allows, take a chain of their own
+        if {[llength $tree_registers($name)] && $tree_register_margin($name) != Inf} {
+            set own [expr {int(floor(max($tree_register_margin($name), 0.0) / $step)) - $below}]
+            if {$own > 0} {
+                set inst [$block findInst $name]
+                set output [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? [$inst findITerm GCLK] : [$inst findITerm X]}]
+                set feed [$output getNet]
+                set sx 0
+                set sy 0
+                foreach iterm $tree_registers($name) {
+                    lassign [[$iterm getInst] getLocation] rx ry
+                    set sx [expr {$sx + $rx}]
+                    set sy [expr {$sy + $ry}]
+                }
+                set x [expr {int($sx / [llength $tree_registers($name)])}]
+                set y [expr {int($sy / [llength $tree_registers($name)])}]
+                for {set i 0} {$i < $own} {incr i} {
+                    set buffer [odb::dbInst_create $block $master "clk_skew_buffer_$pad_index"]
+                    set net [odb::dbNet_create $block "clk_skew_$pad_index"]
+                    $net setSigType CLOCK
+                    $buffer setLocation $x $y
+                    $buffer setPlacementStatus PLACED
+                    [$buffer findITerm A] connect $feed
+                    [$buffer findITerm X] connect $net
+                    set feed $net
+                    incr pad_index
+                    incr added
+                }
+                foreach iterm $tree_registers($name) {
+                    $iterm disconnect
+                    $iterm connect $feed
+                }
+            }
+        }
+        foreach child $tree_children($name) {
+            lappend queue [list $child $below]
+        }
+    }
+    return $added
+}
+
+set pad_index 0
+proc balance_clock_leaves {root_net fraction step passes} {
+    global tree_margin
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set targets ""
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        estimate_parasitics -placement
+        set root [clock_network $root_net]
+        set targets [measure_registers $fraction $targets]
+        subtree_margin [$root getName] $targets
+        set lifted [lift_late_subtrees $step]
+        if {$lifted} {
+            estimate_parasitics -placement
+            set root [clock_network $root_net]
+            set targets [measure_registers $fraction $targets]
+            subtree_margin [$root getName] $targets
+        }
+        set added [pad_early_subtrees $root $step $master]
+        puts "Clock balance pass $pass: $lifted subtrees lifted, $added buffers added"
+        connect_supplies
+        legalize_placement
+        if {!$lifted && !$added} break
+    }
+    estimate_parasitics -placement
+    clock_network $root_net
+    measure_registers $fraction $targets
+    report_earliest 12
+    report_latest 12
+}
+
+# Print the earliest registers of each cell with their clock drivers
+proc report_earliest {count} {
+    global register_arrival tree_parent
+    set block [ord::get_db_block]
+    set rows {}
+    foreach key [array names register_arrival] {
+        lappend rows [list $key $register_arrival($key)]
+    }
+    foreach row [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]] {
+        lassign $row key value
+        set net [[[$block findInst $key] findITerm CLK] getNet]
+        set driver [[$net getFirstOutput] getInst]
+        set chain [$driver getName]
+        set name [$driver getName]
+        for {set i 0} {$i < 4 && [info exists tree_parent($name)] && $tree_parent($name) ne ""} {incr i} {
+            set name $tree_parent($name)
+            lappend chain $name
+        }
+        puts [format "Clock balance: early %s %.3f ns via %s" $key $value $chain]
+    }
+}
+
+# Print the latest registers with their clock drivers
+proc report_latest {count} {
+    global register_arrival tree_parent
+    set block [ord::get_db_block]
+    set rows {}
+    foreach key [array names register_arrival] {
+        lappend rows [list $key $register_arrival($key)]
+    }
+    foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 [expr {$count - 1}]] {
+        lassign $row key value
+        set net [[[$block findInst $key] findITerm CLK] getNet]
+        set driver [[$net getFirstOutput] getInst]
+        set chain [$driver getName]
+        set name [$driver getName]
+        for {set i 0} {$i < 4 && [info exists tree_parent($name)] && $tree_parent($name) ne ""} {incr i} {
+            set name $tree_parent($name)
+            lappend chain $name
+        }
+        puts [format "Clock balance: late %s %.3f ns via %s" $key $value $chain]
+    }
+}
+
+balance_clock_leaves $root_net 0.9 0.1 3
+
 # Trim each late sink to the registers it talks to
 # An SRAM's registers sit mostly behind clock gates, so each macro is delayed by buffers ahead of its own, or fed
 # from higher in the tree, until it is within 80 ps of them.
