@@ -440,6 +440,75 @@ proc repair_route_antennas {label} {
     check_antennas -report_file $build_dir/reports/${label}_antenna.rpt
 }
 
+# Split each net that still breaks the antenna rule beside its diodes
+# net59857, a wire buffer's 1,000 um input net, broke the Metal2 rule at wire59957/A (223.5 against 200) in
+# so15, so16, so17 and so18 while each round gave it another diode, 14 by trial12fe5: its Metal2 run reaches the
+# gate before any diode joins it below Metal3, so no diode counts for that layer. A net that keeps a miss with at
+# least min_diodes diodes on it takes a buffer halfway from its driver to the failing pin, which halves the metal
+# that the gate sees; both halves are routed again with the round's changes.
+proc split_diode_proof_antennas {report min_diodes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set stream [open $report]
+    set net_name ""
+    set pin_name ""
+    set failing [dict create]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+        if {[regexp {^ +Pin: +(\S+)} $line -> pin_name]} continue
+        if {[string match *VIOLATED* $line] && $net_name ne "" && $pin_name ne ""} {
+            dict set failing $net_name $pin_name 1
+        }
+    }
+    close $stream
+    set split 0
+    foreach net_name [dict keys $failing] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "The antenna report names net $net_name, which the database lacks"
+        }
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                incr diodes
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$diodes < $min_diodes || $driver eq "NULL"} continue
+        # The diodes stand by the failing pin and would hold the first half's metal out to it: they go
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        lassign [$driver getAvgXY] ok dx dy
+        foreach pin_name [dict keys [dict get $failing $net_name]] {
+            set load NULL
+            foreach iterm [$net getITerms] {
+                set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                if {$name eq $pin_name || [string map {\\ {}} $name] eq [string map {\\ {}} $pin_name]} {
+                    set load $iterm
+                }
+            }
+            if {$load eq "NULL"} {
+                error "The antenna report names pin $pin_name on $net_name, which the database lacks"
+            }
+            set load_pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            lassign [$load getAvgXY] ok lx ly
+            set x [expr {($dx + $lx) / 2.0 / $dbu}]
+            set y [expr {($dy + $ly) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $load_pin \
+                -location [list $x $y] -buffer_name antenna_split_buffer_$split -net_name antenna_split_$split
+            puts [format "Antenna: %s keeps its miss at %s beside %d diodes, which go; a buffer at (%.1f, %.1f) um splits it" \
+                $net_name $pin_name $diodes $x $y]
+            incr split
+        }
+    }
+    puts "Antenna nets split: $split"
+    return $split
+}
+
 # Repair the antenna misses of the routes that a round starts from, ahead of its repair
 # The route stage leaves its antenna misses to the rounds (see flow/route.tcl). Run10's first round repaired them
 # after its detailed routing, in two more passes of the router over the die (476 diodes, then 33) that took
@@ -458,6 +527,7 @@ proc repair_antennas_ahead {label} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     }
+    split_diode_proof_antennas $build_dir/reports/${label}_antenna_start.rpt 4
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     legalize_new_cells $before 2
     set nets [dict create]
