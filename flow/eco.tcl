@@ -165,6 +165,69 @@ proc restore_guides {saved} {
     return $restored
 }
 
+# Bring each buffer that a pad's core-side output drives alone back beside the pad
+# Commit c9dcb94's far-sink rule moved spi_sck's wire58046, the only load of the pad's core-side output, 1,100 um
+# to its registers in trial12fe4's round, which left the pad a long wire and a 1.38 to 1.40 ns edge at the slow
+# corner (at most 1.2; so17, so18); commit 0458215 stops such moves, but the rounds after it start from the moved
+# buffer. A pad output whose one load is a buffer more than reach um away gets that buffer back at its pin, where
+# the buffer then drives the long wire.
+proc return_pad_buffers {reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set returned 0
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {![string match PAD* [[$inst getMaster] getType]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getITermCount] != 2 || [llength [$net getBTerms]] > 0} continue
+            set load ""
+            foreach other [$net getITerms] {
+                if {$other ne $iterm} {
+                    set load $other
+                }
+            }
+            set buffer [$load getInst]
+            if {![regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] ok px py
+            lassign [$load getAvgXY] ok bx by
+            set distance [expr {(abs($px - $bx) + abs($py - $by)) / double($dbu)}]
+            if {$distance <= $reach} continue
+            # The pin's point on the core side of the pad
+            set core [$block getCoreArea]
+            set x [expr {min(max($px, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+            set y [expr {min(max($py, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            foreach touched [list $net [[$buffer findITerm X] getNet]] {
+                if {[$touched getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$touched getWire]
+                }
+            }
+            puts [format "Pad %s: its load %s stood %.0f um away, and returns to it" [$inst getName] [$buffer getName] $distance]
+            lappend moved $buffer
+            incr returned
+        }
+    }
+    puts "Pad buffers returned: $returned"
+    if {$returned} {
+        # Legalize the returned buffers alone
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        legalize_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    return $returned
+}
+
 # Give each group of a leaf buffer's far sinks a copy of the buffer of its own
 # The tree builder's leaf clusters can take sinks from far apart: in run10 after the tree, a 4x leaf buffer drove
 # the lane 1 clock gates beside it and the input port's clock multiplexer 1,300 um away, and another joined
@@ -605,6 +668,7 @@ proc repair_round {round} {
     # round that finds no far sink changes nothing.
     repair_antennas_ahead 8_eco_$round
     remove_fillers
+    return_pad_buffers 300
     split_far_clock_sinks 300 150
     remove_rebuffer_chains 100
     set guides [save_guides]

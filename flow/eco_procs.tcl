@@ -255,3 +255,93 @@ proc delay_output_holds {margin cell max_cells} {
     }
     return $added
 }
+# Size up the drivers that the extracted routes show over their load or slew limit
+# repair_design judges a net by its own estimate of the net's wire, and leaves a net alone whose estimate is under
+# the limit though its route is not: on trial12fe5 the placement buffer place49911, an sg13g2_buf_1, drove
+# 325 fF on its route (at most 300) through five rounds, and lane 2's synapse address pins had 0.74 ns edges
+# (at most 0.595) from drivers that no round touched. Each such driver, read from the repair's report of the
+# extracted routes, takes the smallest larger size of its own cell whose load limit, which the library scales
+# with the drive, covers its load with a quarter to spare, and at least twice its drive where a pin's edge is too
+# slow; a register, a macro or a cell with no larger size takes a 4x buffer beside its pin that drives its net
+# (lane 3's state macro drove 71 fF from A_DOUT[7], at most 64). Pads and the clock tree's cells keep theirs.
+proc size_up_extracted_violators {report} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set stream [open $report]
+    set section ""
+    set wanted [dict create]
+    set driver_pin [dict create]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+        if {$section ni {slew capacitance}} continue
+        if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name limit value]} continue
+        # The report prints names plain; the database escapes the brackets of instance names
+        set slash [string last / $name]
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+        if {$slash < 0 || $inst eq "NULL"} {
+            # A port or a pad's own pin
+            if {[$block findBTerm $name] ne "NULL"} continue
+            error "The electrical report names pin $name, which the design lacks"
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} {
+            error "The electrical report names pin $name, which the design lacks"
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        # The factor by which the drive has to grow
+        if {$section eq "capacitance"} {
+            set factor [expr {1.25 * $value / $limit}]
+        } else {
+            set factor 2.0
+        }
+        set key "[$inst getName]/[[$driver getMTerm] getName]"
+        if {![dict exists $wanted $key] || [dict get $wanted $key] < $factor} {
+            dict set wanted $key $factor
+            dict set driver_pin $key $driver
+        }
+    }
+    close $stream
+    set resized 0
+    set buffered 0
+    set dbu [$block getDbUnitsPerMicron]
+    set done [dict create]
+    foreach key [dict keys $wanted] {
+        set output [dict get $driver_pin $key]
+        set inst [$output getInst]
+        if {[dict exists $done [$inst getName]]} continue
+        dict set done [$inst getName] 1
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[string match PAD* [$master getType]] || [$inst isDoNotTouch] || [string match clk* [$inst getName]]} continue
+        if {[regexp {^sg13g2_(IOPad|lgcp|slgcp|sighold|antenna|fill|decap|tie)} $name]} continue
+        set choice ""
+        if {[$master isCore] && [$master findMTerm CLK] eq "NULL" && [regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> family size]} {
+            set goal [expr {$size * [dict get $wanted $key]}]
+            foreach candidate {2 3 4 6 8 12 16} {
+                if {$candidate <= $size || [$db findMaster ${family}_$candidate] eq "NULL"} continue
+                set choice $candidate
+                if {$candidate >= $goal} break
+            }
+        }
+        if {$choice eq ""} {
+            # A register, a macro or a cell with no larger size takes a buffer beside the pin that drives the net
+            dict unset done [$inst getName]
+            lassign [$output getAvgXY] ok x y
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [[$output getNet] getName] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name drive_buffer -net_name drive_net
+            puts "Size up: $key ($name) has no larger size; a buffer beside it drives its net"
+            incr buffered
+            continue
+        }
+        replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */${family}_$choice] 0]
+        puts [format "Size up: %s from %s to %s_%d (drive wanted %.2f times)" [$inst getName] $name $family $choice [dict get $wanted $key]]
+        incr resized
+    }
+    puts "Sized up on the extracted routes: $resized drivers, $buffered buffered"
+    return [expr {$resized + $buffered}]
+}

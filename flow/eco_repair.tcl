@@ -37,6 +37,9 @@ report_repair "Round $round before repair" $::env(REPAIR_REPORTS)/8_eco_${round}
 set noted [note_netlist]
 set before [lindex $noted 0]
 
+# Size up the drivers that the routes leave over their limits, which repair_design's estimates pass
+size_up_extracted_violators $::env(REPAIR_REPORTS)/8_eco_${round}_electrical_before.rpt
+
 # Repair slew, load and fanout with a margin for the new routes, then setup, then hold
 # The flow holds test_mode low by case analysis, and repair skips a constant net, which left 6.3 ns edges on the
 # test multiplexers' selects. The case is lifted for this repair only.
