@@ -974,10 +974,14 @@ foreach entry $late_buffers {
         set input [$late findITerm A]
         set feed [$input getNet]
         if {$arrival < $target} {
-            # Delay the sink by one more buffer ahead of its own
+            # Delay the sink by buffers ahead of its own, about 0.1 ns each at the slow corner, one estimate for
+            # all that the gap takes (on trial16 one estimate a buffer took about 20 minutes for the 12 macros)
             lassign [$late getLocation] x y
-            buffer_ahead $input clk_trim $trim_added $x $y
-            incr trim_added
+            set count [expr {max(1, int(floor(($target - $arrival) / 0.1)))}]
+            for {set i 0} {$i < $count} {incr i} {
+                buffer_ahead [$late findITerm A] clk_trim $trim_added $x $y
+                incr trim_added
+            }
         } else {
             # Feed the sink from the net above its feed
             set driver [$feed getFirstOutput]
