@@ -14,6 +14,17 @@ set_layer_adjustments
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+# Edges held to 0.8 ns for this stage's repairs, against the library's 2.5 ns
+# On trial16's tree, with the wire values fitted to the extraction, the placement stage's 1x fanout buffers drove
+# up to 239 fF with 1.5 ns edges (fanout60668 in lane 3's engine, 1.1 ns of delay), setup read -1.95 ns, and the
+# first setup repair below took it only to -1.78 ns (TNS -42 ns) before global routing read -3.21 ns. Under the
+# tighter limit repair_design sizes up or buffers every such driver first, on propagated clocks.
+set_max_transition 0.8 [current_design]
+repair_reaching repair_design
+legalize_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
 repair_reaching repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
 legalize_placement
 estimate_parasitics -placement
