@@ -27,8 +27,15 @@ trial12fe2. A fourth round on trial12fe3 with the repair's estimates fixed
 2031f80) passed 24 groups and the clocks class in full (clock slew 116 ps),
 lock and faults in a run of their own, with setup -0.109 ns (18 endpoints),
 hold -0.114 ns at the fast corner (63 endpoints), 28 slew and 7 load misses
-and 1 antenna net (``runs/trial12fe4_repair_view.rst``). The tables below are
-of the flow's own two rounds, whose every hold check passes.
+and 1 antenna net (``runs/trial12fe4_repair_view.rst``). A fifth round with
+the merged parasitics (commit 2031f80) gave trial12fe5: so18 (from the
+repository at commit 06c80bd) ended SIGNOFF OPEN with 27 groups passed and
+none failed, lock, faults and the clocks class among them, every hold check
+passing (worst +0.043 ns), setup -0.076 ns at 10 endpoints (TNS -0.41 ns), 17
+slew and 8 load misses and the same antenna net at 223.5; the project's clock
+skew check fails on its tree (register pairs up to 1,407 ps,
+``runs/trial12fe5_signoff.rst``). The tables below are of the flow's own two
+rounds.
 
 What passes sign-off on trial12fe2
 ==================================

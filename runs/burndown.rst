@@ -411,3 +411,25 @@ class:
   SRAMs each, and the fourth took 92 min on 7 threads; sign-off's DRC and LVS
   hold about 35 GB, so nothing large can run beside them (the fifth round was
   ended by the kernel for memory).
+
+After trial12fe5
+----------------
+
+so18 on the fifth round's result (``trial12fe5_signoff.rst``) passed 27
+groups with none failed and every hold check passing. Next steps, by class:
+
+- Setup -0.076 ns (10 endpoints, the interpolator's remainder sums): a sixth
+  round with commits a89fa02 and c70c3bd on trial12fe5 (trial12f6), signed
+  off; then the flow from placement with every fix (trial16), judged at
+  global routing.
+- Clock skew: commit fa556ff balances the registers after the tree; trial16's
+  tree reads pairs of 296 to 452 ps in the lanes at the tree stage. The
+  output port's ``out_data`` registers stay late by design (4.37 ns, the
+  shared cell's worst pair): timing the port's hold with data delay instead
+  of a later clock would take them into the balance.
+- Electrical: the repair's estimates pass nets whose routes break their limits;
+  commit c70c3bd sizes those drivers up from the extracted routes ahead of the
+  repair. Antenna: net59857 takes a buffer (commit a89fa02).
+- Run time: the tree stage took 17 min on trial16 once the SRAM trims added
+  their buffers in one step (27 min before); the global routing stage now
+  repairs edges first, which adds buffers to place and route.

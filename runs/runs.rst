@@ -361,6 +361,19 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 0
      - routing without violation
      - repair round 76 min on 10 threads
+   * - trial12fe5
+     - 20cad38
+     - trial12f5's database through the final and GDS stages; sign-off run
+       so18 (record ``trial12fe5_signoff.rst``)
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -0.076 extracted, slow corner, sign-off constraints (so18)
+     - -0.41 (10 endpoints)
+     - +0.043 ``func`` and ``shift`` (fast), every hold check passing
+     - 0
+     - DRC and LVS pass
+     - final views 2 min, GDS 10.5 min; so18 64 min
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -383,4 +396,7 @@ shows trial12fe2's final database. The reading of the repair's estimates, the
 fourth round with so17 (trial12fe4), the fifth (trial12f5) and cts14's two
 rounds are recorded in
 ``trial12fe4_repair_view.rst``; ``trial12fe4_final.png`` shows trial12fe4's
-final database.
+final database. so18 on the fifth round's result (trial12fe5), the fixes that
+follow it and the clock tree balance are recorded in
+``trial12fe5_signoff.rst``; ``trial12fe5_final.png`` shows trial12fe5's final
+database.

@@ -1,0 +1,186 @@
+===========================================================================
+trial12fe5: the fifth round signed off (so18), and the fixes that follow it
+===========================================================================
+
+This record gives the final, GDS and sign-off run of the fifth repair round
+(trial12f5, ``trial12fe4_repair_view.rst``), the cause of each item that so18
+leaves open, the fixes made for them, and the clock tree balance that the
+project's clock-skew check asks for, judged on two trees.
+
+The fifth round signed off (so18)
+---------------------------------
+
+The final stage of commit 2031f80 made trial12fe5 from the fifth round's
+``8_eco.odb``; the GDS stage (seal ring, fill, density) took 628 s. so18 ran
+from the repository's checkout at commit 06c80bd (sign-off configuration,
+constraints and bench as at so17), with 10 jobs and ``--record``, beside the
+project's netlist simulations, floorplan check and views, in 3,843 s (64 min),
+with nothing large beside its DRC and LVS. It ended SIGNOFF OPEN: 27 groups
+passed, lock and faults among them, and antenna, slack and electrical are
+open. No group failed. Against so17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - trial12fe4, four rounds (so17)
+     - trial12fe5, five rounds (so18)
+   * - setup, slow corner, ``func`` and ``bist``
+     - -0.109 ns, 18 of 33,566 endpoints, TNS -0.82 ns
+     - -0.076 ns, 10 endpoints, TNS -0.41 ns (the interpolator's
+       ``last_grant_q[0]`` into ``remainder_sum_1_q[23]``)
+   * - hold, every mode and corner
+     - -0.114 ns at the fast corner (63 endpoints), -0.082 ns at the slow one
+     - pass: +0.043 ns (``shift``, fast), +0.043 ns (``func``, fast),
+       +0.098 ns (typical), +0.159 ns (slow)
+   * - slew misses, slow corner
+     - 28 pins, worst 1.402 ns at ``u_pad_spi_sck/p2c``
+     - 17 pins, worst 1.378 ns at ``u_pad_spi_sck/p2c`` (at most 1.2), then
+       lane 2's synapse macro ``A_ADDR[3]`` 0.743 ns (at most 0.595)
+   * - load misses, slow, typical and fast corners
+     - 7, 1 and 1 pins
+     - 7, 1 and 0 pins, worst 324.8 fF at ``place49911/X`` (at most 300);
+       lane 3's state macro ``A_DOUT[7]`` 64.18 fF at the typical corner
+       (at most 64)
+   * - antenna
+     - 1 net, net59857 at ``wire59957/A``, ratio 225.6
+     - the same net, ratio 223.5
+   * - clock slew, port skew, clock class
+     - 116 ps, pass
+     - 116 ps, pass (port skew 0.338 ns)
+   * - static drop, burst power
+     - 0.482%, 102.9 mW
+     - 0.482% (5.78 mV), 102.9 mW
+   * - DRC, LVS, routing, goals, gatesim 22 of 22, equiv, rtl, mutants, lock,
+       faults
+     - pass (lock and faults in a run of their own)
+     - pass
+
+Every hold check passes, so the slack class is down to setup at 10 endpoints.
+The project's checks on trial12fe5's database, netlist and so18's results:
+scan shift, BIST 12 of 12 and the fault sweep, four-state reset, floorplan,
+views, electromigration and port margins (output port setup +1.273 ns at the
+slow corner, hold +0.112 ns at the fast one) pass; clock skew fails as on
+trial12fe4, whose tree it keeps: lane 2's insertion 4.60 ns, its ring macro
++523 ps, register pairs +1,407 ps in lane 2, +1,191 ps in lane 1 and
++717 ps in the shared cell at the slow corner.
+
+Excerpt of so18's report (``signoff.log``)::
+
+    OPEN  antenna      0 of 1 items passed, 145 s
+            fail nets: 1 nets break an antenna rule: net59857 on Metal2 at wire59957/A (ratio 223.51, at most 200.00)
+    OPEN  electrical   19 of 28 items passed, 824 s
+            fail slew/func/slow_1p08V_125C: 17 pins over; worst u_pad_spi_sck/p2c 1.378 ns (at most 1.2), u_core.g_lane[2].u_lane.u_synapse.u_macro/A_ADDR[3] 0.7434 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 7 pins over; worst place49911/X 324.8 fF (at most 300), _240653_/Y 322.3 fF (at most 300)
+            fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_core.g_lane[3].u_lane.u_state.u_macro/A_DOUT[7] 64.18 fF (at most 64)
+    OPEN  slack        55 of 57 items passed, 832 s
+            fail setup/func/slow_1p08V_125C: -0.075904 ns (at least 0), u_core.u_interpolator.last_grant_q[0]$_DFFE_PN1P_/Q to u_core.u_interpolator.remainder_sum_1_q[23]$_DFF_PN0_/D; 10 of 33566 endpoints miss, by 0.4132 ns in all
+    PASS  clocks       27 of 27 items passed, 1280 s
+    PASS  drc          3 of 3 items passed, 2935 s
+    PASS  lvs          26 of 26 items passed, 3817 s
+    PASS  faults       1 of 1 items passed, 16 s
+    SIGNOFF OPEN roskilde_nsc (not signed off): 27 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, record
+
+Causes of what so18 leaves open
+-------------------------------
+
+- Antenna: net59857, the 1,000 um input net of the wire buffer
+  ``wire59957``, has broken the Metal2 rule since so15 (223.5 to 225.6
+  against 200) while each round's antenna pass gave it another diode: it
+  carries 14, all beside the failing pin, and the checker credits none of them
+  on Metal2, since the gate's Metal2 run reaches them only through Metal3.
+- Electrical: the repair's ``repair_design`` judges a net by its own estimate
+  of the net's wire. ``place49911``, an ``sg13g2_buf_1``, drove 325 fF on its
+  route, under 300 on the estimate, and no round touched it; the slow edges at
+  lane 2's synapse and ring address pins come from ``sg13g2_o21ai_1`` cells,
+  which have no larger size, and lane 3's state macro output drives its net
+  alone. spi_sck's pad output still drives the 2,100 um wire that a far-sink
+  move of the fourth round made, since commit 0458215 only stops new moves.
+- Setup: the interpolator's ``last_grant_q[0]`` into its remainder sums and
+  carries (four of the five worst, -0.076 to -0.045 ns) and lane 3's
+  ``order_emit_q[0]`` into ``interp_request_denominator[23]`` (-0.065 ns),
+  paths that the fifth round's repair left at -0.02 ns on its closing
+  estimate.
+- Clock skew (the project's check): the tree is trial12f's; see the balance
+  below.
+
+The fixes
+---------
+
+- Commit a89fa02: a net that keeps its antenna miss beside four or more
+  diodes loses them and takes a buffer halfway from its driver to the failing
+  pin. On trial12fe5's database it split net59857 into two nets of about
+  510 um.
+- Commit c70c3bd: each round sizes up, ahead of ``repair_design``, every
+  driver that the extracted routes show over its load or slew limit, to the
+  smallest larger size whose load limit covers the load with a quarter to
+  spare, or at least twice the drive for a slow edge; a register, a macro or
+  a cell with no larger size takes a 4x buffer beside its pin instead. On
+  trial12fe5's database (so18's extraction of the fifth round) 9 drivers size
+  up and 15 take a buffer, and the report's misses other than the 22
+  board-facing pad pins fall from 27 to 5 on the old routes (spi_sck's pad
+  output, two fanout misses, and the state macro's two outputs, whose new
+  buffers have no route of their own in that test). The same commit brings a buffer that a pad
+  output drives alone back beside its pad when it stands more than 300 um
+  away.
+- Commits fa556ff and fd5013a: the clock tree balance below, and the SRAM
+  trims' buffers added in one step a macro.
+- Commit b05f84a: the global routing stage repairs edges to 0.8 ns ahead of
+  its setup repair (below).
+
+Clock tree balance
+------------------
+
+The project's clock-skew check holds launch and capture registers of timed
+paths within 300 ps in each lane and in the shared cell. On trial12fe5 (the
+tree of trial12f) the lanes' registers spread over 0.74 to 1.52 ns at the
+slow corner, and pairs reach 1,407 ps. Read register by register on
+trial12fe4's routes (so17's slow extraction), the spread has two parts: the
+tree builder's levels end at different depths behind the clock gates (3.08 to
+3.9 ns across each lane), and lane 2's northern leaf buffers hang 850 um
+north of their H-tree level (``clkbuf_7_56`` to ``7_59`` at y = 1,731 um, the
+leaves at y = 2,520 to 2,630 um): 0.2 to 0.42 ns on the wire and 0.37 to
+0.47 ns in the slowed leaf buffer, 4.1 to 4.6 ns at 316 of the lane's 2,377
+registers.
+
+Commit fa556ff balances the core clock's registers after the tree: each cell
+of the L gets a target, the arrival that 90% of its registers reach; a
+subtree whose every register is later by more than 0.1 ns is fed from the net
+above its parent buffer; an early subtree takes buffers ahead of its highest
+cell that can take them, and a tree cell's own registers a chain of their
+own. Three passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register spread, slow corner, placement estimate (min to max, ns)
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - shared
+   * - cts14's tree (trial12f's placement) as built
+     - 3.33 to 4.19
+     - 3.33 to 3.98
+     - 3.28 to 4.19
+     - 3.30 to 4.30
+     - 3.23 to 4.08
+   * - the same, balanced (1,596 buffers, 259 subtrees fed higher)
+     - 3.72 to 3.95
+     - 3.73 to 4.02
+     - 3.72 to 4.10
+     - 3.71 to 4.09
+     - 3.57 to 4.23
+
+On trial16 (the flow from placement at commit fa556ff) the tree stage added
+1,535 balance buffers; the project's clock-skew check on its database at the
+slow corner (placement estimate with the platform's wire values) reads
+register pairs of -390 ps in lane 0, +370 ps in lane 1, -452 ps in lane 2,
++296 ps in lane 3 and +528 ps in the shared cell (trial12fe5 on its routes:
++628, +1,191, +1,407, +712 and +717 ps), and every SRAM clock pin within
+111 ps of its registers. Two misses remain at the tree: the output port's
+``out_data`` registers, which the tree builds to launch after the forwarded
+clock for the port's hold and which the balance leaves alone, reach 4.37 ns
+(at most 4.35) and make the shared cell's worst pair; and lanes 0 to 2 keep
+pairs of 370 to 452 ps where a late subtree could not move up past a full
+net.

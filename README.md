@@ -10,40 +10,37 @@ around its exact arrival time. Recorded spikes enter as virtual sources on the
 input port, and model spikes leave on the output port. The die holds 12 SRAM
 macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
-![Final database of trial12fe4 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe4_final.png)
+![Final database of trial12fe5 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe5_final.png)
 
-**The design is not signed off.** The last whole sign-off run, so17, is on
-trial12fe4: the routes of trial12f (lane 2's macro column at the west side of
+**The design is not signed off.** The last whole sign-off run, so18, is on
+trial12fe5: the routes of trial12f (lane 2's macro column at the west side of
 its cell, commit 2d90263, and the clock and scan structure of commit daa662c;
-RTL of commit 20cad38) after four repair rounds, taken through the final and
-GDS stages (record in `runs/trial12fe4_repair_view.rst`). The flow runs two
-rounds; the third (commit ec570f3 with a 1.0 ns setup margin, so16 on
-trial12fe3) and the fourth are trials that read and fixed why every round had
-ended about 1 ns worse on its routes than on its own estimate: the repair
-timed Metal5 at half its extracted capacitance, `read_spef` dropped its
-estimates so that nets it had changed or unrouted had no wire, and it strung
-chains of up to 35 `rebuffer` cells in series. The fourth round ran the
-repair stage of commit 15a6293 (per-layer wire values fitted to the design's
-extraction, the chains taken out at the round's start, a second setup pass,
-far clock sinks taken off wire buffers); so17 ran from commit 2031f80.
+RTL of commit 20cad38) after five repair rounds, taken through the final and
+GDS stages (record in `runs/trial12fe5_signoff.rst`). The flow runs two
+rounds; rounds three to five are trials that read and fixed why every round had
+ended about 1 ns worse on its routes than on its own estimate
+(`runs/trial12fe4_repair_view.rst`): the repair timed Metal5 at half its
+extracted capacitance, `read_spef` dropped its estimates so that nets it had
+changed or unrouted had no wire, and it strung chains of up to 35 `rebuffer`
+cells in series. The fifth round ran the repair stage of commit 2031f80
+(fitted wire values, chains out, a second setup pass, merged parasitics).
 
-so17 passed 24 groups (DRC, LVS, routing, grid, IR drop, power, goals, the
-gate-level bench and the function checks among them); lock and faults, which
-need the repository's own checkout, passed in a run of their own on the same
-database; and the clocks class now passes in full (clock slew 116 ps, at
-most 150; its pending row is gone). Setup went from -0.97 ns (so16) to
--0.109 ns at 18 endpoints (TNS -0.82 ns), the load misses from 77 to 7 and
-the antenna nets from 2 to 1. Hold now misses by -0.114 ns at the fast corner
-at 63 endpoints (scan inputs; so16 passed), where the round's sessions still
-timed changed nets with no wire, and a far-sink move left spi_sck's pad a
-2,100 um wire (1.402 ns of slew, the worst of 28 slew misses). Commit
-2031f80 merges each session's estimates with the extraction and commit
-0458215 leaves pad-driven buffers by their pads. A fifth round with commit
-2031f80 on trial12fe4, not signed off, read setup -0.08 ns and hold +0.04 ns
-on its own extraction, 0.06 ns from its closing estimate in setup and equal in
-hold. The hand-off outputs (views, pad map, power tables and
-drop map, port margins) stay those of trial12fe2; `runs/signoff.csv` is so17's
-record. `runs/burndown.rst` gives the next step for each open class.
+so18 ended SIGNOFF OPEN with 27 groups passed and none failed: DRC, LVS,
+routing, grid, IR drop, power, clocks, goals, lock, faults, the gate-level
+bench and the function checks pass, and every hold check passes in every mode
+and corner (worst +0.043 ns). Open: setup -0.076 ns at 10 endpoints (TNS
+-0.41 ns; so17: -0.109 ns at 18), 17 slew and 8 load misses (so17: 28 and 9)
+and one antenna net (ratio 223.5, the net so15 named, which 14 diodes could
+not mend). The causes of each are read in the record, and commits a89fa02 (the
+antenna net split by a buffer) and c70c3bd (drivers sized up on the extracted
+routes, pad buffers back by their pads) fix them for the next round. The
+project's clock-skew check still fails on trial12f's tree (register pairs up to
+1,407 ps apart, at most 300); commit fa556ff balances the tree's registers
+after it is built, which took the pairs at the tree to 296 to 528 ps on the
+flow's next run from placement (trial16), not yet routed. The hand-off
+outputs (views, pad map, power tables and drop map, port margins) stay those
+of trial12fe2; `runs/signoff.csv` is so18's record. `runs/burndown.rst` gives
+the next step for each open class.
 
 ## Targets and measured results
 
@@ -56,13 +53,13 @@ record. `runs/burndown.rst` gives the next step for each open class.
 | Bench runs | all pass, under 40 s together | 11 of 11 pass and the BIST fault bench, 38.8 s together run one at a time beside the flow | sign-off bench check, commit 2a5c688; times from a serial run of the same benches |
 | Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 2a5c688 |
 | Mutants caught, control logic | 14 of 20 | 19 of 20 (survivor 103; 92 proved equivalent in this run) | sign-off mutants check, commit 2a5c688 |
-| Routing | no open or short, signals up to Metal5 | pass on trial12fe2 and trial12fe4; every repair round's routing ended with no violation | sign-off routing check on trial12fe2 (so15) and trial12fe4 (so17) |
+| Routing | no open or short, signals up to Metal5 | pass on trial12fe2, trial12fe4 and trial12fe5; every repair round's routing ended with no violation | sign-off routing check on trial12fe2 (so15), trial12fe4 (so17) and trial12fe5 (so18) |
 | Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 2a5c688 |
 | Standard cells | about 94,000 planned, 188,000 allowed | 93,678 | sign-off size check on run9's synthesized netlist |
 | Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on trial12fe2 (so15) |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
 | Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | trial12fe4, four repair rounds: setup -0.109 ns in `func` and `bist` at the slow corner (18 of 33,566 endpoints, TNS -0.82 ns, the interpolator's remainder carries), hold -0.114 ns at the fast corner (63 endpoints, scan inputs) and -0.082 ns at the slow one (miss); trial12fe3, three rounds (so16): setup -0.97 ns, every hold check passing (`func` +0.010 ns, `shift` +0.001 ns, output hold +0.112 ns); trial12fe2, two rounds (so15): -1.15 ns, every hold passing | sign-off slack check on trial12fe4 (so17), trial12fe3 (so16) and trial12fe2 (so15) |
+| Setup and hold in every mode, extracted | no negative slack | trial12fe5, five repair rounds: setup -0.076 ns in `func` and `bist` at the slow corner (10 of 33,566 endpoints, TNS -0.41 ns, the interpolator's remainder sums) (miss); every hold check passes (worst +0.043 ns, `func` and `shift` at the fast corner); trial12fe4, four rounds (so17): setup -0.109 ns, hold -0.114 ns; trial12fe3 (so16): -0.97 ns, every hold passing; trial12fe2 (so15): -1.15 ns | sign-off slack check on trial12fe5 (so18), trial12fe4 (so17), trial12fe3 (so16) and trial12fe2 (so15) |
 | Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +1.361 and +3.446 ns, hold +0.993 and +0.112 ns | port margins on trial12fe2 with so15's parasitics |
 | Netlist equal to the synthesized one | proved | pass | sign-off equiv check on trial12fe2 (so15) |
 | Netlist equal to the RTL | proved | pass (124 of 48,078 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on trial12fe2 (so15) |
@@ -70,18 +67,18 @@ record. `runs/burndown.rst` gives the next step for each open class.
 | Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.48% (5.73 mV) at burst power against 1.6%; burst power 102.45 mW | sign-off ir, power and grid checks on trial12fe2 (so15) |
 | Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 13.9%, pad connections 10.4%, TopMetal2 6.1% (trial12fe: 20.5%; run8: 94.7%) | electromigration check on so15's current files, trial12fe2 |
 | Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on trial12fe2 (so15) |
-| SRAM clock pins against their registers | within 300 ps | trial12fe4: lane 2's ring macro +519 ps at the slow corner (miss; trial12fe3 +404 ps, trial12fe2 +370 ps) | clock skew check on trial12fe4 with so17's parasitics |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | trial12fe4: up to +1,411 ps in lane 2, +1,181 ps in lane 1 and +722 ps in the shared cell, insertion up to 4.59 ns in lane 2 at the slow corner (miss; trial12fe3: +1,208 ps, 4.42 ns; cts14's two rounds, on their own extraction: -1,066 ps, 4.29 ns) | clock skew check on trial12fe4 with so17's parasitics |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | pass on trial12fe4: clock slew 116 ps, `shift` port skew 0.33 ns, every port skew passing (trial12fe3: 219 ps at 4 pins; trial12fe2: 229 ps at 7; trial12fe: 272 ps) | sign-off clocks check on trial12fe4 (so17) |
-| Electrical (slew, load, fanout) | no miss at any corner | trial12fe4: 28 slew and 7 load pins at the slow corner, 1 load pin at the typical and fast corners, no fanout miss (miss; trial12fe3: 24 and 77; trial12fe2: 37 and 85; trial12fe: 74 and 99) | sign-off electrical check on trial12fe4 (so17) |
+| SRAM clock pins against their registers | within 300 ps | trial12fe5: lane 2's ring macro +523 ps at the slow corner (miss; trial12fe4 +519 ps, trial12fe3 +404 ps); trial16's balanced tree, placement estimate: every pin within 111 ps | clock skew check on trial12fe5 with so18's parasitics, and on trial16's tree stage |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | trial12fe5: up to +1,407 ps in lane 2, +1,191 ps in lane 1 and +717 ps in the shared cell, insertion up to 4.60 ns in lane 2 at the slow corner (miss; trial12fe4: +1,411 ps, 4.59 ns); trial16's balanced tree, placement estimate: 296 to 452 ps in the lanes, 528 ps in the shared cell, insertion 4.37 ns at the output port's data registers (miss, not routed) | clock skew check on trial12fe5 with so18's parasitics, and on trial16's tree stage |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | pass on trial12fe5 and trial12fe4: clock slew 116 ps, `shift` port skew 0.34 ns, every port skew passing (trial12fe3: 219 ps at 4 pins; trial12fe2: 229 ps at 7) | sign-off clocks check on trial12fe5 (so18) and trial12fe4 (so17) |
+| Electrical (slew, load, fanout) | no miss at any corner | trial12fe5: 17 slew and 7 load pins at the slow corner, 1 load pin at the typical corner, no fanout miss (miss; trial12fe4: 28 and 7, 1 and 1; trial12fe3: 24 and 77; trial12fe2: 37 and 85) | sign-off electrical check on trial12fe5 (so18) |
 | Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fe2's final netlist |
 | BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on trial12fe2's final netlist |
 | Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.7% | floorplan check on trial12fe2's final database |
 | No unknown control output after reset | none | none, and no unknown control register (1,400 control flops) | four-state reset simulation on the RTL of commit 20cad38 and on trial12fe2's final netlist |
-| Antennas | none | trial12fe4: 1 net (ratio 225.6 against 200, the net so15 named) (miss; trial12fe3: 2 nets, 312.4 and 223.3; trial12fe: 3 nets, worst 1,511) | sign-off antenna check on trial12fe4 (so17) |
+| Antennas | none | trial12fe5: 1 net (ratio 223.5 against 200, the net so15 named, beside 14 diodes that do not count on its layer) (miss; trial12fe4: 225.6; trial12fe3: 2 nets, 312.4 and 223.3) | sign-off antenna check on trial12fe5 (so18) |
 | Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on trial12fe2's GDS; without its fill run8's GDS misses 172 limits | sign-off drc check on trial12fe2 (so15), fill density self-test on run8 |
-| DRC | clean | pass on trial12fe2's and trial12fe4's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on trial12fe2 (so15) and trial12fe4 (so17) |
-| LVS | clean | pass on trial12fe2 and trial12fe4, the macros and pads as black boxes | sign-off lvs check on trial12fe2 (so15) and trial12fe4 (so17) |
+| DRC | clean | pass on trial12fe2's, trial12fe4's and trial12fe5's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on trial12fe2 (so15), trial12fe4 (so17) and trial12fe5 (so18) |
+| LVS | clean | pass on trial12fe2, trial12fe4 and trial12fe5, the macros and pads as black boxes | sign-off lvs check on trial12fe2 (so15), trial12fe4 (so17) and trial12fe5 (so18) |
 
 ## What is closed and what is open
 
@@ -105,41 +102,44 @@ routing, grid, the static drop, power, the die goal, the gate-level bench and
 the function checks pass sign-off (so15), every hold check passes in every
 mode and corner, and the project's floorplan, scan shift, BIST, BIST fault
 sweep, four-state reset, electromigration and port-margin checks pass on its
-database, netlist and so15's results. On trial12fe4 (four rounds) the same
-groups pass sign-off (so17, with lock and faults in a run of their own) and
-the same project checks pass, and the clock class passes in full: clock slew
-116 ps and every port skew within its bound. The electromigration and
+database, netlist and so15's results. On trial12fe5 (five rounds) 27
+sign-off groups pass and none fails (so18): those groups, and the clock
+class in full (clock slew 116 ps, every port skew within its bound), lock and
+faults, and every hold check in every mode and corner; the same project checks
+pass on its database, netlist and so18's results. The electromigration and
 utilization classes are closed (13.9% at the worst rail and 52.7% of the free
 area on trial12fe2), detailed routing ends with no violation, the fanout
 misses are gone, and the port skew class passes. The hand-off views, the pad
 map, the power tables and drop map and the port margins are made from
-trial12fe2, the best routed database whose every hold check passes, which is
-not signed off.
+trial12fe2, which is not signed off; trial12fe5, whose every hold check also
+passes, is the better database for them once its misses are repaired.
 
 Open, with their figures in `signoff/pending`:
-- Setup and hold: setup -0.109 ns on trial12fe4 (18 endpoints, the
-  interpolator's remainder carries) after four rounds (trial12fe3: -0.97 ns,
-  trial12fe2: -1.15 ns, trial12fe: -1.44 ns, run10e: -4.86 ns); hold
-  -0.114 ns at the fast corner (63 endpoints, scan inputs in lane 2's engine)
-  and -0.082 ns at the slow one, where the fourth round's sessions timed
-  changed nets with no wire (fixed by commit 2031f80: a fifth round with it
-  read setup -0.08 ns and hold +0.04 ns on its own extraction, not signed
-  off).
-- Clock skew (the project's check): lane 2's insertion 4.59 ns (at most
-  4.35), its ring macro clock +519 ps from its registers, register pairs up
-  to 1,411 ps apart on trial12fe4; cts14's tree-buffer pull took lane 2 to
-  4.29 ns and -1,066 ps on its own routes after two rounds.
-- Electrical and antenna: 28 slew and 7 load misses at the slow corner on
-  trial12fe4 (the worst at spi_sck's pad, whose buffer a far-sink move took
-  2,100 um away; commit 0458215 stops such moves) and 1 antenna net (ratio
-  225.6), down from 24 and 77 and 2 nets after the third round.
+- Setup: -0.076 ns on trial12fe5 (10 endpoints, TNS -0.41 ns; the
+  interpolator's `last_grant_q[0]` into its remainder sums, and lane 3's
+  `order_emit_q[0]` into its interpolation request) after five rounds
+  (trial12fe4: -0.109 ns, trial12fe3: -0.97 ns, trial12fe2: -1.15 ns,
+  run10e: -4.86 ns). Every hold check passes.
+- Clock skew (the project's check): on trial12fe5, lane 2's insertion
+  4.60 ns (at most 4.35), its ring macro clock +523 ps from its registers,
+  register pairs up to 1,407 ps apart. Commit fa556ff balances the registers
+  after the tree is built: on trial16's tree (placement estimate) the pairs
+  read 296 to 452 ps in the lanes and 528 ps in the shared cell, whose output
+  port data registers, late by design for the port's hold, also reach
+  4.37 ns; not yet routed.
+- Electrical and antenna: 17 slew and 8 load misses on trial12fe5 (spi_sck's
+  pad output at 1.378 ns, SRAM address pins driven by cells with no larger
+  size, weak placement buffers whose routes are longer than their estimates)
+  and 1 antenna net (ratio 223.5) that diodes cannot mend. Commits a89fa02 and
+  c70c3bd fix these in the next round; a sixth round with them is the next
+  run.
 - Run time: the measured stages add up to about 7 hours for a clean
   `make signoff` (detailed routing 79.6 min, the two rounds 2 h 5 min beside
-  other runs and 63 min, final and GDS 12.4 min, sign-off 1 h 30 min), against
-  the 5-hour target; a whole `make signoff` from a clean checkout has not run.
-  The fixes of commits e0525c4 to 0458215 change every stage's wire estimates
-  (`flow/layer_rc.tcl`) and add a setup pass and merged parasitics to each
-  round; they have not run from placement.
+  other runs and 63 min, final and GDS 10.5 to 12.4 min, sign-off 64 to
+  90 min), against the 5-hour target; a whole `make signoff` from a clean
+  checkout has not run. The fixes of commits e0525c4 to b05f84a change every
+  stage's wire estimates (`flow/layer_rc.tcl`), the tree and the rounds; the
+  flow from placement with them (trial16) is at its global routing stage.
 - Release 1.0: not made, since the design is not signed off and no release
   run has been made (`doc/release_notes.rst`).
 
