@@ -330,11 +330,27 @@ proc size_up_extracted_violators {report} {
         if {$choice eq ""} {
             # A register, a macro or a cell with no larger size takes a buffer beside the pin that drives the net
             dict unset done [$inst getName]
+            # Built in the database, not by insert_buffer, whose own legalization stopped this session with a
+            # floating-point exception (Opendp::pointOffMacro) in trial12f6's first start
             lassign [$output getAvgXY] ok x y
-            insert_buffer -buffer_cell sg13g2_buf_4 -net [[$output getNet] getName] \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name drive_buffer -net_name drive_net
-            puts "Size up: $key ($name) has no larger size; a buffer beside it drives its net"
+            set net [$output getNet]
+            set index 0
+            while {[$block findInst drive_buffer_$index] ne "NULL" || [$block findNet drive_net_$index] ne "NULL"} {
+                incr index
+            }
+            set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] drive_buffer_$index]
+            set driven [odb::dbNet_create $block drive_net_$index]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            foreach iterm [$net getITerms] {
+                if {$iterm ne $output} {
+                    $iterm disconnect
+                    $iterm connect $driven
+                }
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $driven
+            puts "Size up: $key ($name) has no larger size; drive_buffer_$index beside it drives its net"
             incr buffered
             continue
         }
