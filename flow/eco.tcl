@@ -645,6 +645,50 @@ proc eco_connect {inst pin net} {
         $iterm connect [[ord::get_db_block] findNet $net]
     }
 }
+# Size a driver up, unless the round's changes removed it or already made it as large
+proc eco_size_up {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        puts "Size up: $name is gone after the repair, left"
+        return
+    }
+    set size_now [lindex [split [[$inst getMaster] getName] _] end]
+    set size_new [lindex [split $master _] end]
+    if {[string is integer -strict $size_now] && $size_now >= $size_new} return
+    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+        error "Cell $name cannot take master $master"
+    }
+}
+# Put a 4x buffer beside a driver's pin that drives every load of its net
+proc eco_drive_buffer {name pin} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "Drive buffer: $name is gone after the repair, left"
+        return
+    }
+    set output [$inst findITerm $pin]
+    set net [$output getNet]
+    if {$net eq "NULL"} return
+    set index 0
+    while {[$block findInst drive_buffer_$index] ne "NULL" || [$block findNet drive_net_$index] ne "NULL"} {
+        incr index
+    }
+    lassign [$output getAvgXY] ok x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] drive_buffer_$index]
+    set driven [odb::dbNet_create $block drive_net_$index]
+    $driven setSigType [$net getSigType]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $output} {
+            $iterm disconnect
+            $iterm connect $driven
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+}
 proc eco_inst_remove {name} {
     odb::dbInst_destroy [[ord::get_db_block] findInst $name]
 }
@@ -687,7 +731,9 @@ proc repair_round {round} {
     set ::env(REPAIR_OUT) $build_dir/8_eco_${round}_repaired.odb
     # The nets that the repair session changes, whose extraction the hold sessions leave aside too
     set ::env(REPAIR_STALE) $build_dir/8_eco_${round}_stale.txt
-    file delete $changes
+    # The drivers that the routes leave over their limits, sized up after the sessions' changes
+    set ::env(REPAIR_SIZE_UP) $build_dir/8_eco_${round}_size_up_changes.tcl
+    file delete $changes $::env(REPAIR_SIZE_UP)
     exec openroad -no_init -threads 8 -exit flow/eco_repair.tcl >@ stdout 2>@ stderr
     file delete $snapshot
 
@@ -712,6 +758,9 @@ proc repair_round {round} {
     }
     file delete $::env(REPAIR_OUT)
     file delete $::env(REPAIR_STALE)
+    if {[file exists $::env(REPAIR_SIZE_UP)]} {
+        lappend change_scripts $::env(REPAIR_SIZE_UP)
+    }
 
     # Note each cell's place and size and each net's pins
     set before [dict create]

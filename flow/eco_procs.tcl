@@ -255,7 +255,7 @@ proc delay_output_holds {margin cell max_cells} {
     }
     return $added
 }
-# Size up the drivers that the extracted routes show over their load or slew limit
+# List the drivers that the extracted routes show over their load or slew limit, for sizing up
 # repair_design judges a net by its own estimate of the net's wire, and leaves a net alone whose estimate is under
 # the limit though its route is not: on trial12fe5 the placement buffer place49911, an sg13g2_buf_1, drove
 # 325 fF on its route (at most 300) through five rounds, and lane 2's synapse address pins had 0.74 ns edges
@@ -264,7 +264,10 @@ proc delay_output_holds {margin cell max_cells} {
 # with the drive, covers its load with a quarter to spare, and at least twice its drive where a pin's edge is too
 # slow; a register, a macro or a cell with no larger size takes a 4x buffer beside its pin that drives its net
 # (lane 3's state macro drove 71 fF from A_DOUT[7], at most 64). Pads and the clock tree's cells keep theirs.
-proc size_up_extracted_violators {report} {
+# The session writes the edits to script as eco_size_up and eco_drive_buffer lines (flow/eco.tcl), which the
+# round applies after the repair's own changes: edited here, after read_spef, the netlist stopped repair_design
+# (EST-0104, inconsistent parasitics state, in trial12f6's second and third starts).
+proc size_up_extracted_violators {report script} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set stream [open $report]
@@ -307,8 +310,9 @@ proc size_up_extracted_violators {report} {
     close $stream
     set resized 0
     set buffered 0
-    set dbu [$block getDbUnitsPerMicron]
     set done [dict create]
+    set out [open $script w]
+    puts $out "# Drivers sized up or buffered on the extracted routes (flow/eco_procs.tcl, size_up_extracted_violators)"
     foreach key [dict keys $wanted] {
         set output [dict get $driver_pin $key]
         set inst [$output getInst]
@@ -330,34 +334,16 @@ proc size_up_extracted_violators {report} {
         if {$choice eq ""} {
             # A register, a macro or a cell with no larger size takes a buffer beside the pin that drives the net
             dict unset done [$inst getName]
-            # Built in the database, not by insert_buffer, whose own legalization stopped this session with a
-            # floating-point exception (Opendp::pointOffMacro) in trial12f6's first start
-            lassign [$output getAvgXY] ok x y
-            set net [$output getNet]
-            set index 0
-            while {[$block findInst drive_buffer_$index] ne "NULL" || [$block findNet drive_net_$index] ne "NULL"} {
-                incr index
-            }
-            set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] drive_buffer_$index]
-            set driven [odb::dbNet_create $block drive_net_$index]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            foreach iterm [$net getITerms] {
-                if {$iterm ne $output} {
-                    $iterm disconnect
-                    $iterm connect $driven
-                }
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $driven
-            puts "Size up: $key ($name) has no larger size; drive_buffer_$index beside it drives its net"
+            puts $out [list eco_drive_buffer [$inst getName] [[$output getMTerm] getName]]
+            puts "Size up: $key ($name) has no larger size; a buffer beside it will drive its net"
             incr buffered
             continue
         }
-        replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */${family}_$choice] 0]
+        puts $out [list eco_size_up [$inst getName] ${family}_$choice]
         puts [format "Size up: %s from %s to %s_%d (drive wanted %.2f times)" [$inst getName] $name $family $choice [dict get $wanted $key]]
         incr resized
     }
-    puts "Sized up on the extracted routes: $resized drivers, $buffered buffered"
+    close $out
+    puts "Sized up on the extracted routes: $resized drivers, $buffered to buffer, written to $script"
     return [expr {$resized + $buffered}]
 }

@@ -37,17 +37,10 @@ report_repair "Round $round before repair" $::env(REPAIR_REPORTS)/8_eco_${round}
 set noted [note_netlist]
 set before [lindex $noted 0]
 
-# Size up the drivers that the routes leave over their limits, which repair_design's estimates pass
-# The changes route globally in an incremental route, and the session then reads the extraction again over the
-# nets that they leave alone: changed after read_spef and outside an incremental route, the netlist stopped the
-# repair below (EST-0104, inconsistent parasitics state, in trial12f6's second start).
-global_route -start_incremental
-if {[size_up_extracted_violators $::env(REPAIR_REPORTS)/8_eco_${round}_electrical_before.rpt]} {
-    legalize_new_cells $before 0
-    end_incremental_route
-    estimate_with_kept_extraction $noted $::env(REPAIR_SPEF) $::env(REPAIR_STALE)
-} else {
-    end_incremental_route
+# List the drivers that the routes leave over their limits, which repair_design's estimates pass; the round
+# sizes them up after this session's changes (flow/eco.tcl)
+if {[info exists ::env(REPAIR_SIZE_UP)]} {
+    size_up_extracted_violators $::env(REPAIR_REPORTS)/8_eco_${round}_electrical_before.rpt $::env(REPAIR_SIZE_UP)
 }
 
 # Repair slew, load and fanout with a margin for the new routes, then setup, then hold
