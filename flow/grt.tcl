@@ -31,15 +31,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-# A second pass on legal places
-# On trial16 the first pass ended at -0.13 ns (TNS -1.1 ns) on its own places, and legalizing its 3,300 new
-# buffers, which moved cells up to 209 um where the rows were full, left -3.31 ns (TNS -134 ns).
-repair_reaching repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 10
-legalize_placement
-estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-report_worst_slack -min
 
 # Route globally
 # Timing-driven ordering is off: its slack updates ran for over ten minutes here without finishing the first pass.
