@@ -184,3 +184,40 @@ clock for the port's hold and which the balance leaves alone, reach 4.37 ns
 (at most 4.35) and make the shared cell's worst pair; and lanes 0 to 2 keep
 pairs of 370 to 452 ps where a late subtree could not move up past a full
 net.
+
+trial16: the flow from placement with the fixes
+-----------------------------------------------
+
+trial16 runs the flow's stages from trial12f's synthesis (RTL of commit
+20cad38) with every fix since: the fitted wire values in every stage's
+estimates (commit e0525c4, which commit 06c80bd makes an input of every
+stage, so that placement and the tree ran again), the tree balance, and the
+global routing stage's edge repair. Placement (commit 06c80bd, 558 s) read
+-0.24 ns (TNS -18.1 ns) against trial12f's -0.30 ns (TNS -8.3 ns), on the
+fitted wire values. The tree stage (commit fd5013a, 1,029 s; 1,623 s before
+the SRAM trims took their buffers in one step) read -1.39 ns after the tree
+and -1.95 ns (TNS -292 ns) after its hold repair, with hold at -0.04 ns.
+
+The worst path after the tree runs from lane 3's ``state_fifo_read_q``
+through two 1x ``fanout`` buffers of the placement stage, each driving 142 to
+239 fF with 0.9 to 1.5 ns edges (1.0 to 1.1 ns of delay each) on the fitted
+wire values. The global routing stage of commit b05f84a therefore repairs
+edges to 0.8 ns first (3,103 slew violations: 2,202 cells resized and 2,867
+buffers in 3,099 nets), which took setup from -1.95 to -0.69 ns, and its setup
+repair to -0.13 ns (TNS -1.1 ns) on its own places. Legalizing those buffers
+moved cells up to 209 um where the rows were full and left -3.31 ns (TNS
+-134 ns), global routing read -5.11 ns, and the stage ended at -0.87 ns (TNS
+-476 ns, 1,374 endpoints) and hold -0.39 ns on its global routes (trial12f:
+-0.86 ns, TNS -124 ns, on the platform's wire values). The stage took
+1,695 s. Its worst path at the end is lane 3's engine, ``issue_owner[2]`` into
+``tail_index_q[4]``: a chain of some thirty 2-input gates and eight
+``rebuffer`` cells in series (0.9 ns), which the setup repair strung.
+
+A second setup pass on legal places (commit 8bbd248, trial16g, judged before
+global routing) took -3.31 to -1.46 ns on its own places with 845 more
+buffers, and legalizing them left -5.93 ns (TNS -882 ns): the damage is done
+by the legalization's long moves in full rows, so the pass was taken out
+again (commit fff1c22). trial16's global routes went on to detailed routing
+(commit b05f84a) to measure the fitted wire values against the routes; its
+repair rounds run with the repair stage of the latest commit once so19's DRC
+and LVS are done.
