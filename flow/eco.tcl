@@ -538,11 +538,13 @@ proc split_diode_proof_antennas {report min_diodes} {
         }
         set driver [$net getFirstOutput]
         if {$diodes < $min_diodes || $driver eq "NULL"} continue
-        # The diodes stand by the failing pin and would hold the first half's metal out to it: they go
+        # The diodes stand by the failing pin and would hold the first half's metal out to it: they move to the
+        # second half's net. They are not destroyed: the antenna repair after the round's route stopped on a
+        # destroyed diode (segmentation fault in RepairAntennas::setDiodeLoc, trial12f6's fourth start).
+        set diodes_on_net {}
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-                odb::dbInst_destroy $inst
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                lappend diodes_on_net $iterm
             }
         }
         lassign [$driver getAvgXY] ok dx dy
@@ -563,7 +565,12 @@ proc split_diode_proof_antennas {report min_diodes} {
             set y [expr {($dy + $ly) / 2.0 / $dbu}]
             insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $load_pin \
                 -location [list $x $y] -buffer_name antenna_split_buffer_$split -net_name antenna_split_$split
-            puts [format "Antenna: %s keeps its miss at %s beside %d diodes, which go; a buffer at (%.1f, %.1f) um splits it" \
+            foreach diode $diodes_on_net {
+                $diode disconnect
+                $diode connect [$load getNet]
+            }
+            set diodes_on_net {}
+            puts [format "Antenna: %s keeps its miss at %s beside %d diodes, which move to the far half; a buffer at (%.1f, %.1f) um splits it" \
                 $net_name $pin_name $diodes $x $y]
             incr split
         }
@@ -848,6 +855,9 @@ proc repair_round {round} {
     check_placement -verbose
     connect_supplies
     route_in_detail $build_dir/reports/8_eco_${round}_drc.rpt
+    # Save the routes before the antenna passes, which can stop the tool (trial12f6's fourth start lost a
+    # 24-minute detailed route to a crash in the antenna repair)
+    write_db $build_dir/8_eco_${round}_routed.odb
     repair_route_antennas 8_eco_$round
     connect_supplies
     if {![design_is_routed]} {
@@ -861,6 +871,7 @@ proc repair_round {round} {
 repair_round $round
 set result [expr {$round == 1 ? "$build_dir/8_eco_1.odb" : "$build_dir/8_eco.odb"}]
 write_db $result
+file delete $build_dir/8_eco_${round}_routed.odb
 extract_routes $build_dir/8_eco_${round}_after.spef
 read_corner_spefs $build_dir/8_eco_${round}_after.spef
 file delete $clean_mark
