@@ -231,6 +231,24 @@ test, and the commit that makes it names that reason.
 - An engine reset in each cycle of a transfer between clocks is not run,
   since the engine reset acts in `clk` alone and no crossing ends in the logic
   that it resets (see the verification plan).
+- The clock tree balance (commit fa556ff) leaves the output port's leaf
+  alone: `out_step`, `out_valid` and the forwarded clock share one leaf, and the
+  gated `out_data` registers launch about 0.65 ns after it at the slow corner,
+  so that the port's hold holds at the board. Those registers are the shared
+  cell's latest (4.37 ns on trial16's tree, at most 4.35) and make its worst
+  register pair (+528 ps, at most 300). Timing the port's hold with delay in
+  the data paths instead would let the balance take them.
+- The global routing stage's repairs insert about 3,300 buffers on trial16,
+  and the detailed placer then moves cells up to 209 um where the rows are
+  full, which undoes the setup repair on those paths (-0.13 to -3.31 ns); a
+  second repair pass only repeats it (trial16g).
+- Each round returns a buffer that a pad output drives alone to its pad when
+  it stands more than 300 um away; the sixth round's start returned five (the clock
+  inputs `clk`, `in_clk` and `spi_sck`, `rst_n` and `test_mode`), which moves
+  those clocks' roots and their insertion delay.
+- The drivers that the extracted routes show over their limits are sized up
+  after the repair sessions' own changes, so those sessions time the old
+  drivers.
 - The electromigration target stops after its check fails, so its planted
   fault runs only by hand on a failing design. In the check the bond pads
   carry the share of each rail's current that the drop analysis puts on the
