@@ -511,10 +511,13 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 
 # Put a clock buffer ahead of a pin, at x y, named name_buffer_index on a net name_index, and give the buffer
-proc buffer_ahead {input name index x y} {
+proc buffer_ahead {input name index x y {master ""}} {
     global block delay_master
+    if {$master eq ""} {
+        set master $delay_master
+    }
     set feed [$input getNet]
-    set buffer [odb::dbInst_create $block $delay_master "${name}_buffer_$index"]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer_$index"]
     set net [odb::dbNet_create $block "${name}_$index"]
     $net setSigType CLOCK
     $buffer setLocation $x $y
@@ -812,16 +815,7 @@ proc pad_early_subtrees {root step master} {
             lassign [$inst getLocation] x y
             set input [tree_input $inst]
             for {set i 0} {$i < $count} {incr i} {
-                set feed [$input getNet]
-                set buffer [odb::dbInst_create $block $master "clk_skew_buffer_$pad_index"]
-                set net [odb::dbNet_create $block "clk_skew_$pad_index"]
-                $net setSigType CLOCK
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                $input disconnect
-                [$buffer findITerm A] connect $feed
-                [$buffer findITerm X] connect $net
-                $input connect $net
+                buffer_ahead $input clk_skew $pad_index $x $y $master
                 incr pad_index
                 incr added
             }
@@ -894,19 +888,20 @@ proc balance_clock_leaves {root_net fraction step passes} {
     estimate_parasitics -placement
     clock_network $root_net
     measure_registers $fraction $targets
-    report_earliest 12
-    report_latest 12
+    report_extremes early 12
+    report_extremes late 12
 }
 
-# Print the earliest registers of each cell with their clock drivers
-proc report_earliest {count} {
+# Print the earliest or the latest registers with their clock drivers
+proc report_extremes {which count} {
     global register_arrival tree_parent
     set block [ord::get_db_block]
     set rows {}
     foreach key [array names register_arrival] {
         lappend rows [list $key $register_arrival($key)]
     }
-    foreach row [lrange [lsort -real -index 1 $rows] 0 [expr {$count - 1}]] {
+    set order [expr {$which eq "late" ? "-decreasing" : "-increasing"}]
+    foreach row [lrange [lsort -real $order -index 1 $rows] 0 [expr {$count - 1}]] {
         lassign $row key value
         set net [[[$block findInst $key] findITerm CLK] getNet]
         set driver [[$net getFirstOutput] getInst]
@@ -916,29 +911,7 @@ proc report_earliest {count} {
             set name $tree_parent($name)
             lappend chain $name
         }
-        puts [format "Clock balance: early %s %.3f ns via %s" $key $value $chain]
-    }
-}
-
-# Print the latest registers with their clock drivers
-proc report_latest {count} {
-    global register_arrival tree_parent
-    set block [ord::get_db_block]
-    set rows {}
-    foreach key [array names register_arrival] {
-        lappend rows [list $key $register_arrival($key)]
-    }
-    foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 [expr {$count - 1}]] {
-        lassign $row key value
-        set net [[[$block findInst $key] findITerm CLK] getNet]
-        set driver [[$net getFirstOutput] getInst]
-        set chain [$driver getName]
-        set name [$driver getName]
-        for {set i 0} {$i < 4 && [info exists tree_parent($name)] && $tree_parent($name) ne ""} {incr i} {
-            set name $tree_parent($name)
-            lappend chain $name
-        }
-        puts [format "Clock balance: late %s %.3f ns via %s" $key $value $chain]
+        puts [format "Clock balance: %s %s %.3f ns via %s" $which $key $value $chain]
     }
 }
 

@@ -165,6 +165,21 @@ proc restore_guides {saved} {
     return $restored
 }
 
+# Legalize a list of cells alone, every other placed cell held where it stands
+proc legalize_alone {cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Bring each buffer that a pad's core-side output drives alone back beside the pad
 # Commit c9dcb94's far-sink rule moved spi_sck's wire58046, the only load of the pad's core-side output, 1,100 um
 # to its registers in trial12fe4's round, which left the pad a long wire and a 1.38 to 1.40 ns edge at the slow
@@ -212,18 +227,7 @@ proc return_pad_buffers {reach} {
     }
     puts "Pad buffers returned: $returned"
     if {$returned} {
-        # Legalize the returned buffers alone
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        legalize_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
+        legalize_alone $moved
     }
     return $returned
 }
@@ -352,17 +356,7 @@ proc split_far_clock_sinks {max_reach group_reach} {
     puts "Far clock sinks: $moved sinks moved to $copies copies of their drivers; $relocated buffers whose sinks were all far moved to them"
 
     # Legalize the copies alone
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_copies $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    legalize_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_alone $new_copies
 }
 
 # Take out series chains of the setup repair's buffers
