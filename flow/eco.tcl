@@ -509,12 +509,15 @@ proc split_diode_proof_antennas {report min_diodes} {
     set stream [open $report]
     set net_name ""
     set pin_name ""
+    set ratio ""
     set failing [dict create]
     while {[gets $stream line] >= 0} {
         if {[regexp {^Net: (\S+)} $line -> net_name]} continue
         if {[regexp {^ +Pin: +(\S+)} $line -> pin_name]} continue
+        if {[regexp {ratio: +([0-9.]+)$} $line -> ratio]} continue
         if {[string match *VIOLATED* $line] && $net_name ne "" && $pin_name ne ""} {
-            dict set failing $net_name $pin_name 1
+            regexp {Required ratio: +([0-9.]+)} $line -> required
+            dict set failing $net_name $pin_name [list $ratio $required]
         }
     }
     close $stream
@@ -553,6 +556,29 @@ proc split_diode_proof_antennas {report min_diodes} {
             if {$load eq "NULL"} {
                 error "The antenna report names pin $pin_name on $net_name, which the database lacks"
             }
+            # A gate that a larger size of its cell carries under the rule, with a tenth to spare, is sized up
+            # instead: the gate area grows with the drive (sg13g2_buf_8 0.725 um2, sg13g2_buf_16 1.451 um2). The
+            # split net's far half kept wire59957/A at 225.6 in trial12f6 beside its 14 diodes, since the Metal2
+            # by the gate, not the long run, breaks the rule there.
+            lassign [dict get $failing $net_name $pin_name] ratio required
+            set load_inst [$load getInst]
+            if {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [[$load_inst getMaster] getName] -> family size] &&
+                    [string is double -strict $ratio] && [string is double -strict $required]} {
+                set larger ""
+                foreach candidate {2 3 4 6 8 12 16} {
+                    if {$candidate <= $size || [[ord::get_db] findMaster ${family}_$candidate] eq "NULL"} continue
+                    if {$ratio * $size / $candidate < 0.9 * $required} {
+                        set larger ${family}_$candidate
+                        break
+                    }
+                }
+                if {$larger ne "" && [$load_inst swapMaster [[ord::get_db] findMaster $larger]]} {
+                    puts [format "Antenna: %s keeps its miss at %s (%.1f against %.1f) beside %d diodes; the gate's cell takes %s" \
+                        $net_name $pin_name $ratio $required $diodes $larger]
+                    incr split
+                    continue
+                }
+            }
             set load_pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
             lassign [$load getAvgXY] ok lx ly
             set x [expr {($dx + $lx) / 2.0 / $dbu}]
@@ -569,7 +595,7 @@ proc split_diode_proof_antennas {report min_diodes} {
             incr split
         }
     }
-    puts "Antenna nets split: $split"
+    puts "Antenna nets split or their gates sized up: $split"
     return $split
 }
 
