@@ -218,6 +218,65 @@ global routing) took -3.31 to -1.46 ns on its own places with 845 more
 buffers, and legalizing them left -5.93 ns (TNS -882 ns): the damage is done
 by the legalization's long moves in full rows, so the pass was taken out
 again (commit fff1c22). trial16's global routes went on to detailed routing
-(commit b05f84a) to measure the fitted wire values against the routes; its
-repair rounds run with the repair stage of the latest commit once so19's DRC
-and LVS are done.
+(commit b05f84a; 63.7 min on 14 threads at a lower priority beside the sixth
+round, no violation, 109 antenna nets left to the rounds) to measure the
+fitted wire values against the routes. The first repair round (commit
+4d69fae) read its extraction before any repair at setup -0.54 ns (TNS
+-35.9 ns) and hold -0.27 ns, with 114 slew, load and fanout misses: the global
+routes' estimate (-0.87 ns) is now within 0.33 ns of the routes and on the
+safe side, where trial12f's routes read -2.50 ns on extraction against
+-0.86 ns on its global routes, and cts14's -3.07 ns. The round returned the
+``clk`` and ``spi_sck`` pads' buffers, moved 29 far clock sinks to 12 copies,
+took out 286 rebuffer cells and listed 4 drivers to size up and 11 to buffer;
+its repair session read -0.45 ns (TNS -6.4 ns) after the first setup pass
+and -0.55 ns (TNS -12.0 ns) after the second and the hold repair, on its
+closing estimate.
+
+The sixth round (trial12f6)
+---------------------------
+
+A sixth round ran the ``eco`` stage (``ECO_ROUND`` 2) on trial12fe5's
+``8_eco.odb`` with the fixes above. It took four starts, each stopped by a
+tool fault that the next commit removed:
+
+- Commit c70c3bd: ``insert_buffer -location`` in the repair session stopped
+  with a floating-point exception in its own legalization
+  (``Opendp::pointOffMacro``); commit f9fa4ab builds the drive buffers in the
+  database instead.
+- Commits f9fa4ab and 6bdb9c9: repair_design stopped with EST-0104
+  (inconsistent parasitics state) once the session had edited the netlist after
+  reading its SPEF, inside an incremental route or not; commit b721a90 has the
+  repair session only list the edits (``eco_size_up`` and
+  ``eco_drive_buffer``), which the round applies after the sessions' changes.
+- Commit b721a90: after 53 minutes, the antenna pass that follows the round's
+  detailed route stopped with a segmentation fault in
+  ``RepairAntennas::setDiodeLoc`` on one of the diodes that the antenna split
+  had destroyed; commit 4d69fae moves them to the far half instead and saves
+  the routes before the antenna passes.
+
+The fourth start (commit 4d69fae, 10 threads beside trial16's route and first
+round, 4,879 s) ran through. Its lines:
+
+- ``Antenna: net59857 keeps its miss at wire59957/A beside 14 diodes, which
+  move to the far half; a buffer at (476.5, 2128.2) um splits it``.
+- ``Pad buffers returned: 5``: the loads of ``clk`` (1,043 um away),
+  ``in_clk`` (1,762 um), ``rst_n`` (530 um), ``spi_sck`` (2,094 um) and
+  ``test_mode`` (520 um).
+- ``Rebuffer chains: 25 series cells removed``; before repair, on the round's
+  merged parasitics: setup -0.05 ns (TNS -0.10 ns), hold +0.04 ns, 47 slew,
+  load and fanout misses by the flow's report (22 of them the board-facing pad
+  pins that sign-off does not judge).
+- ``Sized up on the extracted routes: 9 drivers, 15 to buffer``;
+  repair_design 11 buffers in 71 nets; the setup passes reached -0.006 ns on
+  their own places and -0.05 ns on the closing estimate; 6 hold buffers.
+- After the round, own extraction: setup -0.11 ns at one endpoint (TNS
+  -0.11 ns), hold +0.04 ns, 27 misses by the flow's report: the 22 pad pins,
+  lane 0's and lane 3's state macro ``A_MEN`` at 0.60 ns (at most 0.595), and
+  three fanout counts of 9 to 17 where OpenROAD counts antenna diodes as
+  fanout (sign-off counts them as capacitance only).
+- The antenna passes left one net: the split net's far half,
+  ``antenna_split_059928``, still breaks the Metal2 rule at ``wire59957/A``
+  at 225.6, the figure before the split, so the Metal2 by the gate and not
+  the long run breaks it; its 16 diodes reach the gate only through Metal3.
+  Commit 560716b gives such a gate a larger size of its cell when that
+  carries it under the rule (``sg13g2_buf_16``, about 113 against 200).
