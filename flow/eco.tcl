@@ -185,7 +185,10 @@ proc legalize_alone {cells} {
 # to its registers in trial12fe4's round, which left the pad a long wire and a 1.38 to 1.40 ns edge at the slow
 # corner (at most 1.2; so17, so18); commit 0458215 stops such moves, but the rounds after it start from the moved
 # buffer. A pad output whose one load is a buffer more than reach um away gets that buffer back at its pin, where
-# the buffer then drives the long wire.
+# the buffer then drives the long wire. The reach is where the pad's edge meets its limit: 1.378 ns at 2,094 um
+# (spi_sck, so18) gives 1.2 ns at about 1,820 um, and in_clk's load at 1,762 um passed. A shorter reach moved
+# the clock roots of clk and in_clk as well in trial12f6, and so19 read four hold misses of -0.024 ns at the
+# input port in shift mode.
 proc return_pad_buffers {reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -739,7 +742,7 @@ proc repair_round {round} {
     # round that finds no far sink changes nothing.
     repair_antennas_ahead 8_eco_$round
     remove_fillers
-    return_pad_buffers 300
+    return_pad_buffers 1800
     split_far_clock_sinks 300 150
     remove_rebuffer_chains 100
     set guides [save_guides]
