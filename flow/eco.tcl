@@ -107,8 +107,12 @@ proc split_clock_buffers {} {
         }
         if {[llength $sinks] <= 8} continue
         set sinks [lsort -integer -index 0 $sinks]
-        set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
-        set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+        set suffix _split
+        for {set n 2} {[$block findInst "[$inst getName]$suffix"] ne "NULL" || [$block findNet "[$net getName]$suffix"] ne "NULL"} {incr n} {
+            set suffix _split$n
+        }
+        set copy [odb::dbInst_create $block $master "[$inst getName]$suffix"]
+        set copy_net [odb::dbNet_create $block "[$net getName]$suffix"]
         $copy_net setSigType CLOCK
         lassign [$inst getLocation] x y
         $copy setLocation $x $y
@@ -338,7 +342,12 @@ proc split_far_clock_sinks {max_reach group_reach} {
                 incr relocated
                 continue
             }
+            # A name that an earlier round gave stays taken (trial16's second round stopped on a net name that its
+            # first round had made)
             incr index
+            while {[$block findInst "[$inst getName]_far$index"] ne "NULL" || [$block findNet "[$net getName]_far$index"] ne "NULL"} {
+                incr index
+            }
             set copy [odb::dbInst_create $block $master "[$inst getName]_far$index"]
             set copy_net [odb::dbNet_create $block "[$net getName]_far$index"]
             $copy_net setSigType CLOCK

@@ -433,3 +433,28 @@ groups with none failed and every hold check passing. Next steps, by class:
 - Run time: the tree stage took 17 min on trial16 once the SRAM trims added
   their buffers in one step (27 min before); the global routing stage now
   repairs edges first, which adds buffers to place and route.
+
+After trial12fe6
+----------------
+
+so19 on the sixth round's result (``trial12fe5_signoff.rst``) failed no group
+and left one setup endpoint (-0.108 ns), four shift-mode hold endpoints at the
+input port (-0.024 ns), three SRAM pins within 1% of their limits and one
+antenna net. Next steps, by class:
+
+- Antenna: commit 560716b sizes the failing gate up (``wire59957`` to
+  ``sg13g2_buf_16``); setup, hold and the SRAM pins: a seventh round on
+  trial12fe6 with commits 560716b and ea292ae, as a scripted repair of the
+  last misses, then sign-off.
+- The flow from placement (trial16): its routes read -0.54 ns before repair
+  (trial12f's: -2.50 ns) and its first round ended at -0.54 ns, hold
+  -0.03 ns; its second round, then the final, GDS and sign-off stages, and
+  the clock-skew check on its routed, balanced tree.
+- Clock skew: the output port's data registers (late by design) and the lanes'
+  remaining late subtrees (pairs of 370 to 452 ps at trial16's tree stage).
+- Global routing stage: its repairs add about 3,300 buffers and the
+  legalization of them in full rows undoes part of the setup repair (-0.13 to
+  -3.31 ns on trial16); spreading the repair's buffers, or repairing in the
+  placement stage, is the next step there.
+- Run time: the tree stage takes 17 min; detailed routing took 64 min on
+  trial16 beside other runs; the repair rounds 76 to 115 min each.

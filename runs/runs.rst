@@ -374,6 +374,43 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 0
      - DRC and LVS pass
      - final views 2 min, GDS 10.5 min; so18 64 min
+   * - trial12fe6
+     - 20cad38
+     - trial12fe5's database after a sixth round (the second round's script
+       of commit 4d69fae: drivers sized up on the extracted routes, the
+       antenna net split, pad buffers returned), final and GDS stages;
+       sign-off run so19
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -0.11 on the round's own extraction (flow SDC); -0.108 extracted, slow
+       corner, sign-off constraints (so19)
+     - -0.11 (1 endpoint)
+     - -0.024 ``shift`` (fast, 4 input-port endpoints); ``func`` passing
+     - 0
+     - DRC and LVS pass
+     - repair round 81 min on 10 threads (fourth start; beside trial16's
+       route and first round); final views and GDS 12.7 min; so19 see the
+       record
+   * - trial16
+     - 20cad38
+     - the flow from placement at commits 06c80bd (placement), fd5013a (tree
+       balance), b05f84a (global routing with edges repaired to 0.8 ns),
+       detailed routing, first repair round at commit 4d69fae (trial)
+     - 93,678
+     - 1.43
+     - 4,054 x 3,217
+     - -0.24 placed, -1.95 after the tree, -0.87 after global routing (flow
+       SDC); -0.54 extracted before repair and after round 1
+     - -18.1 placed, -292 after the tree, -476 after global routing, -35.9
+       extracted, -15.7 after round 1
+     - -0.04 after the tree, -0.39 after global routing, -0.27 extracted,
+       -0.03 after round 1
+     - 0
+     - 0 routing violations; 109 antenna nets after routing, 2 after round 1
+     - placement 9.3 min, clock trees 17.2 min (27.1 min before commit
+       fd5013a), global routing 28.3 min, detailed routing 64.9 min, round 1
+       114.6 min (the last two at a lower priority beside other runs)
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -398,5 +435,7 @@ rounds are recorded in
 ``trial12fe4_repair_view.rst``; ``trial12fe4_final.png`` shows trial12fe4's
 final database. so18 on the fifth round's result (trial12fe5), the fixes that
 follow it and the clock tree balance are recorded in
-``trial12fe5_signoff.rst``; ``trial12fe5_final.png`` shows trial12fe5's final
-database.
+``trial12fe5_signoff.rst``, with the sixth round, so19 on its result
+(trial12fe6) and trial16, the flow from placement with the fixes;
+``trial12fe5_final.png`` and ``trial12fe6_final.png`` show trial12fe5's and
+trial12fe6's final databases.

@@ -280,3 +280,14 @@ round, 4,879 s) ran through. Its lines:
   the long run breaks it; its 16 diodes reach the gate only through Metal3.
   Commit 560716b gives such a gate a larger size of its cell when that
   carries it under the rule (``sg13g2_buf_16``, about 113 against 200).
+
+trial16's first round
+---------------------
+
+trial16's first round (commit 4d69fae, 14 threads at a lower priority beside
+the sixth round and so19, 6,873 s) ended on its own extraction at setup
+-0.54 ns (TNS -15.7 ns; before it -0.54 ns, TNS -35.9 ns), hold -0.03 ns and
+40 slew, load and fanout misses by the flow's report (22 of them the pad
+pins; the worst a 1x ``fanout`` buffer's net with 2.73 ns edges at the slow
+corner), and 2 antenna nets. Its second round, with the repair stage of commit
+ea292ae, follows so19.

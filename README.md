@@ -10,37 +10,38 @@ around its exact arrival time. Recorded spikes enter as virtual sources on the
 input port, and model spikes leave on the output port. The die holds 12 SRAM
 macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
-![Final database of trial12fe5 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe5_final.png)
+![Final database of trial12fe6 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe6_final.png)
 
-**The design is not signed off.** The last whole sign-off run, so18, is on
-trial12fe5: the routes of trial12f (lane 2's macro column at the west side of
+**The design is not signed off.** The last whole sign-off run, so19, is on
+trial12fe6: the routes of trial12f (lane 2's macro column at the west side of
 its cell, commit 2d90263, and the clock and scan structure of commit daa662c;
-RTL of commit 20cad38) after five repair rounds, taken through the final and
+RTL of commit 20cad38) after six repair rounds, taken through the final and
 GDS stages (record in `runs/trial12fe5_signoff.rst`). The flow runs two
-rounds; rounds three to five are trials that read and fixed why every round had
+rounds; rounds three to six are trials that read and fixed why every round had
 ended about 1 ns worse on its routes than on its own estimate
-(`runs/trial12fe4_repair_view.rst`): the repair timed Metal5 at half its
-extracted capacitance, `read_spef` dropped its estimates so that nets it had
-changed or unrouted had no wire, and it strung chains of up to 35 `rebuffer`
-cells in series. The fifth round ran the repair stage of commit 2031f80
-(fitted wire values, chains out, a second setup pass, merged parasitics).
+(`runs/trial12fe4_repair_view.rst`) and why the last misses stayed: the repair
+timed Metal5 at half its extracted capacitance, `read_spef` dropped its
+estimates, it strung chains of `rebuffer` cells, its `repair_design` passed
+drivers whose routes broke their limits, and diodes could not mend an antenna
+net whose gate's Metal2 they did not reach.
 
-so18 ended SIGNOFF OPEN with 27 groups passed and none failed: DRC, LVS,
+so19 ended SIGNOFF OPEN with none failed: setup misses by -0.108 ns at one
+endpoint (lane 3's `order_emit_q[0]` into its interpolation request; so18:
+-0.076 ns at 10), hold by -0.024 ns at four input-port registers in `shift`
+mode at the fast corner (the sixth round moved the clock root's buffer back to
+the `clk` pad, which commit ea292ae stops), the electrical misses fell from 17
+slew and 8 load pins to 2 and 1 (two SRAM enables at 0.601 and 0.596 ns
+against 0.595, one SRAM output at 64.2 fF against 64), and one antenna net
+remains (225.6), which commit 560716b mends by sizing its gate up. DRC, LVS,
 routing, grid, IR drop, power, clocks, goals, lock, faults, the gate-level
-bench and the function checks pass, and every hold check passes in every mode
-and corner (worst +0.043 ns). Open: setup -0.076 ns at 10 endpoints (TNS
--0.41 ns; so17: -0.109 ns at 18), 17 slew and 8 load misses (so17: 28 and 9)
-and one antenna net (ratio 223.5, the net so15 named, which 14 diodes could
-not mend). The causes of each are read in the record, and commits a89fa02 (the
-antenna net split by a buffer) and c70c3bd (drivers sized up on the extracted
-routes, pad buffers back by their pads) fix them for the next round. The
-project's clock-skew check still fails on trial12f's tree (register pairs up to
-1,407 ps apart, at most 300); commit fa556ff balances the tree's registers
-after it is built, which took the pairs at the tree to 296 to 528 ps on the
-flow's next run from placement (trial16), not yet routed. The hand-off
-outputs (views, pad map, power tables and drop map, port margins) stay those
-of trial12fe2; `runs/signoff.csv` is so18's record. `runs/burndown.rst` gives
-the next step for each open class.
+bench and the function checks pass. The project's clock-skew check still
+fails on trial12f's tree; commit fa556ff balances the registers after the
+tree is built, which took the pairs at the tree to 296 to 528 ps on trial16,
+the flow's run from placement with every fix, now in its repair rounds (its
+routes read -0.54 ns before repair, against -2.50 ns for trial12f's). The
+hand-off outputs (views, pad map, power tables and drop map, port margins)
+stay those of trial12fe2; `runs/signoff.csv` is so19's record.
+`runs/burndown.rst` gives the next step for each open class.
 
 ## Targets and measured results
 
@@ -59,7 +60,7 @@ the next step for each open class.
 | Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on trial12fe2 (so15) |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
 | Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | trial12fe5, five repair rounds: setup -0.076 ns in `func` and `bist` at the slow corner (10 of 33,566 endpoints, TNS -0.41 ns, the interpolator's remainder sums) (miss); every hold check passes (worst +0.043 ns, `func` and `shift` at the fast corner); trial12fe4, four rounds (so17): setup -0.109 ns, hold -0.114 ns; trial12fe3 (so16): -0.97 ns, every hold passing; trial12fe2 (so15): -1.15 ns | sign-off slack check on trial12fe5 (so18), trial12fe4 (so17), trial12fe3 (so16) and trial12fe2 (so15) |
+| Setup and hold in every mode, extracted | no negative slack | trial12fe6, six repair rounds: setup -0.108 ns in `func` and `bist` at the slow corner (1 of 33,568 endpoints, lane 3's `order_emit_q[0]` into its interpolation request), hold -0.024 ns in `shift` at the fast corner (4 input-port registers) (miss); trial12fe5, five rounds (so18): setup -0.076 ns at 10 endpoints, every hold check passing; trial12fe4 (so17): -0.109 ns, hold -0.114 ns; trial12fe2 (so15): -1.15 ns | sign-off slack check on trial12fe6 (so19), trial12fe5 (so18), trial12fe4 (so17) and trial12fe2 (so15) |
 | Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +1.361 and +3.446 ns, hold +0.993 and +0.112 ns | port margins on trial12fe2 with so15's parasitics |
 | Netlist equal to the synthesized one | proved | pass | sign-off equiv check on trial12fe2 (so15) |
 | Netlist equal to the RTL | proved | pass (124 of 48,078 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on trial12fe2 (so15) |
@@ -69,13 +70,13 @@ the next step for each open class.
 | Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on trial12fe2 (so15) |
 | SRAM clock pins against their registers | within 300 ps | trial12fe5: lane 2's ring macro +523 ps at the slow corner (miss; trial12fe4 +519 ps, trial12fe3 +404 ps); trial16's balanced tree, placement estimate: every pin within 111 ps | clock skew check on trial12fe5 with so18's parasitics, and on trial16's tree stage |
 | Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | trial12fe5: up to +1,407 ps in lane 2, +1,191 ps in lane 1 and +717 ps in the shared cell, insertion up to 4.60 ns in lane 2 at the slow corner (miss; trial12fe4: +1,411 ps, 4.59 ns); trial16's balanced tree, placement estimate: 296 to 452 ps in the lanes, 528 ps in the shared cell, insertion 4.37 ns at the output port's data registers (miss, not routed) | clock skew check on trial12fe5 with so18's parasitics, and on trial16's tree stage |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | pass on trial12fe5 and trial12fe4: clock slew 116 ps, `shift` port skew 0.34 ns, every port skew passing (trial12fe3: 219 ps at 4 pins; trial12fe2: 229 ps at 7) | sign-off clocks check on trial12fe5 (so18) and trial12fe4 (so17) |
-| Electrical (slew, load, fanout) | no miss at any corner | trial12fe5: 17 slew and 7 load pins at the slow corner, 1 load pin at the typical corner, no fanout miss (miss; trial12fe4: 28 and 7, 1 and 1; trial12fe3: 24 and 77; trial12fe2: 37 and 85) | sign-off electrical check on trial12fe5 (so18) |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | pass on trial12fe6, trial12fe5 and trial12fe4 (clock slew 116 ps on trial12fe5, every port skew passing; trial12fe3: 219 ps at 4 pins; trial12fe2: 229 ps at 7) | sign-off clocks check on trial12fe6 (so19), trial12fe5 (so18) and trial12fe4 (so17) |
+| Electrical (slew, load, fanout) | no miss at any corner | trial12fe6: 2 slew pins at the slow corner (lane 3's and lane 0's state macro `A_MEN`, 0.601 and 0.596 ns against 0.595) and 1 load pin (lane 1's state macro `A_DOUT[38]`, 64.2 fF against 64), no fanout miss (miss; trial12fe5: 17 slew and 8 load pins; trial12fe4: 28 and 9; trial12fe2: 37 and 85) | sign-off electrical check on trial12fe6 (so19) and trial12fe5 (so18) |
 | Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fe2's final netlist |
 | BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on trial12fe2's final netlist |
 | Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 52.7% | floorplan check on trial12fe2's final database |
 | No unknown control output after reset | none | none, and no unknown control register (1,400 control flops) | four-state reset simulation on the RTL of commit 20cad38 and on trial12fe2's final netlist |
-| Antennas | none | trial12fe5: 1 net (ratio 223.5 against 200, the net so15 named, beside 14 diodes that do not count on its layer) (miss; trial12fe4: 225.6; trial12fe3: 2 nets, 312.4 and 223.3) | sign-off antenna check on trial12fe5 (so18) |
+| Antennas | none | trial12fe6: 1 net (ratio 225.6 against 200 at `wire59957/A`, the gate that so15 named, after its net was split; commit 560716b sizes such a gate up) (miss; trial12fe5: 223.5; trial12fe3: 2 nets) | sign-off antenna check on trial12fe6 (so19) |
 | Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on trial12fe2's GDS; without its fill run8's GDS misses 172 limits | sign-off drc check on trial12fe2 (so15), fill density self-test on run8 |
 | DRC | clean | pass on trial12fe2's, trial12fe4's and trial12fe5's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on trial12fe2 (so15), trial12fe4 (so17) and trial12fe5 (so18) |
 | LVS | clean | pass on trial12fe2, trial12fe4 and trial12fe5, the macros and pads as black boxes | sign-off lvs check on trial12fe2 (so15), trial12fe4 (so17) and trial12fe5 (so18) |
@@ -103,43 +104,47 @@ the function checks pass sign-off (so15), every hold check passes in every
 mode and corner, and the project's floorplan, scan shift, BIST, BIST fault
 sweep, four-state reset, electromigration and port-margin checks pass on its
 database, netlist and so15's results. On trial12fe5 (five rounds) 27
-sign-off groups pass and none fails (so18): those groups, and the clock
-class in full (clock slew 116 ps, every port skew within its bound), lock and
-faults, and every hold check in every mode and corner; the same project checks
-pass on its database, netlist and so18's results. The electromigration and
-utilization classes are closed (13.9% at the worst rail and 52.7% of the free
-area on trial12fe2), detailed routing ends with no violation, the fanout
-misses are gone, and the port skew class passes. The hand-off views, the pad
-map, the power tables and drop map and the port margins are made from
-trial12fe2, which is not signed off; trial12fe5, whose every hold check also
-passes, is the better database for them once its misses are repaired.
+sign-off groups pass and none fails (so18), every hold check among them, and
+the same project checks pass on its database, netlist and so18's results. On
+trial12fe6 (six rounds, so19) no group fails, the clock class passes in full
+(clock slew within 150 ps, every port skew within its bound), and the open
+groups are down to one setup endpoint, four shift-mode hold endpoints, three
+SRAM pins and one antenna net. The electromigration and utilization classes
+are closed (13.9% at the worst rail and 52.7% of the free area on
+trial12fe2), detailed routing ends with no violation, and the port skew class
+passes. The hand-off views, the pad map, the power tables and drop map and the
+port margins are made from trial12fe2, which is not signed off; trial12fe5,
+whose every hold check passes, is the better database for them until the last
+misses are repaired.
 
 Open, with their figures in `signoff/pending`:
-- Setup: -0.076 ns on trial12fe5 (10 endpoints, TNS -0.41 ns; the
-  interpolator's `last_grant_q[0]` into its remainder sums, and lane 3's
-  `order_emit_q[0]` into its interpolation request) after five rounds
-  (trial12fe4: -0.109 ns, trial12fe3: -0.97 ns, trial12fe2: -1.15 ns,
-  run10e: -4.86 ns). Every hold check passes.
+- Setup and hold: on trial12fe6, setup -0.108 ns at one endpoint (lane 3's
+  `order_emit_q[0]` into `interp_request_denominator[23]`) after six rounds
+  (trial12fe5: -0.076 ns at 10, trial12fe4: -0.109 ns, trial12fe3:
+  -0.97 ns, trial12fe2: -1.15 ns, run10e: -4.86 ns); hold -0.024 ns at four
+  input-port capture registers in `shift` mode at the fast corner, since the
+  sixth round moved the `clk` root's buffer back to its pad (commit ea292ae
+  keeps such moves to pads whose edge breaks its limit).
 - Clock skew (the project's check): on trial12fe5, lane 2's insertion
   4.60 ns (at most 4.35), its ring macro clock +523 ps from its registers,
-  register pairs up to 1,407 ps apart. Commit fa556ff balances the registers
-  after the tree is built: on trial16's tree (placement estimate) the pairs
-  read 296 to 452 ps in the lanes and 528 ps in the shared cell, whose output
-  port data registers, late by design for the port's hold, also reach
-  4.37 ns; not yet routed.
-- Electrical and antenna: 17 slew and 8 load misses on trial12fe5 (spi_sck's
-  pad output at 1.378 ns, SRAM address pins driven by cells with no larger
-  size, weak placement buffers whose routes are longer than their estimates)
-  and 1 antenna net (ratio 223.5) that diodes cannot mend. Commits a89fa02 and
-  c70c3bd fix these in the next round; a sixth round with them is the next
-  run.
+  register pairs up to 1,407 ps apart, on trial12f's tree. Commit fa556ff
+  balances the registers after the tree is built: on trial16's tree
+  (placement estimate) the pairs read 296 to 452 ps in the lanes and 528 ps
+  in the shared cell, whose output port data registers, late by design for the
+  port's hold, also reach 4.37 ns.
+- Electrical and antenna: on trial12fe6, lane 3's and lane 0's state macro
+  `A_MEN` at 0.601 and 0.596 ns (at most 0.595), lane 1's state macro
+  `A_DOUT[38]` at 64.2 fF (at most 64), and one antenna net (ratio 225.6 at
+  `wire59957/A`), which commit 560716b mends by sizing its gate up; trial12fe5
+  had 17 slew and 8 load misses.
 - Run time: the measured stages add up to about 7 hours for a clean
-  `make signoff` (detailed routing 79.6 min, the two rounds 2 h 5 min beside
-  other runs and 63 min, final and GDS 10.5 to 12.4 min, sign-off 64 to
-  90 min), against the 5-hour target; a whole `make signoff` from a clean
-  checkout has not run. The fixes of commits e0525c4 to b05f84a change every
-  stage's wire estimates (`flow/layer_rc.tcl`), the tree and the rounds; the
-  flow from placement with them (trial16) is at its global routing stage.
+  `make signoff` (detailed routing 64 to 80 min, the two rounds 76 to
+  115 min each beside other runs, final and GDS 10.5 to 12.4 min, sign-off 64
+  to 90 min), against the 5-hour target; a whole `make signoff` from a clean
+  checkout has not run. The flow from placement with every fix since commit
+  e0525c4 (trial16) has placed, built its tree, routed and run its first
+  repair round (setup -0.54 ns on its extraction, hold -0.03 ns); its second
+  round follows so19.
 - Release 1.0: not made, since the design is not signed off and no release
   run has been made (`doc/release_notes.rst`).
 
