@@ -34,8 +34,13 @@ none failed, lock, faults and the clocks class among them, every hold check
 passing (worst +0.043 ns), setup -0.076 ns at 10 endpoints (TNS -0.41 ns), 17
 slew and 8 load misses and the same antenna net at 223.5; the project's clock
 skew check fails on its tree (register pairs up to 1,407 ps,
-``runs/trial12fe5_signoff.rst``). The tables below are of the flow's own two
-rounds.
+``runs/trial12fe5_signoff.rst``). A sixth round with drivers sized up on the
+extracted routes gave trial12fe6: so19 (from the repository at commits 4d69fae
+to ea292ae) ended SIGNOFF OPEN with 27 groups passed and none failed, setup
+-0.108 ns at one endpoint, hold -0.024 ns at four input-port registers in
+``shift`` mode, 2 slew and 1 load misses at SRAM pins within 1% of their
+limits, and one antenna net (225.6). The tables below are of the flow's own
+two rounds.
 
 What passes sign-off on trial12fe2
 ==================================

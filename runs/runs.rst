@@ -390,8 +390,7 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 0
      - DRC and LVS pass
      - repair round 81 min on 10 threads (fourth start; beside trial16's
-       route and first round); final views and GDS 12.7 min; so19 see the
-       record
+       route and first round); final views and GDS 12.7 min; so19 57 min
    * - trial16
      - 20cad38
      - the flow from placement at commits 06c80bd (placement), fd5013a (tree

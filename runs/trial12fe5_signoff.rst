@@ -291,3 +291,83 @@ the sixth round and so19, 6,873 s) ended on its own extraction at setup
 pins; the worst a 1x ``fanout`` buffer's net with 2.73 ns edges at the slow
 corner), and 2 antenna nets. Its second round, with the repair stage of commit
 ea292ae, follows so19.
+
+The sixth round signed off (so19)
+---------------------------------
+
+The final and GDS stages made trial12fe6 in 760 s, and so19 ran from the
+repository's checkout (commits 4d69fae to ea292ae; the sign-off configuration,
+constraints and bench as at so18) with 10 jobs and ``--record``, beside the
+netlist simulations and, for its first 20 minutes, trial16's first round, in
+3,430 s. It ended SIGNOFF OPEN with 27 groups passed and none failed. Against
+so18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - trial12fe5, five rounds (so18)
+     - trial12fe6, six rounds (so19)
+   * - setup, slow corner, ``func`` and ``bist``
+     - -0.076 ns, 10 endpoints, TNS -0.41 ns
+     - -0.108 ns at one endpoint (lane 3's ``order_emit_q[0]`` into
+       ``interp_request_denominator[23]``)
+   * - hold
+     - pass, worst +0.043 ns
+     - ``func`` +0.041 ns at the fast corner; ``shift`` -0.024 ns at the fast
+       corner, 4 endpoints (``in_data[12]`` into the input port's
+       ``capture_data_q[12]``)
+   * - slew misses, slow corner
+     - 17 pins, worst 1.378 ns at ``u_pad_spi_sck/p2c``
+     - 2 pins: lane 3's and lane 0's state macro ``A_MEN``, 0.601 and
+       0.596 ns (at most 0.595)
+   * - load misses
+     - 7 at the slow corner, 1 at the typical one
+     - 1 at the slow corner: lane 1's state macro ``A_DOUT[38]``, 64.2 fF
+       (at most 64)
+   * - antenna
+     - net59857 at ``wire59957/A``, 223.5
+     - ``antenna_split_059928`` at ``wire59957/A``, 225.6
+   * - clock slew, port skew
+     - 116 ps, 0.338 ns, pass
+     - 116.5 ps, 0.338 ns, pass
+   * - static drop, burst power
+     - 0.482%, 102.9 mW
+     - 0.482% (5.79 mV), 102.9 mW
+   * - DRC, LVS, routing, goals, gatesim 22 of 22, equiv, rtl, mutants, lock,
+       faults
+     - pass
+     - pass
+
+The shift-mode hold misses come from the pad-buffer return: the round moved
+``wire58044``, the load of the ``clk`` pad, from 1,043 um away back to the
+pad, so that the clock root's long wire now hangs on its output and
+``clk_root_buffer`` takes 0.48 ns at the fast corner; in shift mode the input
+port's capture registers take ``clk`` through the test clock mux, later than
+before, while ``in_data`` keeps its delay. Commit ea292ae keeps the return to
+pads whose edge breaks its limit (beyond 1,800 um). The project's checks on
+trial12fe6's database, netlist and so19's results: scan shift, BIST 12 of 12
+and the fault sweep, four-state reset, floorplan, views, electromigration and
+port margins (output port setup +1.361 ns at the slow corner, hold +0.112 ns
+at the fast one) pass; clock skew fails as on trial12fe5, with the insertion
+0.1 ns later from the same move (lane 2: 4.70 ns; register pairs +1,407 ps).
+
+Excerpt of so19's report (``signoff.log``)::
+
+    OPEN  antenna      0 of 1 items passed, 141 s
+            fail nets: 1 nets break an antenna rule: antenna_split_059928 on Metal2 at wire59957/A (ratio 225.59, at most 200.00)
+    OPEN  electrical   22 of 28 items passed, 760 s
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.g_lane[3].u_lane.u_state.u_macro/A_MEN 0.601 ns (at most 0.5952), u_core.g_lane[0].u_lane.u_state.u_macro/A_MEN 0.5957 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.g_lane[1].u_lane.u_state.u_macro/A_DOUT[38] 64.22 fF (at most 64)
+    OPEN  slack        54 of 57 items passed, 766 s
+            fail setup/func/slow_1p08V_125C: -0.10791 ns (at least 0), u_core.g_lane[3].u_lane.u_integrator.order_emit_q[0]$_DFFE_PN0P_/Q to u_core.g_lane[3].u_lane.u_integrator.interp_request_denominator[23]$_DFF_PN0_/D; 1 of 33568 endpoints miss, by 0.1079 ns in all
+            fail hold/shift/fast_1p32V_m40C: -0.023555 ns (at least 0), in_data[12] to u_core.u_input_port.capture_data_q[12]$_DFF_PN0_/D; 4 of 33565 endpoints miss, by 0.02957 ns in all
+    PASS  clocks       27 of 27 items passed, 1190 s
+    PASS  drc          3 of 3 items passed, 2702 s
+    PASS  lvs          26 of 26 items passed, 3430 s
+    PASS  faults       1 of 1 items passed, 15 s
+    SIGNOFF OPEN roskilde_nsc (not signed off): 27 passed; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, record
+
+trial16's second round started after so19 with the repair stage of commit
+2c500ea (its first start stopped at once on a far-sink copy's net name that
+the first round had made; the commit takes free names).
