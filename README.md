@@ -32,7 +32,8 @@ mode at the fast corner (the sixth round moved the clock root's buffer back to
 the `clk` pad, which commit ea292ae stops), the electrical misses fell from 17
 slew and 8 load pins to 2 and 1 (two SRAM enables at 0.601 and 0.596 ns
 against 0.595, one SRAM output at 64.2 fF against 64), and one antenna net
-remains (225.6), which commit 560716b mends by sizing its gate up. DRC, LVS,
+remains (225.6), whose gate commit 560716b sizes up in the next round (not yet
+run). DRC, LVS,
 routing, grid, IR drop, power, clocks, goals, lock, faults, the gate-level
 bench and the function checks pass. The project's clock-skew check still
 fails on trial12f's tree; commit fa556ff balances the registers after the
@@ -68,8 +69,8 @@ stay those of trial12fe2; `runs/signoff.csv` is so19's record.
 | Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.48% (5.73 mV) at burst power against 1.6%; burst power 102.45 mW | sign-off ir, power and grid checks on trial12fe2 (so15) |
 | Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 13.9%, pad connections 10.4%, TopMetal2 6.1% (trial12fe: 20.5%; run8: 94.7%) | electromigration check on so15's current files, trial12fe2 |
 | Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on trial12fe2 (so15) |
-| SRAM clock pins against their registers | within 300 ps | trial12fe5: lane 2's ring macro +523 ps at the slow corner (miss; trial12fe4 +519 ps, trial12fe3 +404 ps); trial16's balanced tree, placement estimate: every pin within 111 ps | clock skew check on trial12fe5 with so18's parasitics, and on trial16's tree stage |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | trial12fe5: up to +1,407 ps in lane 2, +1,191 ps in lane 1 and +717 ps in the shared cell, insertion up to 4.60 ns in lane 2 at the slow corner (miss; trial12fe4: +1,411 ps, 4.59 ns); trial16's balanced tree, placement estimate: 296 to 452 ps in the lanes, 528 ps in the shared cell, insertion 4.37 ns at the output port's data registers (miss, not routed) | clock skew check on trial12fe5 with so18's parasitics, and on trial16's tree stage |
+| SRAM clock pins against their registers | within 300 ps | trial12fe6: lane 2's ring macro +522 ps at the slow corner (miss; trial12fe5 +523 ps, trial12fe4 +519 ps); trial16's balanced tree, placement estimate: every pin within 111 ps | clock skew check on trial12fe6 with so19's parasitics, and on trial16's tree stage |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | trial12fe6: up to +1,407 ps in lane 2, +1,195 ps in lane 1 and +719 ps in the shared cell, insertion up to 4.70 ns in lane 2 at the slow corner (miss; trial12fe5: +1,407 ps, 4.60 ns); trial16's balanced tree, placement estimate: 296 to 452 ps in the lanes, 528 ps in the shared cell, insertion 4.37 ns at the output port's data registers (miss, not yet checked on its routes) | clock skew check on trial12fe6 with so19's parasitics, and on trial16's tree stage |
 | Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | pass on trial12fe6, trial12fe5 and trial12fe4 (clock slew 116 ps on trial12fe5, every port skew passing; trial12fe3: 219 ps at 4 pins; trial12fe2: 229 ps at 7) | sign-off clocks check on trial12fe6 (so19), trial12fe5 (so18) and trial12fe4 (so17) |
 | Electrical (slew, load, fanout) | no miss at any corner | trial12fe6: 2 slew pins at the slow corner (lane 3's and lane 0's state macro `A_MEN`, 0.601 and 0.596 ns against 0.595) and 1 load pin (lane 1's state macro `A_DOUT[38]`, 64.2 fF against 64), no fanout miss (miss; trial12fe5: 17 slew and 8 load pins; trial12fe4: 28 and 9; trial12fe2: 37 and 85) | sign-off electrical check on trial12fe6 (so19) and trial12fe5 (so18) |
 | Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fe2's final netlist |
