@@ -107,15 +107,28 @@ module nsc_async_fifo #(
     end
   end
 
-  assign empty = write_pointer_seen_q == read_pointer_q;
-  assign fill_level = write_pointer_seen_q - read_pointer_q;
+  // Discard on a flush one entry a cycle
+  // A flush marks every word seen so far for discard, and the read pointer then steps over
+  // them one entry a cycle, so the Gray pointer that the write side samples changes by one
+  // bit between clk edges, as on a read. Words marked for discard are neither shown nor
+  // counted: the reader sees the FIFO empty until they are gone. Once they are gone the
+  // mark follows the read pointer.
+  logic [POINTER_WIDTH-1:0] discard_end_q;
+  logic [POINTER_WIDTH-1:0] discard_end;
+  logic                     discarding;
+  logic [POINTER_WIDTH-1:0] first_kept;
+
+  assign discard_end = flush ? write_pointer_seen_q : discard_end_q;
+  assign discarding = read_pointer_q != discard_end;
+  assign first_kept = discarding ? discard_end : read_pointer_q;
+
+  assign empty = discarding || write_pointer_seen_q == read_pointer_q;
+  assign fill_level = write_pointer_seen_q - first_kept;
   assign read_data = storage[read_pointer_q[ADDRESS_WIDTH-1:0]];
 
-  // Advance, or jump to the write pointer on a flush
+  // Step over a discarded word, or advance on a read
   always_comb begin
-    if (flush) begin
-      read_pointer_next = write_pointer_seen_q;
-    end else if (read_enable && !empty) begin
+    if (discarding || (read_enable && !empty)) begin
       read_pointer_next = read_pointer_q + 1'b1;
     end else begin
       read_pointer_next = read_pointer_q;
@@ -126,9 +139,11 @@ module nsc_async_fifo #(
     if (!rst_n) begin
       read_pointer_q <= '0;
       read_gray_q <= '0;
+      discard_end_q <= '0;
     end else begin
       read_pointer_q <= read_pointer_next;
       read_gray_q <= read_pointer_next ^ (read_pointer_next >> 1);
+      discard_end_q <= discarding ? discard_end : read_pointer_next;
     end
   end
 

@@ -161,9 +161,9 @@ module nsc_registers #(
   assign write_sram_data_low = write_strobe_q && write_address_q == ADDRESS_SRAM_DATA_LOW;
   assign write_sram_data_high = write_strobe_q && write_address_q == ADDRESS_SRAM_DATA_HIGH;
   assign write_sram_read = write_strobe_q && write_address_q == ADDRESS_SRAM_READ;
-  assign write_performance = write_strobe_q
-                          && write_address_q >= ADDRESS_EVENT_COUNT
-                          && write_address_q <= ADDRESS_CROSSING_LATENCY;
+  // Only EVENT_COUNT is written: the write clears it and the four counters after it, and
+  // writes of those four read-only counters are ignored
+  assign write_performance = write_strobe_q && write_address_q == ADDRESS_EVENT_COUNT;
 
   // Write the parameter bank
   assign param_write_valid = write_strobe_q && write_address_q[7];
@@ -457,9 +457,10 @@ module nsc_registers #(
     .clk_out     (data_low_clock)
   );
 
+  // A commit loads SRAM_DATA_HIGH only when it is accepted: a refused one changes nothing
   nsc_clock_gate u_data_high_gate (
     .clk_in      (clk),
-    .enable      (write_sram_data_high || host_read_return),
+    .enable      (window_write || host_read_return),
     .scan_enable (scan_en),
     .clk_out     (data_high_clock)
   );

@@ -541,7 +541,12 @@ module nsc_spi_tb;
     #1;
     ring_event_write = 4'b0000;
     expect_register("CROSSING_LATENCY keeps value after empty row", 8'h11, 32'd11);
+    // CROSSING_LATENCY is read-only: its write is ignored, and only a write of EVENT_COUNT
+    // clears the counters
     spi_write(8'h11, 32'd0);
+    expect_register("EVENT_COUNT kept after a CROSSING_LATENCY write", 8'h0D, 32'h0000_000F);
+    expect_register("CROSSING_LATENCY kept after its write", 8'h11, 32'd11);
+    spi_write(8'h0D, 32'd0);
     expect_register("EVENT_COUNT cleared", 8'h0D, 32'd0);
     expect_register("CROSSING_LATENCY cleared", 8'h11, 32'd0);
 
