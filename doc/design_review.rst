@@ -6,7 +6,7 @@ The plan was reviewed against the Roskilde-NSC requirements before design work
 started, by reviewers who had no part in it. They worked concrete cases
 through the plan and reported only faults that they could show. A second review
 of the revised plan found six more cases (S1 to S6). All findings below were
-accepted, and the plan and ``doc/specification.rst`` carry the fix.
+accepted, and the plan and the Roskilde-NSC specification carry the fix.
 
 The last column names what covers each case: a run of the top-level testbench
 (``workload``, ``burst``, ``latency``, ``bist``, ``resets``, ``ring``,

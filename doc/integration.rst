@@ -124,7 +124,8 @@ will use at start-up are:
      - ``clear_busy`` in bit 1
    * - write ``CONTROL`` with ``run``
      - 0x008000000001
-     - the first step starts within a few cycles
+     - the first ``out_step`` comes within 10 ``clk`` cycles after edge 48,
+       once no clear and no BIST is in progress
    * - write ``CONTROL`` with ``bist_start``
      - 0x008000000010
      - BIST starts if the engine is stopped

@@ -8,7 +8,7 @@ over SPI. The recording system streams recorded spikes into the west input
 port. The chip streams its model spikes and a step marker out of the south
 output port to the stimulator. This document gives what is seen at the ports
 and registers, enough to verify the chip from. The architecture behind it is in
-``doc/specification.rst`` and the number formats in ``doc/numerics.rst``.
+the Roskilde-NSC specification and the number formats in Neuron numerics.
 
 
 Ports
@@ -160,10 +160,13 @@ Edge n samples frame bit 48 - n.
 
 In a read frame the chip launches data bit 31 on edge 16 and bit 0 on edge 47,
 and you sample them on edges 17 to 48. Outside those bits, and in write
-frames, ``spi_miso`` is low. A write takes effect within 5 ``clk`` cycles after
-edge 48. You may raise ``spi_cs_n`` right after edge 48, and it must stay high
-for at least one ``spi_sck`` period between frames. A frame that ``spi_cs_n``
-ends before edge 48 writes nothing. Edges after the 48th are ignored.
+frames, ``spi_miso`` is low. A write takes effect in the registers within
+5 ``clk`` cycles after edge 48. Writes of ``STEP_PERIOD`` and ``run`` reach
+the step sequence later, as given in Steps and out_step and in Stopping. You
+may raise ``spi_cs_n`` right after edge 48, and it must stay high for at least
+one ``spi_sck`` period between frames. ``spi_sck`` may rest high or low between
+frames. A frame that ``spi_cs_n`` ends before edge 48 writes nothing. Edges
+after the 48th are ignored.
 
 
 Registers
@@ -263,7 +266,8 @@ leave the registers as they are.
      - ro
      - 0
      - [31:0] cycles in which a row reader, the crossbar or an accumulator
-       holds work
+       holds work. The integrator's ring read-and-clear counts as accumulator
+       work
    * - 0x0F
      - ``UPDATE_COUNT``
      - ro
@@ -274,15 +278,20 @@ leave the registers as they are.
      - ro
      - 0
      - [31:0] the four lanes' cycles with a multiply of a normal update, summed
-       and divided by four (rest-of-step slots excluded); at M = 1 a lane
-       spends 8 such cycles on an update, so INTEGRATE_CYCLES /
-       UPDATE_COUNT is 2
+       and divided by four, rest-of-step slots excluded. At M = 1 a lane
+       spends 8 such cycles on an update, so ``INTEGRATE_CYCLES`` /
+       ``UPDATE_COUNT`` is 2. At M = 2 a lane cycle counts when either
+       multiplier does such a multiply, and the ratio lies between 1 (no
+       crossings) and 2
    * - 0x11
      - ``CROSSING_LATENCY``
      - ro
      - 0
      - [7:0] cycles from the last crossing found while the delivery path was
-       idle to the first ring write of one of its events
+       idle to the first ring write of one of its events. The path is idle
+       while no row reader, crossbar or accumulator holds work, ring clears
+       included. A crossing that finds the path busy is not measured, so at
+       M = 2 the register can keep its last value
    * - 0x12
      - ``CONFIG``
      - ro
@@ -306,7 +315,7 @@ The parameter map of each model is given in ``doc/numerics.rst``.
      - Function
    * - 0
      - ``run``
-     - 1 runs the engine, 0 stops it at the next step boundary
+     - 1 runs the engine, 0 stops it at a step boundary (see Stopping)
    * - 1
      - ``engine_reset``
      - 1 holds the engine in reset
@@ -379,9 +388,9 @@ Running the engine
 
 After ``rst_n`` the chip clears all 12 macros in 1,024 cycles. Wait until
 ``clear_busy`` is low, load the network and the parameters with the engine
-stopped, then set ``run``. The first step starts within a few cycles, once no
-clear and no BIST is in progress. ``STATUS.running`` is high while the engine
-steps.
+stopped, then set ``run``. The first ``out_step`` comes within 10 ``clk``
+cycles after edge 48 of the write, once no clear and no BIST is in progress.
+``STATUS.running`` is high while the engine steps.
 
 Steps and out_step
 ------------------
@@ -390,11 +399,20 @@ Steps and out_step
 ``STEP_COUNT`` register counts completed steps. A step lasts ``STEP_PERIOD``
 cycles unless its work takes longer. In that case it ends when the drain is
 done, the next ``out_step`` comes late, ``OVERRUN_COUNT`` is incremented and
-``LAST_STEP_CYCLES`` shows the length. A step is not shorter than
-``STEP_PERIOD``. A new ``STEP_PERIOD`` applies from the cycle after the write,
-to the step in progress as well. The engine handles about 4,750 events into one
-lane in a 10,000-cycle step without overrun (derived in the specification,
-section Throughput and latency).
+``LAST_STEP_CYCLES`` shows the length. A step is not shorter than the
+``STEP_PERIOD`` that applies to it.
+
+A new ``STEP_PERIOD`` applies to the step in progress as well. The sequencer
+decides each step boundary 4 cycles before its ``out_step``. A
+``STEP_PERIOD`` whose edge 48 comes at least 9 ``clk`` cycles before an
+``out_step`` applies to the step that this ``out_step`` ends, and a later one
+applies at that boundary or the next. A step that has already run longer than
+a newly written ``STEP_PERIOD`` ends at its next boundary and counts as an
+overrun.
+
+The engine handles about 4,750 events into one lane in a 10,000-cycle step
+without overrun (derived in the specification, section Throughput and
+latency).
 
 Place each population's neurons at consecutive addresses of a lane, because a
 change of population from one neuron to the next costs 23 cycles at M = 1. If
@@ -407,10 +425,17 @@ specification, section Neuron update pipeline).
 Stopping
 --------
 
-A write of ``run`` = 0 stops the engine at the next step boundary, and
-``running`` falls there. A ``run`` bit that is cleared and set again before the
-boundary has no effect. The step in progress is completed, with all its events
-written. Input words still waiting in the FIFO at the stop boundary are flushed.
+A write of ``run`` = 0 stops the engine at a step boundary, and ``running``
+falls there. If its edge 48 comes at least 10 ``clk`` cycles before the cycle
+in which the next ``out_step`` would come, the engine stops at that boundary
+and that ``out_step`` does not come. A later write stops it at that boundary or
+the next. A ``run`` bit that is cleared and set again before the boundary has
+no effect. The step in progress is completed, with all its events written.
+Input words still waiting in the FIFO at the stop boundary are flushed.
+
+The step slot advances at every step boundary, the stop boundary included, and
+continues when ``run`` is set again. Only ``rst_n`` and the engine reset
+return it to 0.
 
 Recorded input
 --------------
@@ -441,7 +466,8 @@ Host access to the SRAMs
 The SRAMs can be reached only while the engine is stopped: ``run`` clear,
 ``running`` low, no clear or BIST in progress, and no engine reset. Any other
 access is refused, sets ``sram_access_error`` and changes nothing, neither the
-SRAM nor ``SRAM_ADDRESS`` nor the data registers.
+SRAM nor ``SRAM_ADDRESS`` nor the data registers. Writes of ``SRAM_ADDRESS``
+and ``SRAM_DATA_LOW`` are never refused.
 
 ``SRAM_ADDRESS`` selects the lane in [17:16], the bank in [13:12] (0 state,
 1 ring, 2 synapse) and the word in [9:0]. The state bank has words 0 to 255,
@@ -484,9 +510,9 @@ recorded spikes.
 A load of one lane takes 4 x 256 state parts and 4 x 1,024 synapse parts, which
 is 5,120 input cycles. Read ``INPUT_DROP_COUNT`` after a load, because a
 dropped part corrupts the rest of the load. Clear ``load_enable`` to finish. The
-input FIFO is flushed when ``load_enable`` clears, so do that only after the
-last part has been written, for example once ``SRAM_ADDRESS`` reads the
-address after the last word. A load part that arrives while SRAM access is not allowed is
+input FIFO is flushed when ``load_enable`` clears while the engine is stopped,
+so do that only after the last part has been written, for example once
+``SRAM_ADDRESS`` reads the address after the last word. A load part that arrives while SRAM access is not allowed is
 lost and sets ``sram_access_error``.
 
 
@@ -577,11 +603,13 @@ After an engine reset
 
 The state and synapse banks keep their contents. Neurons already updated in
 the step that the reset cut short hold their new state, and the rest hold their
-old one. Events in flight and crossing words in the output FIFO are lost. The
-step slot returns to 0. When ``engine_reset`` is cleared, the four ring banks
-are cleared in 1,024 cycles with ``clear_busy`` set. If ``run`` is still set,
-the first step starts when that clear ends. Clear ``run`` before the engine
-reset if you want the engine to stay stopped.
+old one. Events in flight and crossing words in the output FIFO are lost.
+Words waiting in the input FIFO are lost too. The step slot returns to 0. When
+``engine_reset`` is cleared, the four ring banks are cleared in 1,024 cycles
+with ``clear_busy`` set. An engine reset does not stop BIST, and the ring
+clear after it waits until BIST has ended. If ``run`` is still set, the first
+step starts when that clear ends. Clear ``run`` before the engine reset if you
+want the engine to stay stopped.
 
 After an input-port reset
 -------------------------
@@ -657,7 +685,8 @@ Where requests meet
    * - engine stopped with words waiting in the input FIFO
      - the FIFO is flushed at the stop boundary
    * - ``load_enable`` cleared with parts waiting
-     - the FIFO is flushed
+     - the FIFO is flushed when ``load_enable`` clears while the engine is
+       stopped
    * - input-port reset in mid-step
      - the remaining word count is cancelled and the step ends normally
    * - synapse with a delay code outside 8 to 48, or weight 0
@@ -665,8 +694,10 @@ Where requests meet
    * - step work longer than ``STEP_PERIOD``
      - the step waits for the drain, ``out_step`` marks the actual start,
        ``OVERRUN_COUNT`` is incremented, no current is lost
-   * - crossing word while the output FIFO (16 words) is full
-     - lost, ``output_overflow`` set
+   * - crossing word while the output FIFO is full
+     - does not occur. The output FIFO holds 4 words, takes at most one entry
+       a cycle and sends one a cycle, so it never fills and
+       ``output_overflow`` stays clear
    * - hardware set and a write of 1 to a sticky ``STATUS`` bit in one cycle
      - the bit stays set
    * - counter clear and count in one cycle

@@ -225,8 +225,10 @@ Step of one population, every neuron crosses       5,996 cycles      3,023 cycle
 ``numeric_burst``, 241 crossings, mixed            8,023 cycles      5,883 cycles
 =================================================  ================  ================
 
-A normal update takes 8 / M cycles and a crossing adds 15 / M cycles. The mixed burst takes longer because its
-neurons change population often, and each change waits until every bank is free before the cache is reloaded.
+A normal update takes 8 / M cycles. A crossing adds 15 cycles at M = 1 and 7.5 to 8 cycles at M = 2, because at
+M = 2 a rest job holds one engine for its 15-cycle slot. A lone crossing then adds 8 cycles, two in a row add 7.5
+each and 64 in a row add 8.0 each. The mixed burst takes longer because its neurons change population often, and
+each change waits until every bank is free before the cache is reloaded.
 
 Verification
 ------------

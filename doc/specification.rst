@@ -121,8 +121,8 @@ The row reader is started from the crossing flag at once, so the synapse words
 are read while the interpolator works. The lane then resets the neuron and, in
 a rest-of-step slot, integrates the remainder of the step from the reset state.
 Each RK2 increment of that slot is scaled by (1 - fraction) and the recovery
-variable at the crossing is interpolated, which costs about 13 multiplies
-(13 cycles at M = 1). A neuron crosses at most once a step.
+variable at the crossing is interpolated, which takes 13 multiplies in a slot
+of 15 cycles at M = 1. A neuron crosses at most once a step.
 
 The formats of the state variables, the parameters of each model, the
 exponential table, the rounding and the saturation at write-back are given in
@@ -339,7 +339,8 @@ A normal update takes 8/M cycles in its lane, and the four lanes work in
 parallel. At M = 1 the chip completes one update every 2 cycles, and 1,024
 updates take 2,048 cycles of a 10,000-cycle step. At M = 2 the figures are one
 update a cycle and 1,024 cycles. A crossing neuron adds a rest-of-step slot of
-about 13 cycles at M = 1.
+15 cycles at M = 1. Its cost at M = 2 is given in Neuron numerics, section
+Integrator timing.
 
 Event delivery
 --------------
@@ -396,12 +397,11 @@ ends late (see Step sequence and drain).
 Burst step
 ----------
 
-In a population burst all neurons cross in one step. The plan was 256 x
-(8 + 13) = 5,376 integration cycles a lane at M = 1. The integrator as built
-gives a rest-of-step slot 15 cycles, because no shorter schedule meets the
-multiplies' dependency chain while a normal update keeps its 8 cycles, so a
-lane spends 256 x (8 + 15) = 5,888 cycles and the burst step measures 5,942
-cycles on the testbench's burst run. Each lane sends 2,048 events
+In a population burst all neurons cross in one step. The rest-of-step slot
+takes 15 cycles at M = 1, because no shorter schedule meets the multiplies'
+dependency chain while a normal update keeps its 8 cycles. A lane therefore
+spends 256 x (8 + 15) = 5,888 integration cycles, and the burst step measures
+5,942 cycles on the testbench's burst run. Each lane sends 2,048 events
 (256 rows of eight synapses), and with spread targets each lane receives 2,048
 events, which is at most 4,096 updates, or 4,352 with the 256 clears. That fits within the
 integration time, so delivery overlaps it. The last crossing adds its row
