@@ -567,7 +567,8 @@ Resets
      - input words are ignored without being counted, the other ports work
        normally
    * - ``spi_cs_n`` high
-     - SPI bit counter and shift register
+     - SPI frame-open mark (the next frame's first edge restarts the bit
+       counter)
      - one ``spi_sck`` period
      - ``spi_miso`` is low
 

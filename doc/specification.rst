@@ -471,13 +471,17 @@ Clocking
      - write side of the input FIFO and its synchronizers, at the west edge
    * - ``spi_sck``
      - up to 25 MHz, asynchronous
-     - SPI bit counter, shift register, holding registers and toggles
+     - SPI frame-open mark, bit counter, shift register, holding registers and
+       toggles
    * - ``out_clk``
      - 100 MHz
      - ``clk`` forwarded through its output pad beside the output registers
 
 Crossings between domains use only ``nsc_sync`` (two flops) and Gray-coded FIFO
-pointers. The SPI write word and read address cross with a toggle that is
+pointers. Every pointer steps by one entry a cycle at most, a flush too: the
+read pointer steps over the discarded words one a cycle, so the Gray pointer
+seen by the other domain changes by at most one bit between samples. The SPI
+write word and read address cross with a toggle that is
 synchronized into ``clk``, while the word stays stable in a holding register.
 The register read word crosses back into ``spi_sck`` without a synchronizer,
 because it is loaded at edge 16 of a frame and has been stable since at least
@@ -563,9 +567,14 @@ Resets
 
 ``rst_n`` asserts asynchronously in all domains and is released through an
 ``nsc_reset_sync`` in each of ``clk`` and ``in_clk``. In the ``spi_sck`` domain
-the holding registers and toggles are reset by ``rst_n`` alone, and the bit
-counter and shift register also by ``spi_cs_n`` high, so the host can raise
-``spi_cs_n`` right after the last edge of a frame and the word survives.
+every register is reset by ``rst_n``. ``spi_cs_n`` high clears only a
+frame-open mark and holds ``spi_miso`` low. The first edge of the next frame
+finds the mark clear and restarts the bit counter and the read flag, so the host
+can raise ``spi_cs_n`` right after the last edge of a frame and nothing that edge
+captures is cleared. The mark tells edge 48 from the first edge after a frame
+cut at edge 47, so its clear must reach the request toggles after the capture
+edge plus hold. The flow delays that clear, and the project's SPI clear-path
+check times it with the clear arcs at every corner and mode.
 
 Two register bits reset one domain alone. The engine reset (``CONTROL`` bit 1)
 resets the core datapath: lanes, crossbar, interpolator, the sequencer's step

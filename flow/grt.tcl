@@ -1,6 +1,7 @@
 # Roskilde-NSC global routing
 
 source flow/setup.tcl
+source flow/spi_clear.tcl
 open_stage $build_dir/6_cts.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -75,6 +76,13 @@ estimate_parasitics -placement
 repair_reaching repair_timing -hold -hold_margin 0.05 -max_utilization 70
 legalize_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_timing.rpt
+
+# Delay the SPI frame-open clear past the capture edge
+# Timed through the clear arc at both corners on placement parasitics; 0.4 ns covers the routed extraction and
+# sign-off's 5% derating of the two paths.
+global_route -start_incremental
+delay_spi_clear 0.4 16
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_spi.rpt
 
 # Repair antennas on the global routes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20

@@ -25,7 +25,7 @@ STAGES = {
     "pdn": {"inputs": ["3_scan.odb", ROOT / "flow/pdn.tcl", *SETUP, *CONSTRAINTS], "output": "4_pdn.odb"},
     "place": {"inputs": ["4_pdn.odb", ROOT / "flow/place.tcl", *SETUP, *CONSTRAINTS], "output": "5_place.odb"},
     "cts": {"inputs": ["5_place.odb", ROOT / "flow/cts.tcl", *SETUP, *CONSTRAINTS], "output": "6_cts.odb"},
-    "grt": {"inputs": ["6_cts.odb", ROOT / "flow/grt.tcl", *SETUP, *CONSTRAINTS], "output": "7_grt.odb"},
+    "grt": {"inputs": ["6_cts.odb", ROOT / "flow/grt.tcl", ROOT / "flow/spi_clear.tcl", *SETUP, *CONSTRAINTS], "output": "7_grt.odb"},
     "route": {"inputs": ["7_grt.odb", ROOT / "flow/route.tcl", *SETUP, *CONSTRAINTS], "output": "8_route.odb"},
     "eco1": {"inputs": ["8_route.odb", *ECO, *SETUP, *CONSTRAINTS],
              "output": "8_eco_1.odb", "script": "eco", "environment": {"ECO_ROUND": "1"}},
