@@ -74,6 +74,11 @@ netlist-self-tests: final
 check-final: final
 	python3 scripts/check_floorplan.py $(FLOW_BUILD)/9_final.odb
 
+# Utilization bands on planted figures at and just outside their edges, with no database
+.PHONY: check-floorplan-self-test
+check-floorplan-self-test:
+	python3 scripts/check_floorplan.py --self-test
+
 # Pad map, its table and the ring picture for the board, held to the floorplan's map, and the planted pad swap
 # Neither target runs the flow: each reads the database as it stands and fails when it is missing.
 PAD_MAP_DATABASE ?= $(FLOW_BUILD)/9_final.odb
@@ -106,6 +111,13 @@ gatesim-sweep:
 	for test in latency resets; do \
 	    tests/gatesim/seed_sweep.sh build/signoff/roskilde_nsc/gatesim/final/obj/bench $$test 1 20 || exit 1; \
 	done
+
+# Hold through the clear arcs from spi_cs_n at every mode and corner on the sign-off run's extraction, and the
+# planted early spi_cs_n
+.PHONY: spi-clear
+spi-clear: final
+	scripts/spi_clear_timing.sh $(FLOW_BUILD)/9_final.odb build/signoff/roskilde_nsc/parasitics build/spi_clear
+	scripts/spi_clear_timing.sh --self-test $(FLOW_BUILD)/9_final.odb build/spi_clear_self_test
 
 # The repair stage's two rounds on the kit's small example, and the same at a 10 ns clock with nothing to repair, where
 # the check must fail
@@ -143,10 +155,10 @@ own-checks-layout:
 	$(MAKE) -k reset-sim netlist-sims netlist-self-tests check-final gds-self-test
 
 own-checks-signoff:
-	$(MAKE) -k clock-skew electromigration gatesim-sweep port-margins
+	$(MAKE) -k clock-skew electromigration gatesim-sweep port-margins spi-clear
 
 # Continuous integration: function, unit benches, flow through placement, early sign-off, floorplan targets
-ci: function unit reset-sim check-floorplan early faults
+ci: function unit reset-sim check-floorplan check-floorplan-self-test early faults
 
 # Hand-off views from the final database and the GDS, then the views check on its planted faults
 .PHONY: views

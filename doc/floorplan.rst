@@ -614,9 +614,9 @@ power grid. Nothing of the grid below TopMetal2 enters the reserved corner.
 Checks
 ======
 
-``scripts/check_floorplan.py`` holds the placed database and the flow's
-settings to these targets. It fails on a missing input, and it reports each
-check as it runs.
+``scripts/check_floorplan.py`` holds the placed and the final database and the
+flow's settings to these targets. It fails on a missing input, and it reports
+each check as it runs.
 
 .. list-table::
    :header-rows: 1
@@ -626,8 +626,8 @@ check as it runs.
      - Rule
    * - utilization
      - standard cells over the L's free area (core less reserved corner, macros
-       and halos) between 40% and 60% after placement; sizing aims at about
-       45% there, which the clock tree and repair bring to 52%
+       and halos) within the band of the database's stage, given in
+       Utilization bands below
    * - macros
      - 12 macros, three in each lane, in R0 or MX, inside the core and out of
        the reserved corner, each with 40 um free of macros in front of its pins
@@ -645,3 +645,44 @@ check as it runs.
      - four chains from ``in_data[3:0]`` to the core's ``scan_out[3:0]``
        through every scan flop once, lengths within one flop, each ending on
        a flop that logic feeds and never on a synchronizer's first stage
+
+Utilization bands
+-----------------
+
+The check tells a final database from a placed one by its routes. When most
+signal nets carry detailed routes it applies the final band, and otherwise the
+placed band, so you run it the same way on ``5_place.odb`` and on
+``9_final.odb``. It rounds the utilization to a tenth of a point, as it prints
+it, and a figure on a band's edge passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Database
+     - Band
+     - Source
+   * - final
+     - 50.0% to 54.0%
+     - the utilization target, plus or minus 2 points
+   * - placed
+     - 43.7% to 47.0%
+     - the final band less the growth from placement to the final database
+
+The growth was measured on the RTL of commit 20cad38 on the present outline.
+run9's placed database held 1.832 mm2 of cells, 46.0% of the free area. run10
+placed the same synthesized netlist on the same outline, and its routes
+reached 52.3% in the final database without a repair round (run10r), a growth
+of 6.3 points. Repair rounds add to this. trial12f's routes stood at 52.3%
+without repair (trial12fr) and at 53.0% after nine rounds (trial12fe9), so the
+rounds add 0.7 points and the growth with them is 7.0 points. The placed band's
+lower edge is the final band's lower edge less the smaller growth, and its upper
+edge is the final band's upper edge less the larger growth. A placed database inside the
+band therefore ends inside the final band with either growth. The figures are
+those of the run records listed in Runs.
+
+``python3 scripts/check_floorplan.py --self-test`` needs no database. It
+plants a figure a tenth of a point outside each edge of both bands and each
+stage's typical figure in the other stage's band, and each of these must fail.
+A figure on each edge must pass. It also plants routing counts of a placed, a
+routed and an empty database and checks the stage that each gives.

@@ -17,7 +17,8 @@ except ImportError:
 ROOT = Path(__file__).resolve().parent.parent
 SRAMS = {"RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"}
 HALO_UM = 20.0
-UTILIZATION_BAND = (0.40, 0.60)
+# Bands derived in Roskilde-NSC floorplan, section Utilization bands
+UTILIZATION_BANDS = {"placed": (0.437, 0.470), "final": (0.50, 0.54)}
 TOP_SIGNAL_LAYER = "Metal5"
 LAYERS_BELOW_TOPMETAL2 = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 FILL_MASTERS = re.compile(r"^sg13g2_(fill|decap|antennanp)")
@@ -30,6 +31,51 @@ def judge(passed, message):
     print(f"{'PASS' if passed else 'FAIL'}: {message}", flush=True)
     if not passed:
         failures.append(message)
+
+
+def stage_of(routed, signal_nets):
+    """The stage whose utilization band applies: final once most signal nets carry detailed routes."""
+    if signal_nets == 0:
+        return None
+    return "final" if 2 * routed > signal_nets else "placed"
+
+
+def judge_utilization(utilization, stage):
+    """Judge utilization, rounded to a tenth of a point as printed, against the stage's band, edges included."""
+    low, high = (round(1000 * edge) for edge in UTILIZATION_BANDS[stage])
+    tenths = round(1000 * utilization)
+    judge(low <= tenths <= high,
+          f"utilization {tenths / 10:.1f}% of the free area, within {low / 10:.1f} to {high / 10:.1f}% for a {stage} database")
+
+
+def self_test():
+    """Plant utilization values and routing counts at the bands' edges and see each verdict follow."""
+    planted = [("placed", 0.436, False), ("placed", 0.437, True), ("placed", 0.470, True), ("placed", 0.471, False),
+               ("final", 0.499, False), ("final", 0.500, True), ("final", 0.540, True), ("final", 0.541, False),
+               ("placed", 0.530, False), ("final", 0.460, False)]
+    wrong = []
+
+    # Judge each planted utilization
+    for stage, utilization, passes in planted:
+        print(f"Planting {100 * utilization:.1f}% in a {stage} database, which must {'pass' if passes else 'fail'}", flush=True)
+        failures.clear()
+        judge_utilization(utilization, stage)
+        if bool(failures) == passes:
+            wrong.append(f"{100 * utilization:.1f}% in a {stage} database {'failed' if failures else 'passed'}")
+
+    # Tell the stage from planted routing counts
+    for routed, signal_nets, expected in ((0, 120000, "placed"), (40, 120000, "placed"), (119000, 120000, "final"), (0, 0, None)):
+        stage = stage_of(routed, signal_nets)
+        print(f"Planting {routed} of {signal_nets} signal nets routed: {stage or 'no stage'}, {expected or 'no stage'} expected", flush=True)
+        if stage != expected:
+            wrong.append(f"{routed} of {signal_nets} routed signal nets read as {stage or 'no stage'}")
+
+    failures.clear()
+    for message in wrong:
+        print(f"FAIL: self-test, {message}")
+    if wrong:
+        sys.exit(1)
+    print("Self-test passed: each band fails just outside its edges and on the other stage's figure, and passes at its edges")
 
 
 def overlaps(first, second, margin=0.001):
@@ -105,10 +151,15 @@ def driver_through_buffers(net):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed database to the floorplan and scan targets.")
+    parser = argparse.ArgumentParser(description="Hold a placed or final database to the floorplan and scan targets.")
     parser.add_argument("database", nargs="?", default=str(ROOT / "build/roskilde_nsc/5_place.odb"))
     parser.add_argument("--pad-map", default=str(ROOT / "flow/pad_map.csv"))
+    parser.add_argument("--self-test", action="store_true", help="judge planted utilization values, with no database")
     arguments = parser.parse_args()
+
+    if arguments.self_test:
+        self_test()
+        return
 
     for path in (arguments.database, arguments.pad_map):
         if not Path(path).is_file():
@@ -191,8 +242,17 @@ def main():
     utilization = cell_area / free
     print(f"L {l_area / 1e6:.3f} mm2, macros and halos {blocked / 1e6:.3f} mm2, free {free / 1e6:.3f} mm2, "
           f"{len(cells)} cells of {cell_area / 1e6:.3f} mm2")
-    judge(UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
-          f"utilization {100 * utilization:.1f}% of the free area, within {100 * UTILIZATION_BAND[0]:.0f} to {100 * UTILIZATION_BAND[1]:.0f}%")
+
+    # Tell the stage by detailed routes
+    signal_nets = [net for net in block.getNets() if net.getSigType() in ("SIGNAL", "CLOCK", "RESET", "SCAN")]
+    routed = sum(1 for net in signal_nets if net.getWire() is not None)
+    stage = stage_of(routed, len(signal_nets))
+    print(f"{routed} of {len(signal_nets)} signal nets routed, so the {stage or 'no'} band applies", flush=True)
+    if stage is None:
+        judge(False, "utilization judged (no signal net to tell the stage by)")
+    else:
+        judge_utilization(utilization, stage)
+
     unplaced = [inst.getName() for inst in instances if not inst.isPlaced()]
     judge(not unplaced, f"every instance is placed ({len(unplaced)} not)")
 
