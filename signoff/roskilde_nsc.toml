@@ -121,3 +121,10 @@ top = "roskilde_nsc_bist_fault_tb"
 files = ["tb/roskilde_nsc_bist_fault_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=bist_faults"]
+
+# A probe on the input FIFO's Gray read pointer, which reaches inside the design and so runs on the RTL alone
+[[extra_bench]]
+top = "roskilde_nsc_flush_tb"
+files = ["tb/roskilde_nsc_tb.sv", "tb/roskilde_nsc_flush_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=input"]

@@ -285,6 +285,7 @@
     expect_register(REG_EVENT_COUNT, 32'hFFFF_FFFF, 32'(expected_events),
                     $sformatf("EVENT_COUNT of 64 kept words of neuron %0d", source));
     $display("BENCH %0d ns: 80 words after an input-port reset, 64 kept and 16 dropped", $time);
+    input_flush_checks();
   endtask
 
   // Host access to the SRAMs while the engine runs is refused
@@ -391,6 +392,8 @@
     sram_write(0, BANK_SYNAPSE, 1000, 64'h0123_4567_89AB_CDEF);
     sram_read(0, BANK_SYNAPSE, 1000, word);
     expect_equal("synapse word 1000 of lane 0 after a stopped write", word, 64'h0123_4567_89AB_CDEF);
+    counter_write_checks();
+    refused_commit_checks();
   endtask
 
   // A BIST start while the engine runs is refused
@@ -942,4 +945,206 @@
     pulse_rst_n();
     restart_monitor();
     expect_reset_values("rst_n over both reset bits");
+  endtask
+
+  // Writes of the read-only performance counters change nothing; only a write of EVENT_COUNT clears all five
+  task automatic counter_write_checks();
+    bit [7:0] counters[5] = '{REG_EVENT_COUNT, REG_DELIVERY_BUSY_CYCLES, REG_UPDATE_COUNT, REG_INTEGRATE_CYCLES,
+                              REG_CROSSING_LATENCY};
+    bit [31:0] kept[5];
+
+    // Run one step of 10,000 cycles from cleared counters, then stop
+    spi_write(REG_STEP_PERIOD, 32'd10000);
+    clear_counters();
+    restart_monitor();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(0);
+    spi_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_RUNNING, 1'b0, 150, "stop after one step of 10,000 cycles");
+    if (steps_seen != 1)
+      fail($sformatf("%0d steps seen after a stop written in step 0, expected 1", steps_seen));
+    expect_register(REG_UPDATE_COUNT, 32'hFFFF_FFFF, 32'd1024, "UPDATE_COUNT after one step");
+
+    // Note the five counters
+    foreach (counters[i])
+      spi_read(counters[i], kept[i]);
+    $display("BENCH %0d ns: counters 0x0D to 0x11 after one step: %0d, %0d, %0d, %0d, %0d", $time, kept[0], kept[1],
+             kept[2], kept[3], kept[4]);
+
+    // Write zero to each read-only counter in turn
+    for (int target = 1; target < 5; target++) begin
+      spi_write(counters[target], 32'h0);
+      foreach (counters[i])
+        expect_register(counters[i], 32'hFFFF_FFFF, kept[i],
+                        $sformatf("counter 0x%02h after a write of read-only 0x%02h", counters[i], counters[target]));
+    end
+    $display("BENCH %0d ns: five counters read after writes of 0x0E to 0x11", $time);
+
+    // Clear all five through EVENT_COUNT
+    spi_write(REG_EVENT_COUNT, 32'h0);
+    foreach (counters[i])
+      expect_register(counters[i], 32'hFFFF_FFFF, 32'h0, $sformatf("counter 0x%02h after a write of EVENT_COUNT", counters[i]));
+    $display("BENCH %0d ns: five counters read after a write of EVENT_COUNT", $time);
+    spi_write(REG_STEP_PERIOD, 32'(step_period));
+  endtask
+
+  // Refused commits aim at a row of lane 0's synapse bank, which the engine only reads, so the words can be
+  // compared after the engine has run
+  localparam int COMMIT_WORD = 1020;
+  localparam bit [31:0] ACCEPTED_HIGH = 32'h0000_1111;
+
+  bit [63:0] commit_registers;
+
+  // Commit a word with the engine stopped, which leaves SRAM_ADDRESS on the word after it
+  task automatic accepted_commit(input bit [31:0] low);
+    spi_write(REG_SRAM_ADDRESS, sram_location(0, BANK_SYNAPSE, COMMIT_WORD));
+    spi_write(REG_SRAM_DATA_LOW, low);
+    spi_write(REG_SRAM_DATA_HIGH, ACCEPTED_HIGH);
+    commit_registers = {ACCEPTED_HIGH, low};
+    expect_register(REG_STATUS, 32'(1 << STATUS_SRAM_ACCESS_ERROR), 32'h0,
+                    "STATUS.sram_access_error after a commit with the engine stopped");
+    expect_register(REG_SRAM_DATA_HIGH, 32'hFFFF_FFFF, ACCEPTED_HIGH, "SRAM_DATA_HIGH after an accepted commit");
+  endtask
+
+  // Commit in a refusal state that the caller holds; a STATUS bit read after the commit shows the state still held
+  task automatic refused_commit(input string state, input bit [31:0] high, input int held_bit);
+    bit [31:0] status;
+    spi_write(REG_SRAM_DATA_HIGH, high);
+    read_status(status);
+    expect_equal({"STATUS.sram_access_error after a commit during ", state}, status[STATUS_SRAM_ACCESS_ERROR], 1);
+    if (held_bit >= 0 && status[held_bit] !== 1'b1)
+      fail($sformatf("STATUS bit %0d fell before it was read after the commit, so the commit may have missed the %s",
+                     held_bit, state));
+    expect_register(REG_SRAM_DATA_HIGH, 32'hFFFF_FFFF, commit_registers[63:32],
+                    {"SRAM_DATA_HIGH after a refused commit during ", state});
+    expect_register(REG_SRAM_DATA_LOW, 32'hFFFF_FFFF, commit_registers[31:0],
+                    {"SRAM_DATA_LOW after a refused commit during ", state});
+    expect_register(REG_SRAM_ADDRESS, 32'h0003_33FF, sram_location(0, BANK_SYNAPSE, COMMIT_WORD + 1),
+                    {"SRAM_ADDRESS after a refused commit during ", state});
+    spi_write(REG_STATUS, 32'(1 << STATUS_SRAM_ACCESS_ERROR));
+    $display("BENCH %0d ns: commit of SRAM_DATA_HIGH 0x%08h during %s checked", $time, high, state);
+  endtask
+
+  // Read back the committed word and the word that the refused commits aimed at
+  task automatic commit_words_check(input string states, input bit [63:0] committed, input bit [63:0] aimed_at);
+    bit [63:0] word;
+    sram_read(0, BANK_SYNAPSE, COMMIT_WORD, word);
+    expect_equal({"committed synapse word after refused commits during ", states}, word, committed);
+    sram_read(0, BANK_SYNAPSE, COMMIT_WORD + 1, word);
+    expect_equal({"synapse word after refused commits during ", states}, word, aimed_at);
+  endtask
+
+  // A refused commit of SRAM_DATA_HIGH changes neither the SRAM nor SRAM_ADDRESS nor the data registers
+  task automatic refused_commit_checks();
+    bit [63:0] untouched;
+    bit [31:0] result;
+    untouched = synapse_image[COMMIT_WORD + 1];
+
+    // Running, after the first out_step, then stopping
+    accepted_commit(32'h5A00_0001);
+    restart_monitor();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_step(0);
+    refused_commit("running", 32'h0000_A001, STATUS_RUNNING);
+    wait_step(1);
+    spi_write(REG_CONTROL, 32'h0);
+    refused_commit("stopping", 32'h0000_A002, STATUS_RUNNING);
+    wait_status(STATUS_RUNNING, 1'b0, 4 * step_period / 100 + 50, "stop after the refused commits");
+    commit_words_check("running and stopping", commit_registers, untouched);
+
+    // Engine reset, then the ring clear that its release starts
+    accepted_commit(32'h5A00_0002);
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_ENGINE_RESET));
+    refused_commit("engine reset", 32'h0000_A003, -1);
+    spi_write(REG_CONTROL, 32'h0);
+    refused_commit("ring clear", 32'h0000_A004, STATUS_CLEAR_BUSY);
+    wait_status(STATUS_CLEAR_BUSY, 1'b0, 50, "ring clear after the refused commits");
+    commit_words_check("engine reset and ring clear", commit_registers, untouched);
+
+    // load_enable set
+    accepted_commit(32'h5A00_0003);
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_LOAD_ENABLE));
+    refused_commit("load_enable", 32'h0000_A005, -1);
+    spi_write(REG_CONTROL, 32'h0);
+    commit_words_check("load_enable", commit_registers, untouched);
+
+    // BIST last, since it clears every macro and must still pass
+    accepted_commit(32'h5A00_0004);
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_BIST_START));
+    refused_commit("BIST", 32'h0000_A006, STATUS_BIST_BUSY);
+    wait_status(STATUS_BIST_DONE, 1'b1, 600, "BIST after the refused commit");
+    spi_read(REG_BIST_RESULT, result);
+    expect_equal("BIST_RESULT after a refused commit during BIST", result[12:0], 13'h1000);
+    commit_words_check("BIST", 64'h0, 64'h0);
+  endtask
+
+  // Entries that the input FIFO's read pointer has passed. A bench that probes the design keeps the count;
+  // this one reaches no further than the ports and leaves it at -1.
+  int read_pointer_moves = -1;
+
+  // Words waiting in the input FIFO at a stop boundary or an engine reset are flushed, and words after the flush
+  // are discarded without being counted
+  task automatic input_flush_case(input string cause, input bit [31:0] stop_control);
+    bit [31:0] address_before;
+    bit [31:0] status;
+    int moves_before;
+
+    // Start from a cleared drop count and overflow bit
+    spi_write(REG_INPUT_DROP_COUNT, 32'h0);
+    spi_write(REG_STATUS, 32'(1 << STATUS_INPUT_OVERFLOW));
+    spi_read(REG_SRAM_ADDRESS, address_before);
+
+    // Send 40 words in step 0, which serves none of them, while the stop is written
+    restart_monitor();
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_RUN));
+    wait_offset(0, 50);
+    moves_before = read_pointer_moves;
+    fork
+      spi_write(REG_CONTROL, stop_control);
+      begin
+        for (int index = 0; index < 40; index++)
+          put_word({2'(index % 4), 16'hF000 + 16'(index)});
+        idle_input();
+      end
+    join
+
+    // Reach the stop boundary, or release the engine reset and wait for the ring clear
+    if (stop_control == 0) begin
+      wait_status(STATUS_RUNNING, 1'b0, 4 * step_period / 100 + 50, {"stop with words waiting, at the ", cause});
+      if (steps_seen != 1)
+        fail($sformatf("%0d steps seen after a stop written in step 0, expected 1", steps_seen));
+    end else begin
+      read_status(status);
+      expect_equal("STATUS.running during the engine reset", status[STATUS_RUNNING], 0);
+      spi_write(REG_CONTROL, 32'h0);
+      wait_status(STATUS_CLEAR_BUSY, 1'b0, 50, "ring clear after the engine reset with words waiting");
+    end
+    if (read_pointer_moves < 0)
+      $display("BENCH %0d ns: flush at the %s seen at the ports only; the Gray read pointer is not probed in this bench",
+               $time, cause);
+    else
+      expect_equal({"input FIFO entries passed by the flush at the ", cause}, read_pointer_moves - moves_before, 40);
+
+    // Send more words than the FIFO holds, to be discarded without a drop
+    for (int index = 0; index < 72; index++)
+      put_word({10'(index), 8'(index)});
+    idle_input();
+    wait_cycles(20);
+    expect_register(REG_INPUT_DROP_COUNT, 32'hFFFF, 32'h0, {"INPUT_DROP_COUNT after words sent past the ", cause});
+    expect_register(REG_STATUS, 32'(1 << STATUS_INPUT_OVERFLOW), 32'h0,
+                    {"STATUS.input_overflow after words sent past the ", cause});
+
+    // Set load_enable and see no word left to load
+    spi_write(REG_CONTROL, 32'(1 << CONTROL_LOAD_ENABLE));
+    wait_cycles(20);
+    expect_register(REG_SRAM_ADDRESS, 32'hFFFF_FFFF, address_before, {"SRAM_ADDRESS after load_enable, past the ", cause});
+    expect_register(REG_STATUS, 32'(1 << STATUS_SRAM_ACCESS_ERROR), 32'h0,
+                    {"STATUS.sram_access_error after load_enable, past the ", cause});
+    spi_write(REG_CONTROL, 32'h0);
+    $display("BENCH %0d ns: flush of 40 waiting words at the %s and 72 words after it checked", $time, cause);
+  endtask
+
+  task automatic input_flush_checks();
+    input_flush_case("stop boundary", 32'h0);
+    input_flush_case("engine reset", 32'(1 << CONTROL_ENGINE_RESET));
   endtask
