@@ -11,7 +11,11 @@ its own directed checks. The sign-off command runs the bench on the RTL
 power-up states and from all ones (``gatesim``), with coverage
 (``coverage``) and against mutants (``mutants``). A second bench,
 ``roskilde_nsc_bist_fault_tb``, binds stuck read bits into the SRAM models.
-Sign-off runs it in the coverage and mutant checks only. On the final netlist
+Sign-off runs it in the coverage and mutant checks only. A third,
+``roskilde_nsc_flush_tb``, runs the ``input`` run with a probe on the input
+FIFO's Gray read pointer, which fails when the pointer changes in more than one
+bit between two ``clk`` edges. It reaches inside the design, so it runs on the
+RTL alone, in the coverage and mutant checks. On the final netlist
 the BIST simulation's fault sweep plants a stuck read bit in each of the 12
 macros in turn and requires that macro alone to fail, and the four-state reset
 simulation runs on the final netlist as well as on the RTL.
@@ -40,9 +44,13 @@ the runs are described in Bench cases.
    * - ``ring``
      - forwarding distances, straddles, saturation, empty delay codes
    * - ``input``
-     - input timing window, FIFO depth, flushes, input-port reset in mid-step
+     - input timing window, FIFO depth, flushes, input-port reset in mid-step,
+       40 waiting words flushed at the stop boundary and at an engine reset
+       with later words discarded uncounted
    * - ``spi``
-     - register map, frame lengths, SRAM window, refused host access
+     - register map, frame lengths, SRAM window, refused host access, writes
+       of the read-only counters ignored, a refused commit in each refusal
+       state changing nothing
    * - ``overrun``
      - convergent traffic into one lane, ``LAST_STEP_CYCLES`` of every step
    * - ``numeric``
@@ -158,7 +166,10 @@ The findings are listed in the Roskilde-NSC design review.
        ``LAST_STEP_CYCLES`` equal to the spacing of the ``out_step`` marks
    * - R6
      - ``spi``: every frame type at 25 MHz with ``spi_cs_n`` raised 1 ns
-       after the last edge. SPI unit bench
+       after the last edge. SPI unit bench. The SPI clear-path check
+       (``make spi-clear``) times the clear from ``spi_cs_n`` through the
+       clear arcs against the capture at every mode and corner on the
+       sign-off extraction, and fails on a planted early ``spi_cs_n``
    * - R7
      - ``resets``: engine resets in step 1 and during delivery, with the ring
        cleared and the registers, parameters, state and synapse words kept.
