@@ -122,7 +122,8 @@ files = ["tb/roskilde_nsc_bist_fault_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=bist_faults"]
 
-# A probe on the input FIFO's Gray read pointer, which reaches inside the design and so runs on the RTL alone
+# The input run with a probe bound into the input FIFO on its Gray read pointer; a netlist has no FIFO module, and
+# there the bench checks the flush at the ports alone
 [[extra_bench]]
 top = "roskilde_nsc_flush_tb"
 files = ["tb/roskilde_nsc_tb.sv", "tb/roskilde_nsc_flush_tb.sv"]
