@@ -58,7 +58,20 @@ proc connect_supplies {} {
     add_global_connection -net VSS -pin_pattern {^vss$} -ground
     add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
     add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+    # Lift dont-touch for the connection, since global_connect passes over such cells (run13's SPI clear delay
+    # cell kept unconnected supply pins, and sign-off's drop analysis stopped on it)
+    set kept {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend kept $inst
+        }
+    }
     global_connect
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
 }
 
 # Route signals and clocks on Metal2 to Metal5, holding back part of each layer for pin access
