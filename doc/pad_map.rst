@@ -34,8 +34,8 @@ edge.
      - Value
      - Note
    * - die, seal ring included
-     - 4,054 x 3,217 um
-     - 13.04 mm2
+     - 4,054 x 3,218 um
+     - 13.05 mm2, in run13e1
    * - bond pad metal
      - 70 x 70 um
      - ``bondpad_70x70``, Metal2 to TopMetal2
@@ -211,11 +211,11 @@ of order, a wrong cell or port, a bond pad or port pin away from its pad, an
 uneven pitch, a pad or anything but filler at a held site), and when it cannot
 read the constraints or the kit's pad views. ``make pad-map-self-test`` swaps two pads in a copy
 of the database and expects exactly that failure. The committed files were
-written from trial12fe2's final database, and ``make pad-map`` on
-trial12fe9's final database (which passes sign-off, so22) writes them again
-byte for byte, as it does from the floorplan database of the current flow,
-whose pads the later stages keep; ``make pad-map-self-test`` passed on that
-floorplan database.
+written by ``make pad-map`` from run13e1's final database, which is not signed
+off (its sign-off run so24 finds timing and electrical misses). ``make
+pad-map`` writes them again byte for byte from run13's floorplan database,
+whose pads the later stages keep, and ``make pad-map-self-test`` passed on
+that floorplan database.
 
 
 Pads
@@ -729,7 +729,7 @@ Pads
      - north
      - 26
      - 3582.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -737,7 +737,7 @@ Pads
      - north
      - 25
      - 3455.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -745,7 +745,7 @@ Pads
      - north
      - 24
      - 3328.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -753,7 +753,7 @@ Pads
      - north
      - 23
      - 3201.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -761,7 +761,7 @@ Pads
      - north
      - 22
      - 3074.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -769,7 +769,7 @@ Pads
      - north
      - 21
      - 2947.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -777,7 +777,7 @@ Pads
      - north
      - 20
      - 2820.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -785,7 +785,7 @@ Pads
      - north
      - 19
      - 2693.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -793,7 +793,7 @@ Pads
      - north
      - 18
      - 2566.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -801,7 +801,7 @@ Pads
      - north
      - 17
      - 2439.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -809,7 +809,7 @@ Pads
      - north
      - 16
      - 2312.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -817,7 +817,7 @@ Pads
      - north
      - 15
      - 2185.0
-     - 3112.0
+     - 3113.0
      -
    * -
      - held
@@ -825,7 +825,7 @@ Pads
      - north
      - 14
      - 2058.0
-     - 3112.0
+     - 3113.0
      -
    * - 57
      - VDD
@@ -833,7 +833,7 @@ Pads
      - north
      - 13
      - 1931.0
-     - 3112.0
+     - 3113.0
      -
    * - 58
      - ``spi_miso``
@@ -841,7 +841,7 @@ Pads
      - north
      - 12
      - 1804.0
-     - 3112.0
+     - 3113.0
      - tester output on clk
    * - 59
      - ``spi_mosi``
@@ -849,7 +849,7 @@ Pads
      - north
      - 11
      - 1677.0
-     - 3112.0
+     - 3113.0
      - tester input on clk
    * - 60
      - ``spi_cs_n``
@@ -857,7 +857,7 @@ Pads
      - north
      - 10
      - 1550.0
-     - 3112.0
+     - 3113.0
      - no effect, held inactive
    * - 61
      - ``spi_sck``
@@ -865,7 +865,7 @@ Pads
      - north
      - 9
      - 1423.0
-     - 3112.0
+     - 3113.0
      - unused, clk clocks its logic
    * - 62
      - IOVSS
@@ -873,7 +873,7 @@ Pads
      - north
      - 8
      - 1296.0
-     - 3112.0
+     - 3113.0
      -
    * - 63
      - ``clk``
@@ -881,7 +881,7 @@ Pads
      - north
      - 7
      - 1169.0
-     - 3112.0
+     - 3113.0
      - test clock, 25 MHz in shift
    * - 64
      - VSS
@@ -889,7 +889,7 @@ Pads
      - north
      - 6
      - 1042.0
-     - 3112.0
+     - 3113.0
      -
    * - 65
      - ``rst_n``
@@ -897,7 +897,7 @@ Pads
      - north
      - 5
      - 915.0
-     - 3112.0
+     - 3113.0
      - no effect, held inactive
    * - 66
      - IOVDD
@@ -905,7 +905,7 @@ Pads
      - north
      - 4
      - 788.0
-     - 3112.0
+     - 3113.0
      -
    * - 67
      - ``scan_en``
@@ -913,7 +913,7 @@ Pads
      - north
      - 3
      - 661.0
-     - 3112.0
+     - 3113.0
      - high to shift, low to capture
    * - 68
      - ``test_mode``
@@ -921,7 +921,7 @@ Pads
      - north
      - 2
      - 534.0
-     - 3112.0
+     - 3113.0
      - high
    * - 69
      - VDD
@@ -929,7 +929,7 @@ Pads
      - north
      - 1
      - 407.0
-     - 3112.0
+     - 3113.0
      -
 
 .. End of the generated table.

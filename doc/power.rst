@@ -257,11 +257,10 @@ grid's own top metal, ring included, takes about 14% of the die on TopMetal1
 and 20% on TopMetal2. The dense parts of the die are the ring bands and the
 pad cells with their bond pads, which take no fill, and they are averaged with
 the core because the rule is global. The GDS stage measures the global density
-of each layer against these limits. run8's GDS with fill met every limit in
-the GDS stage and in the sign-off DRC density check (so9), and the same GDS
-without fill missed 172 of them. trial12fe2's GDS with fill passed the
-sign-off DRC deck with its density rules (so15), and so did trial12fe9's
-(so22).
+of each layer against these limits. run13e1's GDS with fill meets every
+limit in the density check of ``make gds-self-test``, with 44.3% of TopMetal1
+and 43.6% of TopMetal2, and the same GDS without fill misses 213 of them.
+It also passes the sign-off DRC deck with its density rules (so24).
 
 Burst workload
 ==============
@@ -269,9 +268,8 @@ Burst workload
 The sign-off power check runs the testbench's population burst run on the
 final netlist with extracted parasitics, over the busy window that the bench
 reports (``burst_start_ns`` to ``burst_end_ns``), and the drop analysis takes
-that power. In so22, the sign-off run on trial12fe9 (which passes sign-off),
-the window ran from 322,450 ns to 381,870 ns, 59.42 us or the 5,942 cycles of
-the burst step.
+that power. In so24, the sign-off run on run13e1, the window ran from
+322,450 ns to 381,870 ns, 59.42 us or the 5,942 cycles of the burst step.
 
 .. list-table::
    :header-rows: 1
@@ -281,9 +279,8 @@ the burst step.
      - Burst power
      - Source
    * - typical, 1.2 V, 25 C
-     - 102.94 mW (internal 69.1, switching 33.8, leakage 0.04; clock 29.0,
-       macros 16.2, pads 14.1)
-     - sign-off power check on trial12fe9 (so22)
+     - not yet measured
+     - the sign-off power check on run13e1 (so24) has not finished
    * - slow, 1.08 V, 125 C
      - not computed
      - the power check runs at the typical corner alone
@@ -291,184 +288,16 @@ the burst step.
      - not computed
      - the power check runs at the typical corner alone
 
-Without the pads' own 14.1 mW the core draws 88.8 mW, 74.0 mA a rail, and
-92.5 mA at 1.25 times the burst load. That is under a third of the 0.31 A the
-grid was sized for.
 
 Measured results
 ================
 
-Every figure in this section is of trial12fe9 (trial12f's routes after nine
-repair rounds, record ``trial12fe9_signoff.rst`` in ``runs/``), from so22's
-drop analysis and power figure and from the electromigration check
-(``make electromigration``) on so22's current files. The grid is the one of
-the committed flow.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 35 30
-
-   * - Figure
-     - Result
-     - Run
-   * - static drop at burst power, the 6 VDD and 6 VSS pad pins as sources
-     - 0.48% of 1.2 V: VSS rises 5.79 mV, VDD drops 3.76 mV (limit 1.6% at
-       burst power, which is 2% at 1.25 times burst); scaled linearly to
-       1.25 times burst, 7.2 mV or 0.60%
-     - so22
-   * - every strap joined, every supply pin on the grid
-     - pass
-     - so22 (grid)
-   * - worst Metal1 rail segment at 1.25 times burst
-     - 16.9% of the DC limit, VDD at (1,196.1, 2,853.9) um (trial12fe2: 13.9%;
-       trial12fe: 20.5%; run8, whose rails joined the ring: 94.7%)
-     - electromigration on so22's current files
-   * - vias and straps at 1.25 times burst
-     - every via under 3.5%, every strap under 9%
-     - electromigration on so22's current files
-   * - share of each rail's current through the bond pads in that check
-     - 41% (37.7 mA of 92.5 on VDD, 37.8 of 92.5 on VSS)
-     - electromigration on so22's current files
-
-The bond pads carry only part of each rail's current in the electromigration
-check because the drop analysis feeds the grid at the supply pins' Metal5
-shapes, so a pad connection is judged with that share and not with the whole
-current of its pad. The table below therefore understates each pad's own
-current. The largest pad connection in the table carries 15.7 mA in
-``u_pad_vss_west0``'s TopMetal1 at 5.8% of its limit; the whole 92.5 mA of a
-rail through that one connection would be 34%, under the 70% target.
-
-Core supply pads
-----------------
-
-From the electromigration check's summary of the largest current in each core
-supply pad and its bond pad, at 1.25 times burst (so22's current files).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 10 20 20 22
-
-   * - Pad
-     - Net
-     - Pad cell, TopMetal1 (mA)
-     - Bond pad, TopMetal2 (mA)
-     - Pad cell's share of the DC limit
-   * - ``u_pad_vdd_west0``
-     - VDD
-     - 10.03
-     - 9.22
-     - 3.7%
-   * - ``u_pad_vdd_west1``
-     - VDD
-     - 12.16
-     - 12.21
-     - 4.5%
-   * - ``u_pad_vdd_south0``
-     - VDD
-     - 0.85
-     - 0.94
-     - 0.3%
-   * - ``u_pad_vdd_north0``
-     - VDD
-     - 4.69
-     - 3.15
-     - 1.7%
-   * - ``u_pad_vdd_north1``
-     - VDD
-     - 1.61
-     - 1.07
-     - 0.6%
-   * - ``u_pad_vdd_east0``
-     - VDD
-     - 12.11
-     - 11.13
-     - 4.5%
-   * - ``u_pad_vss_west0``
-     - VSS
-     - 15.68
-     - 12.26
-     - 5.8%
-   * - ``u_pad_vss_south0``
-     - VSS
-     - 5.60
-     - 3.57
-     - 2.1%
-   * - ``u_pad_vss_south1``
-     - VSS
-     - 0.63
-     - 0.42
-     - 0.2%
-   * - ``u_pad_vss_north0``
-     - VSS
-     - 4.62
-     - 3.55
-     - 1.7%
-   * - ``u_pad_vss_east0``
-     - VSS
-     - 12.91
-     - 9.01
-     - 4.8%
-   * - ``u_pad_vss_east1``
-     - VSS
-     - 12.01
-     - 9.01
-     - 4.4%
-
-Worst item of each layer
-------------------------
-
-From the electromigration check's lists of the worst straps, vias and pad
-connections of each layer, at 1.25 times burst (so22's current files). A
-share is of the layer's DC limit in the technology LEF; the target is under
-70%.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Layer
-     - Worst strap or rail
-     - Worst via below it
-     - Worst pad connection
-   * - Metal1
-     - 16.9%, VDD rail at (1,196.1, 2,853.9) um
-     - Via1 1.7%, VSS at (1,795.0, 1,731.2) um
-     - none on Metal1
-   * - Metal2
-     - 1.5%, VDD at (1,717.3, 1,251.2) um
-     - Via2 1.7%
-     - 1.5%, ``u_pad_vss_west0``'s bond pad
-   * - Metal3, Metal4
-     - Metal4 8.8% at an SRAM supply pin, (2,900.4, 678.5) um; pad ring 7.5%
-     - Via3 1.7%
-     - 10.5%, ``u_pad_vdd_west1``
-   * - Metal5
-     - 8.2%, VSS strap at (2,895.4, 684.3) um
-     - Via4 3.2%, (3,667.9, 528.3) um
-     - 10.5%, ``u_pad_vdd_west1``
-   * - TopMetal1
-     - 3.6%, VDD ring at (294.9, 2,091.1) um; pad ring 4.0%
-     - TopVia1 3.2%, (3,645.0, 684.3) um
-     - 5.8%, ``u_pad_vss_west0``
-   * - TopMetal2
-     - 6.1%, VSS strap at (3,645.0, 1,447.9) um
-     - TopVia2 2.8%, (3,721.1, 1,447.9) um
-     - 1.1%, ``u_pad_vss_west0``'s bond pad
-
-Drop map
---------
-
-.. image:: drop_map.png
-   :alt: Static drop of VDD and rise of VSS over the die in so22
-
-``drop_map.png`` is generated by ``scripts/drop_map.py`` from so22's voltage
-files (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) and says so in its
-text chunks. The left panel is VDD's drop below 1.2 V, the right VSS's rise
-above 0 V, at the burst load, in 10 um pixels, each the worst node in it, on
-one scale from 0 mV (blue) to 5.79 mV (red); grey has no node (the SRAMs, the
-reserved corner and the pad ring). The worst drop of both nets lies at the
-south edge of lane 2's macro column, about (1,770, 1,733) um; the south and
-north pads carry the least current (0.4 to 5.6 mA).
+The grid check passes on run13e1 in so24, with every strap joined and every
+supply pin on the grid. The static drop and electromigration figures of
+run13e1 are not yet measured, because so24 has not finished. run13e1
+is not signed off, since so24 finds setup short by 0.226 ns and hold by
+0.005 ns, SRAM inputs over the slew limit, fanout buffers over the load limit
+and 14 clock pins over the clock slew limit.
 
 Running the reports
 ===================
