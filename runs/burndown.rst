@@ -483,3 +483,24 @@ pins, and the gate size-up (560716b) the antenna net. Next steps, by class:
 - Run time: the rounds took 59 to 89 min each and trial17's detailed routing
   111 min on 6 threads beside other runs; a whole ``make signoff`` still adds
   up to about 7 hours.
+
+After run13e1
+-------------
+
+Commit 986440f mends four RTL defects after the freeze, and run13 lays the
+design out anew from that RTL with the flow of commit bad3558
+(``run13_rtl_mends.rst``). run13e1, its first round's database, misses
+setup by 0.226 ns (70 endpoints), hold by 5 ps at one SRAM input, the SRAM
+input slew at lane 2's synapse and the load of five fanout buffers, and the
+clock slew at 14 pins. Next steps, by class:
+
+- Reproduction and rounds: run the flow's second round on run13 (and further
+  rounds as trials, as trial12f took nine), so that the setup sizing on the
+  extraction and the macro pin margin close the remaining misses; the same
+  misses closed on trial12f's routes in rounds seven to nine.
+- Clock skew on run13e1: insertion 4.42 ns in lane 0, SRAM pins +309 ps,
+  register pairs up to 810 ps; the balance on the extracted tree in the
+  repair round remains the next attempt.
+- Run time: run13's stages through routing took 2 h 17 min and its first
+  round 92 min on 14 threads; with the second round, final, GDS and sign-off
+  a whole ``make signoff`` still adds up to about 6 hours.

@@ -483,6 +483,56 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 0 routing violations; 109 antenna nets after routing
      - global routing 28.1 min on 4 threads, detailed routing 110.7 min on
        6 threads (beside two rounds and the CI run)
+   * - frozen13
+     - 026bae7 (RTL of 20cad38)
+     - placement and clock trees of the flow at commit 026bae7, for the SPI
+       clear-path check on the frozen RTL
+     - not counted
+     - 1.43
+     - 4,054 x 3,217
+     - -0.24 after placement; -1.95 after the tree stage (placement
+       estimate, propagated clocks)
+     - -18.1; -292
+     - -0.40 after placement; -0.04 after the tree stage
+     - not routed
+     - not routed
+     - placement 14.0 min, clock trees 20.3 min on 4 threads (beside run13)
+   * - run13
+     - 986440f
+     - the flow at commit bad3558 from synthesis through detailed routing
+       (the SPI clear delay in the global-routing stage: one cell), then the
+       first repair round (record ``run13_rtl_mends.rst``)
+     - 93,737
+     - 1.43
+     - 4,054 x 3,217
+     - -0.50 after placement; -0.98 after the tree stage; -1.36 after
+       global routing, -0.99 at the stage's end; -0.41 extracted before the
+       first round's repair
+     - -19.0; -98.5; -1,066, -268; -18.6 extracted before repair
+     - -0.41 after placement; +0.04 after the tree stage; -0.71 at the global
+       routing stage's end
+     - 0
+     - 0 routing violations
+     - placement 13.2 min, clock trees 22.0 min, global routing 24.3 min on
+       4 threads, detailed routing 76.9 min on 14 threads
+   * - run13e1
+     - 986440f
+     - run13's first-round database through the final and GDS stages (by
+       hand, the stage runner's commands), its SPI clear delay cell's supplies
+       connected by ``eco/run13e1_connect_supplies.tcl`` (commit b7aa120);
+       sign-off so23 (stopped on the unconnected cell) and so24 (record
+       ``run13_rtl_mends.rst``)
+     - 93,737
+     - 1.43
+     - 4,054 x 3,217
+     - -0.23 on the round's own extraction (flow SDC); -0.226 extracted,
+       slow corner, sign-off constraints (so24)
+     - -7.03 (70 endpoints)
+     - -0.005 at one SRAM input, every mode (fast)
+     - 0
+     - DRC and LVS pass; SIGNOFF OPEN (so24: slack, clocks, electrical)
+     - repair round 92.2 min on 14 threads; final and GDS 14 min; so24
+       92 min
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,

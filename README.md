@@ -10,84 +10,79 @@ around its exact arrival time. Recorded spikes enter as virtual sources on the
 input port, and model spikes leave on the output port. The die holds 12 SRAM
 macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
-![Final database of trial12fe9 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/trial12fe9_final.png)
+![Final database of run13e1 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/run13e1_final.png)
 
-**trial12fe9 passes sign-off, but the design is not closed.** The last
-whole sign-off run, so22, is on trial12fe9: the routes of trial12f (lane 2's
-macro column at the west side of its cell, commit 2d90263, and the clock and
-scan structure of commit daa662c; RTL of commit 20cad38) after nine repair
-rounds, taken through the final and GDS stages (record in
-`runs/trial12fe9_signoff.rst`). so22 ran from the checkout of commit 731f254
-with the three sign-off rows of `signoff/pending` taken off (as committed
-after it) and ended SIGNOFF PASS, 30 groups passed. Two things keep the
-design from being closed. The flow runs two repair rounds; rounds three to
-nine were run as trials with the repair stage's own script (`flow/eco.tcl`)
-at the commits that their records name, so a clean `make signoff` does not
-reproduce trial12fe9, and no `make signoff` from a clean checkout has run
-whole. And the project's clock-skew check fails on trial12f's tree
-(insertion delay 4.69 ns in lane 2, at most 4.35; register pairs up to
-1,404 ps apart, at most 300; lane 2's ring macro clock +520 ps from its
-registers, at most 300).
+**The design is not signed off.** Commit 986440f mends four RTL defects
+after the freeze (see RTL freeze), and the layout was made anew from that RTL:
+run13 is the flow of commit bad3558 from synthesis through detailed routing
+and the flow's first repair round, and run13e1 is that database taken through
+the final and GDS stages, with its SPI clear delay cell's supplies connected
+by `eco/run13e1_connect_supplies.tcl` at commit b7aa120 (record in
+`runs/run13_rtl_mends.rst`). The flow's second repair round was not run on it,
+so a clean `make signoff`, which runs both rounds, does not make run13e1, and
+no `make signoff` from a clean checkout has run whole. The last sign-off run,
+so24, ran on run13e1 from the checkout of commit b7aa120 and ended SIGNOFF
+OPEN: 27 groups passed (DRC, LVS, routing, antenna, grid, the static drop,
+power, equivalence, the RTL comparison, the gate-level bench, the die goal
+and the function checks among them), and slack, clocks and electrical failed
+with their rows in `signoff/pending`: setup -0.226 ns at the slow corner in
+`func` and `bist` (70 endpoints), hold -0.005 ns at one SRAM input, two SRAM
+input slews and five fanout-buffer loads over their limits, and a clock slew
+of 231 ps at 14 pins (at most 150). `runs/signoff.csv` is so24's record.
 
-The last three rounds closed the last sign-off misses at their causes:
-commit ec14dc3 sizes up or buffers the drivers of SRAM pins within 3% of
-their limits (sign-off judges a macro output by its whole net load), commit
-560716b sizes up the gate of a net that its diodes cannot mend, and commits
-b2d63a7 and 731f254 size up the cells of the worst setup paths in a session
-that times each trial on the round's extraction, since the repair's own
-estimates rate a size-up below its worth. so22's worst setup slack
-is +0.085 ns and its worst hold slack +0.042 ns, with no slew, load or
-antenna miss. The flow's run from placement with every fix (trial16) reads
--0.47 ns after its two rounds; on its routes its balanced clock tree keeps
-insertion within 4.26 ns and the SRAM clock pins within 220 ps, but register
-pairs still stand 378 to 691 ps apart in the lanes. The hand-off views, the
-pad map, the power tables and drop map and the port margins are made from
-trial12fe9; `runs/signoff.csv` is so22's record. `runs/burndown.rst` gives
-the next step for each open class.
+The earlier layout that passed sign-off (trial12fe9, so22) was made from the
+frozen RTL with its four defects, after nine repair rounds, and its database
+is no longer at hand; its figures no longer describe the design. On run13e1
+the project's SPI clear-path check passes (+0.602 ns at the fast corner), and
+the clock-skew check fails on the flow's balanced tree (insertion 4.42 ns in
+lane 0, at most 4.35; SRAM clock pins up to +309 ps from their registers;
+register pairs up to 802 ps apart in the lanes and 810 ps in the shared
+cell). `runs/burndown.rst` gives the next step for each open class.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Chip cycles a neuron update, M = 1 | at most 2 | 2 | bench run workload, commit 59c85cb |
-| Cycles a synapse event, spread traffic | at most 1 | 0.7226 | bench run workload, commit 59c85cb |
-| Crossing to first ring write | at most 14 cycles | 13 | bench run latency, commit 59c85cb |
-| Population burst step | at most 10,000 cycles | 5,942 | bench run burst, commit 59c85cb |
-| Bench runs | all pass, under 40 s together | 11 of 11 pass and the BIST fault bench, 38.8 s together run one at a time beside the flow | sign-off bench check, commit 2a5c688; times from a serial run of the same benches |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 2a5c688 |
-| Mutants caught, control logic | 14 of 20 | 19 of 20 (survivor 103; 92 proved equivalent in this run) | sign-off mutants check, commit 2a5c688 |
-| Routing | no open or short, signals up to Metal5 | pass on trial12fe9, trial12fe5, trial12fe4 and trial12fe2; every repair round's routing ended with no violation | sign-off routing check on trial12fe9 (so22), trial12fe5 (so18), trial12fe4 (so17) and trial12fe2 (so15) |
-| Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 2a5c688 |
-| Standard cells | about 94,000 planned, 188,000 allowed | 93,678 | sign-off size check on run9's synthesized netlist |
-| Die area | at most 13,100,000 um2 | 13,041,718 um2 (4,054 x 3,217 um), pass | sign-off goals check on trial12fe9 (so22) |
-| Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.08 ns | run10's placement stage |
-| Setup WNS after global routing, func, slow | no negative slack | -0.67 ns (miss; run9: -0.71 ns) | run10's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | trial12fe9, nine repair rounds: setup +0.085 ns at the slow corner (`func` and `bist`), hold +0.042 ns at the fast corner (pass); trial12fe6 (so19): setup -0.108 ns, hold -0.024 ns; trial12fe5 (so18): -0.076 ns, every hold check passing; trial12fe2 (so15): -1.15 ns | sign-off slack check on trial12fe9 (so22), trial12fe6 (so19), trial12fe5 (so18) and trial12fe2 (so15) |
-| Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +1.273 and +3.419 ns, hold +0.993 and +0.112 ns; `shift` input hold +0.065 ns at the fast corner | port margins on trial12fe9 with so21's parasitics |
-| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on trial12fe9 (so22) |
-| Netlist equal to the RTL | proved | pass (124 of 48,078 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on trial12fe9 (so22) |
-| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and trial12fe9's final netlists; run8: 20 of 20 power-up states of each of the latency and reset benches on its final netlist | sign-off gatesim check on trial12fe9 (so22), gate-level sweep on so9's bench |
-| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.48% (5.79 mV) at burst power against 1.6%; burst power 102.94 mW | sign-off ir, power and grid checks on trial12fe9 (so22) |
-| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: worst Metal1 rail 16.9%, pad connections 10.5%, TopMetal2 6.1% (trial12fe2: 13.9%; trial12fe: 20.5%; run8: 94.7%) | electromigration check on so22's current files, trial12fe9 |
-| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on trial12fe9 (so22) |
-| SRAM clock pins against their registers | within 300 ps | trial12fe9: lane 2's ring macro +520 ps at the slow corner (miss, trial12f's tree); trial16's balanced tree on its routes after two rounds: within 220 ps (-220 ps) | clock skew check on trial12fe9 with so21's parasitics, and on trial16 with its second round's extraction |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | trial12fe9: up to +1,404 ps in lane 2, +1,190 ps in lane 1 and +712 ps in the shared cell, insertion up to 4.69 ns in lane 2 at the slow corner (miss, trial12f's tree); trial16's balanced tree on its routes after two rounds: 378 to 691 ps in the lanes, 557 ps in the shared cell (miss), insertion up to 4.26 ns (pass) | clock skew check on trial12fe9 with so21's parasitics, and on trial16 with its second round's extraction |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | pass on trial12fe9: clock slew 117 ps, port skew 0.339 ns (trial12fe3: 219 ps at 4 pins; trial12fe2: 229 ps at 7) | sign-off clocks check on trial12fe9 (so22), trial12fe6 (so19) and trial12fe5 (so18) |
-| Electrical (slew, load, fanout) | no miss at any corner | trial12fe9: pass at every corner in every mode (trial12fe6: 2 slew and 1 load pin at SRAMs; trial12fe5: 17 and 8; trial12fe2: 37 and 85) | sign-off electrical check on trial12fe9 (so22), trial12fe6 (so19) and trial12fe5 (so18) |
-| Scan shift through every chain | all four chains | pass, 3,696 or 3,697 flops each | scan shift simulation on trial12fe9's final netlist |
-| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on trial12fe9's final netlist |
-| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | all pass; 53.0% | floorplan check on trial12fe9's final database |
-| No unknown control output after reset | none | none, and no unknown control register (1,400 control flops) | four-state reset simulation on the RTL of commit 20cad38 and on trial12fe9's final netlist |
-| Antennas | none | trial12fe9: pass (trial12fe6: 1 net, ratio 225.6 at `wire59957/A`, mended by sizing its gate up, commit 560716b; trial12fe5: 223.5) | sign-off antenna check on trial12fe9 (so22) and trial12fe6 (so19) |
-| Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on trial12fe9's GDS; without its fill run8's GDS misses 172 limits | sign-off drc check on trial12fe9 (so22), fill density self-test on run8 |
-| DRC | clean | pass on trial12fe9's GDS with fill and seal ring, main rules and density (and on trial12fe2's, trial12fe4's and trial12fe5's); the kit's extra rules left out, as at a release of this size | sign-off drc check on trial12fe9 (so22) |
-| LVS | clean | pass on trial12fe9 (and trial12fe2, trial12fe4, trial12fe5), the macros and pads as black boxes | sign-off lvs check on trial12fe9 (so22) |
+| Chip cycles a neuron update, M = 1 | at most 2 | 2 | bench run workload, commit 986440f (so24) |
+| Cycles a synapse event, spread traffic | at most 1 | 0.7226 | bench run workload, commit 986440f (so24) |
+| Crossing to first ring write | at most 14 cycles | 13 | bench run latency, commit 986440f (so24) |
+| Population burst step | at most 10,000 cycles | 5,942 | bench run burst, commit 986440f (so24) |
+| Bench runs | all pass, under 40 s together | 16 of 16 bench items (11 runs); the BIST fault bench and the flush probe bench pass in the coverage check; about 37 s together | sign-off bench and coverage checks, commit 986440f with the bench of commit 5dfdec2 (so24); times from a serial run of the same benches |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 5dfdec2 (so24) |
+| Mutants caught, control logic | 14 of 20 | 18 of 20 (survivors 91 and 103, argued equivalent under Known weaknesses; one more proved equivalent) | sign-off mutants check, commit 5dfdec2 (so24) |
+| Routing | no open or short, signals up to Metal5 | pass on run13e1; run13's detailed routing and its first round's routing ended with no violation | sign-off routing check on run13e1 (so24) |
+| Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 5dfdec2 (so24) |
+| Standard cells | about 94,000 planned, 188,000 allowed | 93,737 | sign-off size check on run13's synthesized netlist (so24) |
+| Die area | at most 13,100,000 um2 | 13,045,772 um2 (4,054 x 3,218 um), pass | sign-off goals check on run13e1 (so24) |
+| Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.50 ns (pass) | run13's placement stage |
+| Setup WNS after global routing, func, slow | no negative slack | -0.99 ns at the stage's end (miss; -1.36 ns after global routing) | run13's global-route stage |
+| Setup and hold in every mode, extracted | no negative slack | run13e1, one repair round: setup -0.226 ns at the slow corner in `func` and `bist` (70 of 33,535 endpoints, TNS -7.03 ns), hold -0.005 ns at the fast corner at lane 2's state `A_DIN[2]` in every mode (miss) | sign-off slack check on run13e1 (so24) |
+| Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +1.839 and +3.563 ns, hold +0.963 and +0.125 ns; `shift` input hold +0.004 ns at the fast corner (`in_data[5]`) | port margins on run13e1 with so23's parasitics (so24 repeats that extraction) |
+| SPI clear paths against the capture | no negative hold slack through the clear arcs in `func` and `bist` | +0.602 ns at the fast corner, +1.776 ns at the slow corner | SPI clear-path check on run13e1 with so23's parasitics (so24 repeats that extraction) |
+| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run13e1 (so24) |
+| Netlist equal to the RTL | proved | pass (125 of 48,102 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on run13e1 (so24) |
+| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run13e1's final netlists; the sweep from 20 power-up states not run on run13e1 by this commit | sign-off gatesim check on run13e1 (so24), gate-level sweep on so24's bench |
+| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.51% (6.08 mV) at burst power against 1.6%; burst power 111.76 mW | sign-off ir, power and grid checks on run13e1 (so24) |
+| Electromigration at 1.25 x burst | under 70% of the DC limits | not run on run13e1 by this commit | electromigration check on so24's current files, run13e1 |
+| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run13e1 (so24) |
+| SRAM clock pins against their registers | within 300 ps | run13e1: up to +309 ps at the slow corner (miss), +280 ps typical, +259 ps fast | clock skew check on run13e1 with so23's parasitics |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | run13e1 at the slow corner: pairs up to -802 ps in lane 2, -788 ps in lane 0, -635 ps in lane 1, -399 ps in lane 3 and +810 ps in the shared cell (miss); insertion up to 4.417 ns in lane 0 (miss) | clock skew check on run13e1 with so23's parasitics |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 231 ps at 14 of 14,794 clock pins (miss, worst lane 3's `current_fifo_read_q`); `shift` port skew 0.445 ns (pass) | sign-off clocks check on run13e1 (so24) |
+| Electrical (slew, load, fanout) | no miss at any corner | run13e1: lane 2's synapse `A_DIN[12]` 0.785 ns and `A_DIN[18]` 0.607 ns (at most 0.595, slow), five fanout buffers over 300 fF (worst 374.5 fF, slow), in `func` and `bist` (miss) | sign-off electrical check on run13e1 (so24) |
+| Scan shift through every chain | all four chains | pass, 3,698 or 3,699 flops each | scan shift simulation on run13e1's final netlist |
+| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on run13e1's final netlist |
+| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | utilization 55.8% (miss, in `signoff/pending`); every other target passes; run13's placed database 46.7% (pass, band 43.7 to 47.0%) | floorplan check on run13e1's final database and run13's placed database |
+| No unknown control output after reset | none | none, and no unknown control register (1,400 control flops) | four-state reset simulation on the RTL of commit 986440f and on run13e1's final netlist |
+| Antennas | none | pass | sign-off antenna check on run13e1 (so24) |
+| Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on run13e1's GDS; without its fill run13e1's GDS misses 213 limits | sign-off drc check on run13e1 (so24), fill density self-test on run13e1's GDS |
+| DRC | clean | pass on run13e1's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run13e1 (so24) |
+| LVS | clean | pass on run13e1, the macros and pads as black boxes | sign-off lvs check on run13e1 (so24) |
 
 ## What is closed and what is open
 
 Closed: the full RTL at M = 1 with every unit of the plan, the fixed-point
 reference model, the self-checking testbench with its eleven runs and the BIST
-fault bench, unit benches of every block, coverage and mutants in CI, the
+fault bench and flush probe bench, unit benches of every block, coverage and mutants in CI, the
 constraints of the three modes, and the flow through placement on the designed
 floorplan. The flow has stages for the clock trees (rooted at the centre of the
 L, each clock gate copied per cluster of its registers, SRAM clock pins trimmed
@@ -98,40 +93,44 @@ extracted routes (with setup size-ups timed on the extraction), final views, a
 GDS with seal ring and density fill, and the hand-off views (`make views`).
 The project's own checks are written: scan shift, four-state reset and BIST
 simulations on a netlist, the floorplan targets, clock skew with insertion and
-register-pair skew by lane, electromigration, fill density and the pad map,
-each with a planted fault. The size class is closed at 93,678 of 188,000
-cells.
+register-pair skew by lane, electromigration, fill density, the pad map and
+the SPI clear paths through the clear arcs, each with a planted fault. The
+size class is closed at 93,737 of 188,000 cells.
 
-trial12fe9 (trial12f's routes after nine repair rounds) passes sign-off: so22
-ended SIGNOFF PASS, with setup, hold, electrical, antenna, clocks, DRC, LVS,
-routing, grid, the static drop, power, the die goal, the gate-level bench and
-the function checks passing. The project's floorplan, scan shift, BIST, BIST
-fault sweep, four-state reset, views and port-margin checks pass on its
-database, netlist and the sign-off extraction, and electromigration passes
-at 1.25 times burst (worst Metal1 rail 16.9%, pad connections 10.5%). The
-electromigration, utilization and port skew classes are closed. The hand-off
-views, the pad map, the power tables and drop map and the port margins are
-made from trial12fe9.
+run13e1 (run13's routes after the flow's first repair round, RTL of commit
+986440f) is the current layout. On it the equivalence, RTL, gate-level bench,
+antenna, placement, crossings, constraints, power and function checks of
+sign-off pass, and so do the project's scan shift, BIST, BIST fault sweep,
+four-state reset, SPI clear-path and port-margin checks. The die area, the
+size class and the pad, macro, chain and layer targets hold. The hand-off
+views are made from run13e1, and the documents' port margins, power figures,
+pad map and drop map are of run13e1 where they name it.
 
-Open (the clock-skew figures are in `signoff/pending`):
-- Clock skew (the project's check): on trial12fe9, lane 2's insertion
-  4.69 ns (at most 4.35), its ring macro clock +520 ps from its registers,
-  register pairs up to 1,404 ps apart, on trial12f's tree. On trial16's
-  routes the balance of commit fa556ff keeps insertion within 4.26 ns and the
-  SRAM clock pins within 220 ps, and its register pairs still stand 378 to
-  691 ps apart in the lanes and 557 ps in the shared cell.
-- Reproduction and run time: trial12fe9 took nine repair rounds where the flow
-  runs two, so a clean `make signoff` does not make it; the flow's own run
-  from placement with every fix (trial16) ends its two rounds at -0.47 ns.
-  The measured stages add up to about 7 hours for a clean `make signoff`
-  (detailed routing 64 to 111 min, each round 59 to 115 min beside other
-  runs, final and GDS 12.6 to 13.9 min, sign-off 57 to 64 min), against the
-  5-hour target, and a whole `make signoff` from a clean checkout has not run.
+Open (each miss with its figure is in `signoff/pending`):
+- Timing and electrical on run13e1, one repair round: setup -0.226 ns
+  (70 endpoints), hold -0.005 ns at one SRAM input, two SRAM input slews and
+  five fanout-buffer loads over their limits, and the clock slew at 14 pins.
+  The flow's second round was not run on run13.
+- Utilization (the project's floorplan check): 55.8% in run13e1's final
+  database against 52% +/- 2. run13's placement read 46.7%, inside the placed
+  band, and grew 9.1 points to the final database, more than the 6.3 to 7.0
+  points from which the placed band is derived.
+- Clock skew (the project's check) on run13e1: insertion 4.417 ns in lane 0
+  (at most 4.35), SRAM clock pins up to +309 ps from their registers, register
+  pairs up to 802 ps apart in the lanes and 810 ps in the shared cell.
+- Reproduction and run time: run13e1 took one round where the flow runs two,
+  so a clean `make signoff` does not make it, and a whole `make signoff` from
+  a clean checkout has not run. run13's stages through detailed routing took
+  2 h 17 min and its first round 92 min.
 - Release 1.0: not made (`doc/release_notes.rst`).
 
 ## RTL freeze
 
-The RTL is frozen at commit 20cad38 (the pipelined integrator). Later commits
+The RTL was frozen at commit 20cad38 (the pipelined integrator). Commit
+986440f changes it after the freeze, for four defects that each fail a test
+added with it: the counter write decode, the refused commit of
+`SRAM_DATA_HIGH`, the SPI frame clear against the edge-48 capture and the
+input FIFO flush (`runs/run13_rtl_mends.rst`). Other commits after the freeze
 change only the testbench, the flow, the checks and the documents. A later RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, and the commit that makes it names that reason.
@@ -179,10 +178,10 @@ test, and the commit that makes it names that reason.
   first round left 112 nets after its routing and 10 after its first antenna
   pass, each pass a detailed route over the die (18 min for the first); its
   second round left 21, then 2, then 1.
-- In the power document's figures (trial12fe9, so22) the drop analysis feeds
-  the grid at the supply pins' Metal5
-  shapes, so the bond pads carry 41% of each rail's current in the
-  electromigration check (the document bounds the rest).
+- The drop analysis feeds the grid at the supply pins' Metal5 shapes (so24:
+  six shapes a rail, at the pads), so in the electromigration check the bond
+  pads carry the share of each rail's current that it puts there (the power
+  document bounds the rest).
 - A buffering repair whose own legalization cannot place a buffer (the
   detailed placer's default reach inside it cannot be widened) stops; the flow
   moves the buffer to the nearest row, legalizes and runs the repair again
@@ -190,21 +189,43 @@ test, and the commit that makes it names that reason.
   Each such restart of the global-route stage's repair took 10 to 12 minutes
   on run12. With the corner margin kept out of routing, run12's repair needed
   no restart.
-- Mutants 20, 92 and 103 survive or go undecided. The synapse wrapper's read
-  capture stuck enabled (survivor 20) gives the same register contents as the
-  original, because the kit's SRAM model changes its output only at the edge
-  of a read and nothing samples the register before the first read. The
-  `!fraction_load` term of a bank's hold (survivor 103) never decides
-  anything, because a fraction returns, in request order, only to the bank
-  that crossed, and that bank waits in its crossed state until the fraction
-  arrives; the interpolator and the order queue are cleared by the same engine
-  reset. A lost reset of the sequencer's `crossbar_empty_q` (mutant 92) only
-  feeds the drain condition, which can end a step only while a step runs, and
-  every reset that clears it also starts the 1,024-cycle memory clear, by the
-  end of which the register follows the crossbar again. The mutants check
-  proves 92 equivalent when its proof finishes in time and leaves it
-  undecided otherwise, so its verdict varies between runs. Survivor 5 (the
-  BIST end guard) is now caught by the exact BIST length of 20,493 cycles.
+- Mutants 20, 91 and 103 survive the mutants check on the RTL of commit
+  986440f. The synapse wrapper's read capture stuck enabled (20) gives the
+  same register contents as the original, because the kit's SRAM model
+  changes its output only at the edge of a read and nothing samples the
+  register before the first read (an assertion of that at the three sampling
+  points held in all 11 runs from zero, all-ones and random power-up states,
+  run outside the repository). The `!fraction_load` term of a bank's hold
+  (103) never decides anything, because a fraction returns, in request order,
+  only to the bank that crossed, and that bank waits in its crossed state
+  until the fraction arrives (an assertion of that in every bank never fired
+  in the same runs). A lost reset of the sequencer's `crossbar_empty_q` (91)
+  only feeds the drain condition, which can end a step only while the engine
+  runs, and `running` cannot rise before the 1,024-cycle memory clear ends; an
+  induction proof of the sequencer against this mutant passed, run outside
+  the repository. Survivor 5 (the BIST end guard) is caught by the exact BIST
+  length of 20,493 cycles.
+- With Verilator's random initialization of every variable
+  (`+verilator+rand+reset+2`, seeds 7 and 19), the RTL bench's first `ID`
+  read after reset reads 0 at 2,096 ns in every run, on the frozen RTL as on
+  commit 986440f, while a trace shows the chip shifting the `ID` out on
+  `spi_miso` from edge 16 on and the bench's reply register holding
+  0x4E5343xx by edge 45. The cause was not found. Seeds
+  1 and 3, zeros and all-ones pass, and sign-off's gate-level runs from three
+  random power-up states pass.
+- The SPI port still races one clear against edge 48: the frame-open mark,
+  cleared by `spi_cs_n` high, tells edge 48 from the first edge after a frame
+  cut at edge 47, and its clear must reach the request toggles after that
+  edge's capture plus hold. The global-routing stage adds delay cells ahead of
+  the mark's clear pin on placement parasitics (one on run13, to +0.509 ns),
+  and no later stage times that path; the SPI clear-path check times it on the
+  final database with sign-off's extraction (run13e1: +0.602 ns at the fast
+  corner). The endpoints that the next frame rewrites before reading them
+  (counter, read flag, MISO) and scan data inputs are left unjudged.
+- The placed database's utilization band is derived from run9's placement and
+  run10's final database, two runs of the same netlist and outline. run13 grew
+  9.1 points from placement (46.7%) to its final database (55.8%) after one
+  round, so a placement inside the band can end outside the final band.
 - The RTL BIST fault bench plants stuck read bits in the kit's SRAM models
   and runs in the coverage and mutants checks; on a netlist the fault sweep
   (`scripts/bist_netlist_sim.sh --fault-sweep`) plants one stuck read bit in
@@ -266,7 +287,7 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks with coverage and mutants, unit benches, four-state reset simulation, flow through placement, floorplan check, early sign-off and planted faults |
+| `make ci` | the test command: sign-off function checks with coverage and mutants, unit benches, four-state reset simulation, flow through placement, floorplan check and its self-test, early sign-off and planted faults |
 | `make bench` | the lock, design and bench checks of the sign-off command |
 | `make unit` | the unit benches of the blocks |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/roskilde_nsc` |
@@ -275,7 +296,9 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | `make gds` | the GDS with seal ring and density fill |
 | `make views` | the hand-off views in `build/roskilde_nsc/views`: GDS, abstract, netlists, and timing models, parasitics and constraints by corner and mode, each checked |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run` with the project's own checks on the layout beside it, then those that read its results |
-| `make own-checks` | `own-checks-layout`: four-state reset (RTL and final netlist), scan shift, BIST and the BIST fault sweep over the 12 macros on the final netlist, floorplan targets on the final database and the fill density self-test; `own-checks-signoff`: clock skew, electromigration, the gate-level bench from 20 power-up states and the port margins, on the sign-off run's results |
+| `make own-checks` | `own-checks-layout`: four-state reset (RTL and final netlist), scan shift, BIST and the BIST fault sweep over the 12 macros on the final netlist, floorplan targets on the final database and the fill density self-test; `own-checks-signoff`: clock skew, electromigration, the gate-level bench from 20 power-up states, the port margins and the SPI clear paths, on the sign-off run's results |
+| `make spi-clear` | hold from `spi_cs_n` through the clear arcs in `func` and `bist` at the slow and fast corners on the sign-off run's extraction, and its self-test with `spi_cs_n` rising 10 ns early (also run by `own-checks-signoff`) |
+| `make check-floorplan-self-test` | the floorplan check's utilization bands on planted figures at and just outside their edges (in CI) |
 | `make port-margins` | the worst setup and hold slack of each port group at the pads in every mode at the slow and fast corners, on the final database with the sign-off run's extraction (also run by `own-checks-signoff`) |
 | `make drop-map` | the power document's drop map (`doc/drop_map.png`) from the sign-off run's voltage files; `RUN` names the run in the picture's text |
 | `make pad-map` | the board's pad map, its table and the ring picture from the final database, held to the floorplan's pad map; `make pad-map-self-test` swaps two pads in a copy and expects the failure |
@@ -296,7 +319,7 @@ count (4, and 14 for detailed routing and the repair rounds), so a run repeats e
 | `tests/` | unit benches, generated cases, netlist simulations, planted faults |
 | `constraints/` | SDC by mode |
 | `flow/` | synthesis settings and the project's floorplan, scan, grid, placement, clock, routing, final, GDS and hand-off view stages |
-| `scripts/` | the floorplan check, clock skew, electromigration, netlist simulations, the area by unit, the layout picture and the pad map |
+| `scripts/` | the floorplan check, clock skew, electromigration, the SPI clear paths, port margins, netlist simulations, the area by unit, the layout picture and the pad map |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, numerics, floorplan, power grid, pad map, design review and the integration guide |
 | `runs/` | the runs table, run records and the burn-down plan |
