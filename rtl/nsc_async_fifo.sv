@@ -6,6 +6,7 @@ module nsc_async_fifo #(
   input  logic                     write_clk,
   input  logic                     write_rst_n,
   input  logic                     write_enable,
+  input  logic                     write_discard,
   input  logic [WIDTH-1:0]         write_data,
   output logic                     full,
   input  logic                     clk,
@@ -25,6 +26,9 @@ module nsc_async_fifo #(
   logic [POINTER_WIDTH-1:0] write_gray_q;
   logic [POINTER_WIDTH-1:0] write_pointer_next;
   logic [POINTER_WIDTH-1:0] read_gray_synced;
+  logic [POINTER_WIDTH-1:0] read_pointer_synced;
+  logic [POINTER_WIDTH-1:0] write_fill;
+  logic                     write_skip;
   logic                     write_accept;
   logic [DEPTH-1:0]         entry_enable;
   logic [DEPTH-1:0]         entry_clock;
@@ -41,7 +45,19 @@ module nsc_async_fifo #(
   // The FIFO is full when the write Gray pointer equals the read Gray pointer with its two
   // top bits inverted.
   assign full = write_gray_q == {~read_gray_synced[POINTER_WIDTH-1 -: 2], read_gray_synced[POINTER_WIDTH-3:0]};
-  assign write_accept = write_enable && !full;
+  // Skip words that are to be discarded once enough wait
+  // While write_discard is set, the read side discards every word, stepping one entry a clk
+  // cycle. A write clock faster than clk would outrun that, so a word is then not written
+  // while 16 or more entries lie ahead of the read pointer that the write side has seen. The
+  // write side keeps writing below that, so that words that arrive just before the read side
+  // ends its discard are kept, as they would be without a discard.
+  for (genvar bit_index = 0; bit_index < POINTER_WIDTH; bit_index++) begin : g_read_gray_to_binary
+    assign read_pointer_synced[bit_index] = ^read_gray_synced[POINTER_WIDTH-1:bit_index];
+  end
+
+  assign write_fill = write_pointer_q - read_pointer_synced;
+  assign write_skip = write_discard && write_fill[POINTER_WIDTH-1:4] != '0;
+  assign write_accept = write_enable && !full && !write_skip;
   assign write_pointer_next = write_pointer_q + 1'b1;
 
   // Advance the write pointer

@@ -29,6 +29,8 @@ module nsc_input_port (
 
   logic        capture_valid_q;
   logic [17:0] capture_data_q;
+  logic        discard_q;
+  logic        discard_synced;
   logic        fifo_full;
   logic        drop;
   logic [2:0]  drop_count_q;
@@ -95,10 +97,30 @@ module nsc_input_port (
     end
   end
 
+  // Tell the write side that words are discarded
+  // While the engine is stopped with load_enable clear, the write side counts no drop and
+  // skips words once 16 wait for the read side to step over them, so a stream faster than
+  // clk cannot fill the FIFO with discarded words. The level is registered on clk and
+  // synchronized into the write clock.
+  always_ff @(posedge clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      discard_q <= 1'b0;
+    end else begin
+      discard_q <= !running && !load_enable;
+    end
+  end
+
+  nsc_sync #(.WIDTH(1)) u_discard_sync (
+    .clk   (write_clock),
+    .rst_n (write_rst_n),
+    .d     (discard_q),
+    .q     (discard_synced)
+  );
+
   // Count dropped words in Gray code
   // A Gray count instead of a single toggle keeps drops in consecutive in_clk cycles
   // from cancelling each other in the synchronizer.
-  assign drop = capture_valid_q && fifo_full;
+  assign drop = capture_valid_q && fifo_full && !discard_synced;
   assign drop_count_next = drop_count_q + 3'd1;
 
   always_ff @(posedge write_clock or negedge write_rst_n) begin
@@ -118,6 +140,7 @@ module nsc_input_port (
     .write_clk    (write_clock),
     .write_rst_n  (write_rst_n),
     .write_enable (capture_valid_q),
+    .write_discard(discard_synced),
     .write_data   (capture_data_q),
     .full         (fifo_full),
     .clk          (clk),

@@ -77,8 +77,8 @@ needs = ["build/roskilde_nsc/5_place.odb"]
 scheme = "synchroniser"
 from = ["u_core.u_input_port.u_fifo.write_gray_q", "u_core.u_input_port.u_fifo.read_gray_q",
         "u_core.u_input_port.drop_gray_q", "u_core.u_input_port.drop_count_q[2]",
-        "u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle"]
-reason = "Gray-coded FIFO pointers and drop count, and the SPI request toggles, each through two flops; synthesis merges the drop count's top bit with the equal Gray bit"
+        "u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle", "u_core.u_input_port.discard_q"]
+reason = "Gray-coded FIFO pointers and drop count, the SPI request toggles and the input discard level, each through two flops; synthesis merges the drop count's top bit with the equal Gray bit"
 
 [[crossing]]
 scheme = "reset"

@@ -1144,7 +1144,53 @@
     $display("BENCH %0d ns: flush of 40 waiting words at the %s and 72 words after it checked", $time, cause);
   endtask
 
+  // A word in every in_clk cycle, with in_clk 0.1% faster than clk, while the engine is stopped and load_enable is
+  // clear: every word is discarded and none is counted as dropped. The stream outruns one word a clk cycle by one
+  // word in a thousand, so a discard that kept pace with clk alone would fill the 64 entries in about 64,000 cycles.
+  localparam int STOPPED_STREAM_WORDS = 120000;
+  int stopped_stream_sent;
+
+  task automatic stopped_stream_check();
+    real period_before;
+
+    spi_write(REG_INPUT_DROP_COUNT, 32'h0);
+    spi_write(REG_STATUS, 32'(1 << STATUS_INPUT_OVERFLOW));
+    expect_register(REG_CONTROL, 32'(1 << CONTROL_RUN) | 32'(1 << CONTROL_LOAD_ENABLE), 32'h0,
+                    "CONTROL before the stream into the stopped engine");
+    expect_register(REG_STATUS, 32'(1 << STATUS_RUNNING) | 32'(1 << STATUS_CLEAR_BUSY), 32'h0,
+                    "STATUS before the stream into the stopped engine");
+    period_before = in_clk_period_ns;
+    in_clk_period_ns = 9.990;
+    stopped_stream_sent = 0;
+    fork
+      begin
+        for (int index = 0; index < STOPPED_STREAM_WORDS; index++) begin
+          put_word(18'(index * 7));
+          stopped_stream_sent = index + 1;
+        end
+        idle_input();
+      end
+      begin
+        for (int block = 1; block <= STOPPED_STREAM_WORDS / 10000; block++) begin
+          wait (stopped_stream_sent >= block * 10000);
+          expect_register(REG_INPUT_DROP_COUNT, 32'hFFFF, 32'h0,
+                          $sformatf("INPUT_DROP_COUNT after %0d words into the stopped engine", block * 10000));
+          expect_register(REG_STATUS, 32'(1 << STATUS_INPUT_OVERFLOW), 32'h0,
+                          $sformatf("STATUS.input_overflow after %0d words into the stopped engine", block * 10000));
+        end
+      end
+    join
+    wait_cycles(20);
+    expect_register(REG_INPUT_DROP_COUNT, 32'hFFFF, 32'h0, "INPUT_DROP_COUNT after the stream into the stopped engine");
+    expect_register(REG_STATUS, 32'(1 << STATUS_INPUT_OVERFLOW), 32'h0,
+                    "STATUS.input_overflow after the stream into the stopped engine");
+    in_clk_period_ns = period_before;
+    $display("BENCH %0d ns: %0d words at in_clk %0.3f ns into the stopped engine discarded, none counted",
+             $time, STOPPED_STREAM_WORDS, 9.990);
+  endtask
+
   task automatic input_flush_checks();
     input_flush_case("stop boundary", 32'h0);
     input_flush_case("engine reset", 32'(1 << CONTROL_ENGINE_RESET));
+    stopped_stream_check();
   endtask
