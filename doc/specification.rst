@@ -480,7 +480,14 @@ Clocking
 Crossings between domains use only ``nsc_sync`` (two flops) and Gray-coded FIFO
 pointers. Every pointer steps by one entry a cycle at most, a flush too: the
 read pointer steps over the discarded words one a cycle, so the Gray pointer
-seen by the other domain changes by at most one bit between samples. The SPI
+seen by the other domain changes by at most one bit between samples. So that
+an ``in_clk`` faster than ``clk`` cannot outrun that step, the input port's
+discard level (engine stopped and ``load_enable`` clear, registered on
+``clk``) crosses into ``in_clk`` through ``nsc_sync``; while it is set the
+write side counts no drop and skips a word once 16 entries lie ahead of the
+read pointer that it has seen, and below that it writes, so that a word that
+arrives in the last cycles before ``run`` or ``load_enable`` takes effect is
+kept. The SPI
 write word and read address cross with a toggle that is
 synchronized into ``clk``, while the word stays stable in a holding register.
 The register read word crosses back into ``spi_sck`` without a synchronizer,

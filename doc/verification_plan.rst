@@ -46,7 +46,9 @@ the runs are described in Bench cases.
    * - ``input``
      - input timing window, FIFO depth, flushes, input-port reset in mid-step,
        40 waiting words flushed at the stop boundary and at an engine reset
-       with later words discarded uncounted
+       with later words discarded uncounted, 80,000 words in consecutive
+       ``in_clk`` cycles at 9.990 ns into the stopped engine with no drop
+       counted
    * - ``spi``
      - register map, frame lengths, SRAM window, refused host access, writes
        of the read-only counters ignored, a refused commit in each refusal

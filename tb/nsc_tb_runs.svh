@@ -1147,7 +1147,7 @@
   // A word in every in_clk cycle, with in_clk 0.1% faster than clk, while the engine is stopped and load_enable is
   // clear: every word is discarded and none is counted as dropped. The stream outruns one word a clk cycle by one
   // word in a thousand, so a discard that kept pace with clk alone would fill the 64 entries in about 64,000 cycles.
-  localparam int STOPPED_STREAM_WORDS = 120000;
+  localparam int STOPPED_STREAM_WORDS = 80000;
   int stopped_stream_sent;
 
   task automatic stopped_stream_check();
