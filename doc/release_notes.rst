@@ -12,7 +12,10 @@ not hold yet. The current layout, run13e1, is made from the RTL of commit
 986440f (four defects mended after the freeze) by the flow through detailed
 routing and its first repair round only, and it misses setup, hold, slew, load
 and clock slew by the figures below. No ``make signoff`` from a clean checkout
-has run whole.
+has run whole. Commit 642e587 mends a further defect of the input port (a
+stream with ``in_clk`` faster than ``clk`` was counted as dropped while the
+engine was stopped), found after run13e1; no layout of that RTL is signed off
+by the commit of these notes.
 
 The figures below are those of run13e1, from the sign-off run so24 (from the
 repository at commit b7aa120) and from the project's checks on its database,

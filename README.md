@@ -12,7 +12,11 @@ macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
 ![Final database of run13e1 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/run13e1_final.png)
 
-**The design is not signed off.** Commit 986440f mends four RTL defects
+**The design is not signed off.** Commit 642e587 mends a defect of the
+input port found after the layout below: while the engine is stopped, a
+stream whose `in_clk` runs faster than `clk` outran the flush and was counted
+as dropped (record in `runs/run14_input_discard.rst`). No layout of that RTL
+is signed off by this commit. Commit 986440f mends four RTL defects
 after the freeze (see RTL freeze), and the layout was made anew from that RTL:
 run13 is the flow of commit bad3558 from synthesis through detailed routing
 and the flow's first repair round, and run13e1 is that database taken through
@@ -43,15 +47,15 @@ cell). `runs/burndown.rst` gives the next step for each open class.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Chip cycles a neuron update, M = 1 | at most 2 | 2 | bench run workload, commit 986440f (so24) |
-| Cycles a synapse event, spread traffic | at most 1 | 0.7226 | bench run workload, commit 986440f (so24) |
-| Crossing to first ring write | at most 14 cycles | 13 | bench run latency, commit 986440f (so24) |
-| Population burst step | at most 10,000 cycles | 5,942 | bench run burst, commit 986440f (so24) |
-| Bench runs | all pass, under 40 s together | 16 of 16 bench items (11 runs); the BIST fault bench and the flush probe bench pass in the coverage check; about 37 s together | sign-off bench and coverage checks, commit 986440f with the bench of commit 5dfdec2 (so24); times from a serial run of the same benches |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 5dfdec2 (so24) |
-| Mutants caught, control logic | 14 of 20 | 18 of 20 (survivors 91 and 103, argued equivalent under Known weaknesses; one more proved equivalent) | sign-off mutants check, commit 5dfdec2 (so24) |
+| Chip cycles a neuron update, M = 1 | at most 2 | 2 | bench run workload, commit c87ebad (sign-off function checks) |
+| Cycles a synapse event, spread traffic | at most 1 | 0.7226 | bench run workload, commit c87ebad (sign-off function checks) |
+| Crossing to first ring write | at most 14 cycles | 13 | bench run latency, commit c87ebad (sign-off function checks) |
+| Population burst step | at most 10,000 cycles | 5,942 | bench run burst, commit c87ebad (sign-off function checks) |
+| Bench runs | all pass, under 40 s together | 16 of 16 bench items (11 runs); the BIST fault bench and the flush probe bench pass in the coverage check; about 30 s together | sign-off bench and coverage checks, commit c87ebad; times from a serial run of the same benches with the flow running beside them |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit c87ebad |
+| Mutants caught, control logic | 14 of 20 | 18 of 20 (survivors 91 and 103, argued equivalent under Known weaknesses; one more proved equivalent) | sign-off mutants check, commit c87ebad |
 | Routing | no open or short, signals up to Metal5 | pass on run13e1; run13's detailed routing and its first round's routing ended with no violation | sign-off routing check on run13e1 (so24) |
-| Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 5dfdec2 (so24) |
+| Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit c87ebad |
 | Standard cells | about 94,000 planned, 188,000 allowed | 93,737 | sign-off size check on run13's synthesized netlist (so24) |
 | Die area | at most 13,100,000 um2 | 13,045,772 um2 (4,054 x 3,218 um), pass | sign-off goals check on run13e1 (so24) |
 | Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.50 ns (pass) | run13's placement stage |
@@ -98,7 +102,7 @@ the SPI clear paths through the clear arcs, each with a planted fault. The
 size class is closed at 93,737 of 188,000 cells.
 
 run13e1 (run13's routes after the flow's first repair round, RTL of commit
-986440f) is the current layout. On it the equivalence, RTL, gate-level bench,
+986440f, before the input discard mend of commit 642e587) is the current layout. On it the equivalence, RTL, gate-level bench,
 antenna, placement, crossings, constraints, power and function checks of
 sign-off pass, and so do the project's scan shift, BIST, BIST fault sweep,
 four-state reset, SPI clear-path and port-margin checks. The die area, the
@@ -130,7 +134,10 @@ The RTL was frozen at commit 20cad38 (the pipelined integrator). Commit
 986440f changes it after the freeze, for four defects that each fail a test
 added with it: the counter write decode, the refused commit of
 `SRAM_DATA_HIGH`, the SPI frame clear against the edge-48 capture and the
-input FIFO flush (`runs/run13_rtl_mends.rst`). Other commits after the freeze
+input FIFO flush (`runs/run13_rtl_mends.rst`). Commit 642e587 changes it
+again, for the input FIFO discard that a stream faster than `clk` outran
+while the engine was stopped, which fails the `input` run's stopped-engine
+stream (`runs/run14_input_discard.rst`). Other commits after the freeze
 change only the testbench, the flow, the checks and the documents. A later RTL
 change needs a reason from a sign-off report, a review finding or a failing
 test, and the commit that makes it names that reason.
@@ -222,6 +229,14 @@ test, and the commit that makes it names that reason.
   final database with sign-off's extraction (run13e1: +0.602 ns at the fast
   corner). The endpoints that the next frame rewrites before reading them
   (counter, read flag, MISO) and scan data inputs are left unjudged.
+- A stop boundary with `load_enable` already set marks the words in the
+  input FIFO, and the read side steps over them one a cycle while the write
+  side goes on writing load parts. If the FIFO was full at the boundary
+  (which needs more than the 32 words a step while running) and load parts
+  then arrive in every cycle of an `in_clk` faster than `clk`, the FIFO stays
+  full and load parts can be dropped (and counted). The write side skips
+  words only while the engine is stopped with `load_enable` clear. No bench
+  run makes this case.
 - The placed database's utilization band is derived from run9's placement and
   run10's final database, two runs of the same netlist and outline. run13 grew
   9.1 points from placement (46.7%) to its final database (55.8%) after one
