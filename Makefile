@@ -133,7 +133,7 @@ port-margins: final
 	scripts/port_margins.sh $(abspath $(FLOW_BUILD))/9_final.odb $(abspath build/signoff/roskilde_nsc/parasitics) build/port_margins
 
 # The power document's drop map from the sign-off run's voltage files; RUN names the run in the picture's text
-DIE_UM ?= 4054 3217
+DIE_UM ?= 4057 3219
 RUN ?= $(notdir $(abspath $(FLOW_BUILD)))
 .PHONY: drop-map
 drop-map:

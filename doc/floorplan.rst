@@ -58,8 +58,8 @@ became 2.076 mm2 in the final database, 56.1% of that outline's free area,
 against the flat 15% that sized it. The L is the free area plus the macros and
 their 20 um halos, and the box is the L times 6/5. The strip between a lane's
 synapse and ring banks lies in both banks' halos and is counted once. For the
-RTL of the freeze this gives a die of 4,054 x 3,217 um (13.04 mm2, within the
-goal of 13.1 mm2) and a free area of about 4.0 mm2, so the final database
+RTL of commit 642e587 this gives a die of 4,057 x 3,219 um (13.06 mm2, within
+the goal of 13.1 mm2) and a free area of about 4.0 mm2, so the final database
 should stand at about 53% once the clock gate copies are in. Each
 grid cell has the aspect of the architecture's 890 x 1,000 um cell, and is
 never smaller than one macro column with its channels (885 x 1,001 um).

@@ -3,7 +3,7 @@ Integrating Roskilde-NSC
 ========================
 
 Roskilde-NSC is a 1,024-neuron spiking network simulator on IHP SG13G2. It
-comes as one flat die of 4,054 x 3,218 um with a ring of 69 pads: 49 signal
+comes as one flat die of 4,057 x 3,219 um with a ring of 69 pads: 49 signal
 pads, six core VDD, six core VSS, four IOVDD and four IOVSS, each on a 70 x
 70 um bond pad. The core runs from 1.2 V and the pads from 3.3 V. A host
 controls the chip over SPI, the recording system streams recorded spikes into
@@ -211,74 +211,74 @@ or from the wrong corner or mode, and it is run again on planted faults.
      - ``roskilde_nsc.gds``
      - any
      - tape-out and the bond plan, with seal ring and density fill
-     - run13e1
+     - run14e1
    * - abstract
      - ``roskilde_nsc.lef``
      - any
      - outline and pins for a package or a system floorplan
-     - run13e1
+     - run14e1
    * - timing model
      - ``roskilde_nsc_slow_1p08V_125C.lib``
      - slow, 1.08 V, 125 C, pads at 3.0 V, ``func``
      - setup at the board or system
-     - run13e1
+     - run14e1
    * - timing model
      - ``roskilde_nsc_typ_1p20V_25C.lib``
      - typical, 1.20 V, 25 C, pads at 3.3 V, ``func``
      - typical timing
-     - run13e1
+     - run14e1
    * - timing model
      - ``roskilde_nsc_fast_1p32V_m40C.lib``
      - fast, 1.32 V, -40 C, pads at 3.6 V, ``func``
      - hold at the board or system
-     - run13e1
+     - run14e1
    * - netlist
      - ``roskilde_nsc.v``
      - any
      - gate-level simulation and equivalence
-     - run13e1
+     - run14e1
    * - physical netlist
      - ``roskilde_nsc_physical.v``
      - any
      - LVS and power analysis
-     - run13e1
+     - run14e1
    * - parasitics
      - ``roskilde_nsc_slow_1p08V_125C.spef``
      - slow, wire capacitance x 1.12
      - static timing at the slow corner
-     - run13e1
+     - run14e1
    * - parasitics
      - ``roskilde_nsc_typ_1p20V_25C.spef``
      - typical extraction
      - static timing at the typical corner
-     - run13e1
+     - run14e1
    * - parasitics
      - ``roskilde_nsc_fast_1p32V_m40C.spef``
      - fast, wire capacitance x 0.88
      - static timing at the fast corner
-     - run13e1
+     - run14e1
    * - constraints
      - ``roskilde_nsc_func.sdc``
      - ``func``
      - normal operation
-     - run13e1
+     - run14e1
    * - constraints
      - ``roskilde_nsc_bist.sdc``
      - ``bist``
      - memory BIST, the same constraints as ``func``
-     - run13e1
+     - run14e1
    * - constraints
      - ``roskilde_nsc_shift.sdc``
      - ``shift``
      - scan shift at 25 MHz
-     - run13e1
+     - run14e1
 
 The views in this table were written by ``flow/views.py``, the script that
-``make views`` runs, from run13e1's final database and GDS. run13e1 is run13's
-routes after the flow's first repair round, on the RTL of commit 986440f,
+``make views`` runs, from run14e1's final database and GDS. run14e1 is run14's
+routes after the flow's first repair round, on the RTL of commit 642e587,
 taken through the final and GDS stages. The views check passed on every view,
-and its self-test caught every planted fault. run13e1 is not signed off, since
-its sign-off run so24 finds setup and hold misses and electrical and clock
+and its self-test caught every planted fault. run14e1 is not signed off, since
+its sign-off run so25 finds setup and hold misses and electrical and clock
 slew misses (see section Port timing at the pads), so these views serve
 integration trials and not tape-out. They are made again from the database
 that the release run signs off.
@@ -341,53 +341,51 @@ die.
    * - ``in_valid``, ``in_data[17:0]``
      - ``in_clk``
      - input delay 4.5 ns maximum, 0 ns minimum
-     - setup +1.763 ns slow (``in_data[6]``), +3.781 ns fast
-       (``in_data[8]``); hold +1.157 ns slow, +0.481 ns fast
-       (``in_data[5]``)
+     - setup +1.269 ns slow, +3.600 ns fast (``in_data[2]``); hold
+       +1.453 ns slow, +0.651 ns fast (``in_data[7]``)
    * - ``out_valid``, ``out_step``, ``out_data[17:0]``
      - ``out_clk``
      - output delay 5.0 ns maximum, 0 ns minimum
-     - setup +1.839 ns slow (``out_data[1]``), +3.563 ns fast
-       (``out_data[6]``); hold +0.963 ns slow, +0.125 ns fast
-       (``out_data[15]``)
+     - setup +2.180 ns slow, +3.651 ns fast (``out_data[12]``); hold
+       +0.889 ns slow, +0.109 ns fast (``out_data[16]``)
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sck``
      - input delay 16.0 ns maximum, 0 ns minimum
-     - setup +18.316 ns slow, +21.707 ns fast (``spi_mosi``); hold
-       +1.048 ns slow, +0.310 ns fast (``spi_cs_n``)
+     - setup +19.288 ns slow, +22.039 ns fast (``spi_mosi``); hold
+       +1.486 ns slow, +0.476 ns fast (``spi_cs_n``)
    * - ``spi_miso``
      - ``spi_sck``
      - output delay 18.0 ns maximum, 0 ns minimum
-     - setup +14.888 ns slow, +18.795 ns fast; hold +5.933 ns slow,
-       +2.265 ns fast
+     - setup +14.677 ns slow, +18.670 ns fast; hold +6.117 ns slow,
+       +2.374 ns fast
    * - ``rst_n``
      - none
      - 10 ns maximum delay from the pad, no hold check
-     - +6.086 ns slow, +8.461 ns fast against the 10 ns bound
+     - +4.847 ns slow, +8.080 ns fast against the 10 ns bound
    * - in ``shift``, every input but ``clk``, ``test_mode`` and ``scan_en``,
        and every output but ``out_clk``
      - ``clk`` at 40 ns
      - input and output delay 10.0 ns maximum, 0 ns minimum
-     - inputs, setup +25.905 ns slow, +28.424 ns fast (``spi_mosi``), and
-       hold +0.203 ns slow, +0.004 ns fast (``in_data[5]``). Outputs, setup
-       +20.430 ns slow, +25.753 ns fast (``out_data[6]``), and hold
-       +7.422 ns slow, +2.920 ns fast (``out_data[15]``)
+     - inputs, setup +26.699 ns slow (``spi_mosi``), +28.656 ns fast
+       (``in_data[2]``), and hold +0.181 ns slow, +0.037 ns fast
+       (``in_data[7]``). Outputs, setup +20.927 ns slow, +25.925 ns fast
+       (``out_data[12]``), and hold +7.124 ns slow, +2.826 ns fast
+       (``out_data[16]``)
    * - ``test_mode``, ``scan_en``
      - none
      - held by case analysis, low in ``func`` and ``bist``, high in ``shift``
      - not timed
 
 The margins are the worst slack of each group at the pads, measured on
-run13e1's final database by ``make port-margins``
+run14e1's final database by ``make port-margins``
 (``scripts/port_margins.sh``). It runs one OpenROAD session for each mode and
-corner, with that corner's sign-off extraction (so23's, which so24 repeats on
-the same routes) and the mode's sign-off constraints, board drivers and loads
-included. ``bist`` gives the same figures as ``func``. Every group passes at
-the slow and fast corners in every mode, although the inputs' hold margin in
-``shift`` at the fast corner is only 0.004 ns. run13e1 is not signed off. Its
-sign-off run so24 finds setup short by 0.226 ns and hold by 0.005 ns, SRAM
-inputs over the slew limit, fanout buffers over the load limit and 14 clock
-pins over the clock slew limit. These are therefore the margins of that
+corner, with that corner's sign-off extraction (so25's) and the mode's
+sign-off constraints, board drivers and loads included. ``bist`` gives the
+same figures as ``func``. Every group passes at the slow and fast corners in
+every mode, although the inputs' hold margin in ``shift`` at the fast corner
+is only 0.037 ns. run14e1 is not signed off. Its sign-off run so25 finds setup
+short by 1.110 ns and hold by 0.035 ns, one fanout buffer and five SRAM
+outputs over their load limits and 12 clock pins over the clock slew limit. These are therefore the margins of that
 database, not of a release.
 The typical corner was not run.
 The budgets and estimated margins of the design are derived in the

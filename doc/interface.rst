@@ -85,9 +85,9 @@ timed against ``clk`` at 25 MHz with 10 ns input and output delays. Hold
 ``test_mode`` and ``scan_en`` low in normal operation.
 
 The output port's margins against ``out_clk`` at its pads, into the 2.5 pF
-board load, were measured on run13e1 by ``make port-margins`` with so23's
-sign-off extraction, which so24 repeats on the same routes. run13e1 is not
-signed off, since so24 finds setup and hold misses inside the core (see
+board load, were measured on run14e1 by ``make port-margins`` with so25's
+sign-off extraction. run14e1 is not signed off, since so25 finds setup and
+hold misses inside the core (see
 Integrating Roskilde-NSC, section Port timing at the pads).
 
 .. list-table::
@@ -98,15 +98,15 @@ Integrating Roskilde-NSC, section Port timing at the pads).
      - slow corner
      - fast corner
    * - setup against the 5.0 ns output delay
-     - +1.839 ns (``out_data[1]``)
-     - +3.563 ns (``out_data[6]``)
+     - +2.180 ns (``out_data[12]``)
+     - +3.651 ns (``out_data[12]``)
    * - hold against the 0 ns minimum output delay
-     - +0.963 ns (``out_data[15]``)
-     - +0.125 ns (``out_data[15]``)
+     - +0.889 ns (``out_data[16]``)
+     - +0.109 ns (``out_data[16]``)
 
-On that database a receiver at the pins could therefore need up to 6.84 ns of
+On that database a receiver at the pins could therefore need up to 7.18 ns of
 setup before the next rising ``out_clk`` edge (the 5.0 ns budget and the slow
-corner's margin) and up to 0.125 ns of hold time (the fast corner's margin).
+corner's margin) and up to 0.109 ns of hold time (the fast corner's margin).
 Design the board to the specification's 5.0 ns and 0 ns budgets, not to these
 margins. The integration guide gives the margins of every port.
 

@@ -34,8 +34,8 @@ edge.
      - Value
      - Note
    * - die, seal ring included
-     - 4,054 x 3,218 um
-     - 13.05 mm2, in run13e1
+     - 4,057 x 3,219 um
+     - 13.06 mm2, in run14e1
    * - bond pad metal
      - 70 x 70 um
      - ``bondpad_70x70``, Metal2 to TopMetal2
@@ -211,11 +211,9 @@ of order, a wrong cell or port, a bond pad or port pin away from its pad, an
 uneven pitch, a pad or anything but filler at a held site), and when it cannot
 read the constraints or the kit's pad views. ``make pad-map-self-test`` swaps two pads in a copy
 of the database and expects exactly that failure. The committed files were
-written by ``make pad-map`` from run13e1's final database, which is not signed
-off (its sign-off run so24 finds timing and electrical misses). ``make
-pad-map`` writes them again byte for byte from run13's floorplan database,
-whose pads the later stages keep, and ``make pad-map-self-test`` passed on
-that floorplan database.
+written by ``make pad-map`` from run14e1's final database, which is not signed
+off (its sign-off run so25 finds timing and electrical misses), and ``make
+pad-map-self-test`` passed on that database.
 
 
 Pads
@@ -648,7 +646,7 @@ Pads
      - supply
      - east
      - 1
-     - 3949.0
+     - 3952.0
      - 508.0
      -
    * - 53
@@ -656,7 +654,7 @@ Pads
      - supply
      - east
      - 2
-     - 3949.0
+     - 3952.0
      - 736.0
      -
    * - 54
@@ -664,7 +662,7 @@ Pads
      - supply
      - east
      - 3
-     - 3949.0
+     - 3952.0
      - 964.0
      -
    * - 55
@@ -672,7 +670,7 @@ Pads
      - supply
      - east
      - 4
-     - 3949.0
+     - 3952.0
      - 1192.0
      -
    * - 56
@@ -680,7 +678,7 @@ Pads
      - supply
      - east
      - 5
-     - 3949.0
+     - 3952.0
      - 1420.0
      -
    * -
@@ -688,7 +686,7 @@ Pads
      -
      - east
      - 6
-     - 3949.0
+     - 3952.0
      - 1648.0
      -
    * -
@@ -696,7 +694,7 @@ Pads
      -
      - east
      - 7
-     - 3949.0
+     - 3952.0
      - 1876.0
      -
    * -
@@ -704,7 +702,7 @@ Pads
      -
      - east
      - 8
-     - 3949.0
+     - 3952.0
      - 2104.0
      -
    * -
@@ -712,7 +710,7 @@ Pads
      -
      - east
      - 9
-     - 3949.0
+     - 3952.0
      - 2332.0
      -
    * -
@@ -720,7 +718,7 @@ Pads
      -
      - east
      - 10
-     - 3949.0
+     - 3952.0
      - 2560.0
      -
    * -
@@ -729,7 +727,7 @@ Pads
      - north
      - 26
      - 3582.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -737,7 +735,7 @@ Pads
      - north
      - 25
      - 3455.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -745,7 +743,7 @@ Pads
      - north
      - 24
      - 3328.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -753,7 +751,7 @@ Pads
      - north
      - 23
      - 3201.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -761,7 +759,7 @@ Pads
      - north
      - 22
      - 3074.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -769,7 +767,7 @@ Pads
      - north
      - 21
      - 2947.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -777,7 +775,7 @@ Pads
      - north
      - 20
      - 2820.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -785,7 +783,7 @@ Pads
      - north
      - 19
      - 2693.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -793,7 +791,7 @@ Pads
      - north
      - 18
      - 2566.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -801,7 +799,7 @@ Pads
      - north
      - 17
      - 2439.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -809,7 +807,7 @@ Pads
      - north
      - 16
      - 2312.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -817,7 +815,7 @@ Pads
      - north
      - 15
      - 2185.0
-     - 3113.0
+     - 3114.0
      -
    * -
      - held
@@ -825,7 +823,7 @@ Pads
      - north
      - 14
      - 2058.0
-     - 3113.0
+     - 3114.0
      -
    * - 57
      - VDD
@@ -833,7 +831,7 @@ Pads
      - north
      - 13
      - 1931.0
-     - 3113.0
+     - 3114.0
      -
    * - 58
      - ``spi_miso``
@@ -841,7 +839,7 @@ Pads
      - north
      - 12
      - 1804.0
-     - 3113.0
+     - 3114.0
      - tester output on clk
    * - 59
      - ``spi_mosi``
@@ -849,7 +847,7 @@ Pads
      - north
      - 11
      - 1677.0
-     - 3113.0
+     - 3114.0
      - tester input on clk
    * - 60
      - ``spi_cs_n``
@@ -857,7 +855,7 @@ Pads
      - north
      - 10
      - 1550.0
-     - 3113.0
+     - 3114.0
      - no effect, held inactive
    * - 61
      - ``spi_sck``
@@ -865,7 +863,7 @@ Pads
      - north
      - 9
      - 1423.0
-     - 3113.0
+     - 3114.0
      - unused, clk clocks its logic
    * - 62
      - IOVSS
@@ -873,7 +871,7 @@ Pads
      - north
      - 8
      - 1296.0
-     - 3113.0
+     - 3114.0
      -
    * - 63
      - ``clk``
@@ -881,7 +879,7 @@ Pads
      - north
      - 7
      - 1169.0
-     - 3113.0
+     - 3114.0
      - test clock, 25 MHz in shift
    * - 64
      - VSS
@@ -889,7 +887,7 @@ Pads
      - north
      - 6
      - 1042.0
-     - 3113.0
+     - 3114.0
      -
    * - 65
      - ``rst_n``
@@ -897,7 +895,7 @@ Pads
      - north
      - 5
      - 915.0
-     - 3113.0
+     - 3114.0
      - no effect, held inactive
    * - 66
      - IOVDD
@@ -905,7 +903,7 @@ Pads
      - north
      - 4
      - 788.0
-     - 3113.0
+     - 3114.0
      -
    * - 67
      - ``scan_en``
@@ -913,7 +911,7 @@ Pads
      - north
      - 3
      - 661.0
-     - 3113.0
+     - 3114.0
      - high to shift, low to capture
    * - 68
      - ``test_mode``
@@ -921,7 +919,7 @@ Pads
      - north
      - 2
      - 534.0
-     - 3113.0
+     - 3114.0
      - high
    * - 69
      - VDD
@@ -929,7 +927,7 @@ Pads
      - north
      - 1
      - 407.0
-     - 3113.0
+     - 3114.0
      -
 
 .. End of the generated table.

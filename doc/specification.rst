@@ -905,8 +905,8 @@ From the die edge inward come the 70 um seal ring offset, the 70 um bond pads,
 the 180 um pad cells and a core margin of about 40 um, which is 360 um a side.
 The plan gave a die of about 3.39 x 2.72 mm. The built floorplan sizes the core
 from the measured cell area with the growth that the clock tree, its clock gate
-copies and repair added in run8, and its die is 4,054 x 3,217 um (13.04 mm2,
-within the goal of 13.1 mm2). A pad row is the die side less
+copies and repair added in run8, and for the RTL of commit 642e587 its die is
+4,057 x 3,219 um (13.06 mm2, within the goal of 13.1 mm2). A pad row is the die side less
 640 um. The west row holds 25 pads (20 signals and 5 supplies) at 80 um, which
 needs 2,000 um and sets the least die height at 2.64 mm. The 69 pads are 49
 signal pads, six core VDD, six core VSS and eight I/O supply pads. The input port
@@ -1059,7 +1059,7 @@ Sizes at a glance
      - 52%
      - 52%
    * - die
-     - 3.39 x 2.72 mm planned; 4,054 x 3,217 um built
+     - 3.39 x 2.72 mm planned; 4,057 x 3,219 um built (run14)
      - height at least 2.64 mm; area at most 13.1 mm2
    * - static IR drop at 1.25 x burst power
      - grid sized in Roskilde-NSC power grid

@@ -504,3 +504,23 @@ clock slew at 14 pins. Next steps, by class:
 - Run time: run13's stages through routing took 2 h 17 min and its first
   round 92 min on 14 threads; with the second round, final, GDS and sign-off
   a whole ``make signoff`` still adds up to about 6 hours.
+
+After run14e1
+-------------
+
+Commit 642e587 mends the input discard, and run14 lays the design out anew
+from that RTL with the same flow (``run14_input_discard.rst``). run14e1, its
+first round's database, misses setup by 1.110 ns (329 endpoints), hold by
+35 ps at two scan data inputs, the load of one fanout buffer and five SRAM
+outputs, and the clock slew at 12 pins. Its worst setup path runs through a
+chain of 12 ``rebuffer`` cells that the first round strung and that only the
+next round's start takes out. Next steps, by class:
+
+- Reproduction and rounds: run the flow's second round on run14, whose start
+  removes the first round's rebuffer chains, and further rounds as trials.
+- Clock skew on run14e1: insertion 4.57 ns in lane 2, register pairs up to
+  1,002 ps, SRAM pins +298 ps (pass); the balance on the extracted tree in
+  the repair round remains the next attempt.
+- Run time: run14's stages through routing took 2 h 9 min and its first
+  round 92 min on 14 threads; with the second round, final, GDS and sign-off
+  a whole ``make signoff`` still adds up to about 6 hours.

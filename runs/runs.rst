@@ -533,6 +533,40 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - DRC and LVS pass; SIGNOFF OPEN (so24: slack, clocks, electrical)
      - repair round 92.2 min on 14 threads; final and GDS 14 min; so24
        92 min
+   * - run14
+     - 642e587
+     - the flow at commit 642e587 (the flow of run13 with the supply
+       connection of commit b7aa120) from synthesis through detailed routing
+       (the SPI clear delay in the global-routing stage: one cell), then the
+       first repair round (record ``run14_input_discard.rst``)
+     - 93,981
+     - 1.44
+     - 4,057 x 3,219
+     - -1.07 after placement; -1.68 after the tree stage; -2.30 after
+       global routing, -1.44 at the stage's end; -0.81 extracted before the
+       first round's repair, -1.11 on the round's own extraction after it
+     - -60.8; -362; -1,154, -507; -69.2 extracted before repair, -69.0 after
+     - -0.41 after placement; -0.06 after the tree stage; -0.33 at the global
+       routing stage's end; -0.04 after the first round
+     - 0
+     - 0 routing violations
+     - placement 12.9 min, clock trees 20.3 min, global routing 25.5 min on
+       4 threads, detailed routing 67.4 min and the repair round 91.8 min on
+       14 threads
+   * - run14e1
+     - 642e587
+     - run14's first-round database through the final and GDS stages (by
+       hand, the stage runner's commands); sign-off so25 (record
+       ``run14_input_discard.rst``)
+     - 93,981
+     - 1.44
+     - 4,057 x 3,219
+     - -1.110 extracted, slow corner, sign-off constraints (so25)
+     - -68.96 (329 endpoints)
+     - -0.035 at two scan data inputs, every mode (fast)
+     - 0
+     - DRC and LVS pass; SIGNOFF OPEN (so25: slack, clocks, electrical)
+     - final and GDS 13 min; so25 104 min
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -564,3 +598,6 @@ trial12fe6's final databases. The seventh to ninth rounds, so21 and so22 on
 the ninth's result (trial12fe9), trial16's second round with its clock tree on
 its routes, and trial17 are recorded in ``trial12fe9_signoff.rst``;
 ``trial12fe9_final.png`` shows trial12fe9's final database.
+The rows of frozen13, run13, run13e1, run14 and run14e1 name their records;
+``run13e1_final.png`` and ``run14e1_final.png`` show run13e1's and run14e1's
+final databases.

@@ -10,77 +10,79 @@ around its exact arrival time. Recorded spikes enter as virtual sources on the
 input port, and model spikes leave on the output port. The die holds 12 SRAM
 macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
-![Final database of run13e1 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/run13e1_final.png)
+![Final database of run14e1 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/run14e1_final.png)
 
-**The design is not signed off.** Commit 642e587 mends a defect of the
-input port found after the layout below: while the engine is stopped, a
-stream whose `in_clk` runs faster than `clk` outran the flush and was counted
-as dropped (record in `runs/run14_input_discard.rst`). No layout of that RTL
-is signed off by this commit. Commit 986440f mends four RTL defects
-after the freeze (see RTL freeze), and the layout was made anew from that RTL:
-run13 is the flow of commit bad3558 from synthesis through detailed routing
-and the flow's first repair round, and run13e1 is that database taken through
-the final and GDS stages, with its SPI clear delay cell's supplies connected
-by `eco/run13e1_connect_supplies.tcl` at commit b7aa120 (record in
-`runs/run13_rtl_mends.rst`). The flow's second repair round was not run on it,
-so a clean `make signoff`, which runs both rounds, does not make run13e1, and
-no `make signoff` from a clean checkout has run whole. The last sign-off run,
-so24, ran on run13e1 from the checkout of commit b7aa120 and ended SIGNOFF
-OPEN: 27 groups passed (DRC, LVS, routing, antenna, grid, the static drop,
-power, equivalence, the RTL comparison, the gate-level bench, the die goal
-and the function checks among them), and slack, clocks and electrical failed
-with their rows in `signoff/pending`: setup -0.226 ns at the slow corner in
-`func` and `bist` (70 endpoints), hold -0.005 ns at one SRAM input, two SRAM
-input slews and five fanout-buffer loads over their limits, and a clock slew
-of 231 ps at 14 pins (at most 150). `runs/signoff.csv` is so24's record.
+**The design is not signed off.** The layout is run14e1, made anew from the
+RTL of commit 642e587, which mends the input port's discard after the RTL
+freeze (see RTL freeze; record in `runs/run14_input_discard.rst`): run14 is
+the flow of commit 642e587 from synthesis through detailed routing and the
+flow's first repair round, and run14e1 is that database taken through the
+final and GDS stages by the stage runner's commands. The flow's second repair
+round was not run on it, so a clean `make signoff`, which runs both rounds,
+does not make run14e1, and no `make signoff` from a clean checkout has run
+whole. The sign-off run so25 ran on run14e1 from the checkout of commit
+30312d7 and ended SIGNOFF OPEN: 27 groups passed (DRC, LVS, routing,
+antenna, grid, the static drop, power, equivalence, the RTL comparison, the
+gate-level bench, the die goal and the function checks among them), and
+slack, clocks and electrical failed with their rows in `signoff/pending`:
+setup -1.110 ns at the slow corner in `func` and `bist` (329 endpoints, TNS
+-68.96 ns), hold -0.035 ns at two scan data inputs, one fanout buffer and five
+SRAM outputs over their load limits, and a clock slew of 252 ps at 12 pins (at
+most 150). `runs/signoff.csv` is so25's record.
 
-The earlier layout that passed sign-off (trial12fe9, so22) was made from the
-frozen RTL with its four defects, after nine repair rounds, and its database
-is no longer at hand; its figures no longer describe the design. On run13e1
-the project's SPI clear-path check passes (+0.602 ns at the fast corner), and
-the clock-skew check fails on the flow's balanced tree (insertion 4.42 ns in
-lane 0, at most 4.35; SRAM clock pins up to +309 ps from their registers;
-register pairs up to 802 ps apart in the lanes and 810 ps in the shared
-cell). `runs/burndown.rst` gives the next step for each open class.
+run14e1 misses setup by more than run13e1 (-0.226 ns on the RTL before the
+mend): run14's placement and trees started 0.6 to 0.7 ns worse, and its worst
+path runs through a chain of 12 `rebuffer` cells that the first round strung
+and that only the next round's start takes out (see Known weaknesses). On
+run14e1 the project's SPI clear-path check passes (+0.812 ns at the fast
+corner), and the clock-skew check fails on the flow's balanced tree (insertion 4.57 ns in lane 2, at most
+4.35; register pairs up to 1,002 ps apart in the lanes and 686 ps in the
+shared cell), while the SRAM clock pins stand within +298 ps of their
+registers (at most 300). `runs/burndown.rst` gives the next step for each
+open class. The supply connection made by script on run13e1
+(`eco/run13e1_connect_supplies.tcl`) is kept for that
+record: it runs at commit b7aa120 on run13e1's database and stays outside
+the build and CI. run14e1 needs none, since the flow connects the SPI clear
+delay cell's supplies itself from that commit on.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Chip cycles a neuron update, M = 1 | at most 2 | 2 | bench run workload, commit c87ebad (sign-off function checks) |
-| Cycles a synapse event, spread traffic | at most 1 | 0.7226 | bench run workload, commit c87ebad (sign-off function checks) |
-| Crossing to first ring write | at most 14 cycles | 13 | bench run latency, commit c87ebad (sign-off function checks) |
-| Population burst step | at most 10,000 cycles | 5,942 | bench run burst, commit c87ebad (sign-off function checks) |
-| Bench runs | all pass, under 40 s together | 16 of 16 bench items (11 runs); the BIST fault bench and the flush probe bench pass in the coverage check; about 30 s together | sign-off bench and coverage checks, commit c87ebad; times from a serial run of the same benches with the flow running beside them |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit c87ebad |
-| Mutants caught, control logic | 14 of 20 | 18 of 20 (survivors 91 and 103, argued equivalent under Known weaknesses; one more proved equivalent) | sign-off mutants check, commit c87ebad |
-| Routing | no open or short, signals up to Metal5 | pass on run13e1; run13's detailed routing and its first round's routing ended with no violation | sign-off routing check on run13e1 (so24) |
-| Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit c87ebad |
-| Standard cells | about 94,000 planned, 188,000 allowed | 93,737 | sign-off size check on run13's synthesized netlist (so24) |
-| Die area | at most 13,100,000 um2 | 13,045,772 um2 (4,054 x 3,218 um), pass | sign-off goals check on run13e1 (so24) |
-| Setup WNS after placement, func, slow | within 0.5 ns of the period | -0.50 ns (pass) | run13's placement stage |
-| Setup WNS after global routing, func, slow | no negative slack | -0.99 ns at the stage's end (miss; -1.36 ns after global routing) | run13's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | run13e1, one repair round: setup -0.226 ns at the slow corner in `func` and `bist` (70 of 33,535 endpoints, TNS -7.03 ns), hold -0.005 ns at the fast corner at lane 2's state `A_DIN[2]` in every mode (miss) | sign-off slack check on run13e1 (so24) |
-| Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +1.839 and +3.563 ns, hold +0.963 and +0.125 ns; `shift` input hold +0.004 ns at the fast corner (`in_data[5]`) | port margins on run13e1 with so23's parasitics (so24 repeats that extraction) |
-| SPI clear paths against the capture | no negative hold slack through the clear arcs in `func` and `bist` | +0.602 ns at the fast corner, +1.776 ns at the slow corner | SPI clear-path check on run13e1 with so23's parasitics (so24 repeats that extraction) |
-| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run13e1 (so24) |
-| Netlist equal to the RTL | proved | pass (125 of 48,102 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on run13e1 (so24) |
-| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run13e1's final netlists; the sweep from 20 power-up states not run on run13e1 by this commit | sign-off gatesim check on run13e1 (so24), gate-level sweep on so24's bench |
-| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.51% (6.08 mV) at burst power against 1.6%; burst power 111.76 mW | sign-off ir, power and grid checks on run13e1 (so24) |
-| Electromigration at 1.25 x burst | under 70% of the DC limits | not run on run13e1 by this commit | electromigration check on so24's current files, run13e1 |
-| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run13e1 (so24) |
-| SRAM clock pins against their registers | within 300 ps | run13e1: up to +309 ps at the slow corner (miss), +280 ps typical, +259 ps fast | clock skew check on run13e1 with so23's parasitics |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | run13e1 at the slow corner: pairs up to -802 ps in lane 2, -788 ps in lane 0, -635 ps in lane 1, -399 ps in lane 3 and +810 ps in the shared cell (miss); insertion up to 4.417 ns in lane 0 (miss) | clock skew check on run13e1 with so23's parasitics |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 231 ps at 14 of 14,794 clock pins (miss, worst lane 3's `current_fifo_read_q`); `shift` port skew 0.445 ns (pass) | sign-off clocks check on run13e1 (so24) |
-| Electrical (slew, load, fanout) | no miss at any corner | run13e1: lane 2's synapse `A_DIN[12]` 0.785 ns and `A_DIN[18]` 0.607 ns (at most 0.595, slow), five fanout buffers over 300 fF (worst 374.5 fF, slow), in `func` and `bist` (miss) | sign-off electrical check on run13e1 (so24) |
-| Scan shift through every chain | all four chains | pass, 3,698 or 3,699 flops each | scan shift simulation on run13e1's final netlist |
-| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on run13e1's final netlist |
-| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | utilization 55.8% (miss, in `signoff/pending`); every other target passes; run13's placed database 46.7% (pass, band 43.7 to 47.0%) | floorplan check on run13e1's final database and run13's placed database |
-| No unknown control output after reset | none | none, and no unknown control register (1,400 control flops) | four-state reset simulation on the RTL of commit 986440f and on run13e1's final netlist |
-| Antennas | none | pass | sign-off antenna check on run13e1 (so24) |
-| Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on run13e1's GDS; without its fill run13e1's GDS misses 213 limits | sign-off drc check on run13e1 (so24), fill density self-test on run13e1's GDS |
-| DRC | clean | pass on run13e1's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run13e1 (so24) |
-| LVS | clean | pass on run13e1, the macros and pads as black boxes | sign-off lvs check on run13e1 (so24) |
+| Chip cycles a neuron update, M = 1 | at most 2 | 2 | bench run workload, commit 30312d7 (so25) |
+| Cycles a synapse event, spread traffic | at most 1 | 0.7226 | bench run workload, commit 30312d7 (so25) |
+| Crossing to first ring write | at most 14 cycles | 13 | bench run latency, commit 30312d7 (so25) |
+| Population burst step | at most 10,000 cycles | 5,942 | bench run burst, commit 30312d7 (so25) |
+| Bench runs | all pass, under 40 s together | 16 of 16 bench items (11 runs); the BIST fault bench and the flush probe bench pass in the coverage check; about 30 s together | sign-off bench and coverage checks, commit 30312d7 (so25); times from a serial run of the same benches with the flow running beside them |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 30312d7 (so25) |
+| Mutants caught, control logic | 14 of 20 | 18 of 20 (survivors 91 and 103, argued equivalent under Known weaknesses; one more proved equivalent) | sign-off mutants check, commit 30312d7 (so25) |
+| Routing | no open or short, signals up to Metal5 | pass on run14e1; run14's detailed routing and its first round's routing ended with no violation | sign-off routing check on run14e1 (so25) |
+| Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 30312d7 (so25) |
+| Standard cells | about 94,000 planned, 188,000 allowed | 93,981 | sign-off size check on run14's synthesized netlist (so25) |
+| Die area | at most 13,100,000 um2 | 13,059,483 um2 (4,057 x 3,219 um), pass | sign-off goals check on run14e1 (so25) |
+| Setup WNS after placement, func, slow | within 0.5 ns of the period | -1.07 ns (pass) | run14's placement stage |
+| Setup WNS after global routing, func, slow | no negative slack | -1.44 ns at the stage's end (miss; -2.30 ns after global routing) | run14's global-route stage |
+| Setup and hold in every mode, extracted | no negative slack | run14e1, one repair round: setup -1.110 ns at the slow corner in `func` and `bist` (329 of 33,547 endpoints, TNS -68.96 ns), hold -0.035 ns at the fast corner at two scan data inputs in lane 2 in every mode (miss) | sign-off slack check on run14e1 (so25) |
+| Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +2.180 and +3.651 ns, hold +0.889 and +0.109 ns; `shift` input hold +0.037 ns at the fast corner (`in_data[7]`) | port margins on run14e1 with so25's parasitics |
+| SPI clear paths against the capture | no negative hold slack through the clear arcs in `func` and `bist` | +0.812 ns at the fast corner, +2.339 ns at the slow corner | SPI clear-path check on run14e1 with so25's parasitics |
+| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run14e1 (so25) |
+| Netlist equal to the RTL | proved | pass (124 of 48,111 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on run14e1 (so25) |
+| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run14e1's final netlists; the sweep from 20 power-up states passes (`latency` and `resets`, 20 of 20 each) | sign-off gatesim check on run14e1 (so25), gate-level sweep on so25's bench |
+| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.53% (6.34 mV) at burst power against 1.6%; burst power 110.19 mW | sign-off ir, power and grid checks on run14e1 (so25) |
+| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: no item at or over 70% of its DC limit; worst Metal1 rail 26.8%, every via under 3.7%, worst pad connection 11.2% (Metal3 to Metal5 at `u_pad_vdd_west1`) | electromigration check on so25's current files, run14e1 |
+| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run14e1 (so25) |
+| SRAM clock pins against their registers | within 300 ps | run14e1: up to +298 ps at the slow corner (pass), +256 ps typical, +221 ps fast | clock skew check on run14e1 with so25's parasitics |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | run14e1 at the slow corner: pairs up to -1,002 ps in lane 2, +684 ps in lane 1, +557 ps in lane 0, +406 ps in lane 3 and +686 ps in the shared cell (miss); insertion up to 4.568 ns in lane 2 (miss) | clock skew check on run14e1 with so25's parasitics |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 252 ps at 12 of 14,797 clock pins (miss, worst lane 3's `state_enable`); `shift` port skew 0.425 ns (pass) | sign-off clocks check on run14e1 (so25) |
+| Electrical (slew, load, fanout) | no miss at any corner | run14e1: load over the limit at `fanout66446/X` (334.7 fF at the slow corner, 302.8 fF typical; at most 300) and at five SRAM outputs at the slow corner (lane 0's synapse `A_DOUT[27]` 68.5 fF, at most 64, the worst), in every mode (miss); no slew or fanout miss | sign-off electrical check on run14e1 (so25) |
+| Scan shift through every chain | all four chains | pass, 3,699 or 3,700 flops each | scan shift simulation on run14e1's final netlist |
+| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on run14e1's final netlist |
+| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | utilization 55.8% (miss, in `signoff/pending`); every other target passes; run14's placed database 46.8% (pass, band 43.7 to 47.0%) | floorplan check on run14e1's final database and run14's placed database |
+| No unknown control output after reset | none | none, and no unknown control register (1,402 control flops) | four-state reset simulation on the RTL of commit 642e587 and on run14e1's final netlist |
+| Antennas | none | pass | sign-off antenna check on run14e1 (so25) |
+| Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on run14e1's GDS; without its fill run14e1's GDS misses 213 limits | sign-off drc check on run14e1 (so25), fill density self-test on run14e1's GDS |
+| DRC | clean | pass on run14e1's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run14e1 (so25) |
+| LVS | clean | pass on run14e1, the macros and pads as black boxes | sign-off lvs check on run14e1 (so25) |
 
 ## What is closed and what is open
 
@@ -99,33 +101,35 @@ The project's own checks are written: scan shift, four-state reset and BIST
 simulations on a netlist, the floorplan targets, clock skew with insertion and
 register-pair skew by lane, electromigration, fill density, the pad map and
 the SPI clear paths through the clear arcs, each with a planted fault. The
-size class is closed at 93,737 of 188,000 cells.
+size class is closed at 93,981 of 188,000 cells.
 
-run13e1 (run13's routes after the flow's first repair round, RTL of commit
-986440f, before the input discard mend of commit 642e587) is the current layout. On it the equivalence, RTL, gate-level bench,
-antenna, placement, crossings, constraints, power and function checks of
-sign-off pass, and so do the project's scan shift, BIST, BIST fault sweep,
-four-state reset, SPI clear-path and port-margin checks. The die area, the
-size class and the pad, macro, chain and layer targets hold. The hand-off
-views are made from run13e1, and the documents' port margins, power figures,
-pad map and drop map are of run13e1 where they name it.
+run14e1 (run14's routes after the flow's first repair round, RTL of commit
+642e587) is the current layout. On it the DRC, LVS, routing, antenna,
+placement, crossings, constraints, grid, drop, power, equivalence, RTL and
+gate-level bench checks of sign-off pass, and so do the project's scan shift,
+BIST, BIST fault sweep, four-state reset, fill density self-test, views,
+pad map, SPI clear-path, port-margin, electromigration and gate-level sweep
+checks. The die area, the size class and the pad, macro, chain and layer
+targets hold. The hand-off views, the pad map, the port margins and the
+power document's figures are of run14e1.
 
 Open (each miss with its figure is in `signoff/pending`):
-- Timing and electrical on run13e1, one repair round: setup -0.226 ns
-  (70 endpoints), hold -0.005 ns at one SRAM input, two SRAM input slews and
-  five fanout-buffer loads over their limits, and the clock slew at 14 pins.
-  The flow's second round was not run on run13.
-- Utilization (the project's floorplan check): 55.8% in run13e1's final
-  database against 52% +/- 2. run13's placement read 46.7%, inside the placed
-  band, and grew 9.1 points to the final database, more than the 6.3 to 7.0
+- Timing and electrical on run14e1, one repair round: setup -1.110 ns
+  (329 endpoints), hold -0.035 ns at two scan data inputs, one fanout buffer
+  and five SRAM outputs over their load limits, and the clock slew at 12
+  pins. The flow's second round, whose start takes out the first round's
+  rebuffer chains, was not run on run14.
+- Utilization (the project's floorplan check): 55.8% in run14e1's final
+  database against 52% +/- 2. run14's placement read 46.8%, inside the placed
+  band, and grew 9.0 points to the final database, more than the 6.3 to 7.0
   points from which the placed band is derived.
-- Clock skew (the project's check) on run13e1: insertion 4.417 ns in lane 0
-  (at most 4.35), SRAM clock pins up to +309 ps from their registers, register
-  pairs up to 802 ps apart in the lanes and 810 ps in the shared cell.
-- Reproduction and run time: run13e1 took one round where the flow runs two,
+- Clock skew (the project's check) on run14e1: insertion 4.568 ns in lane 2
+  (at most 4.35), register pairs up to 1,002 ps apart in the lanes and 686 ps
+  in the shared cell; the SRAM clock pins pass at up to +298 ps.
+- Reproduction and run time: run14e1 took one round where the flow runs two,
   so a clean `make signoff` does not make it, and a whole `make signoff` from
-  a clean checkout has not run. run13's stages through detailed routing took
-  2 h 17 min and its first round 92 min.
+  a clean checkout has not run. run14's stages through detailed routing took
+  2 h 9 min and its first round 92 min.
 - Release 1.0: not made (`doc/release_notes.rst`).
 
 ## RTL freeze
@@ -170,7 +174,9 @@ test, and the commit that makes it names that reason.
   the routed database at the start of the next round (190 cells from
   trial12fe3), and the chains of a stage's last round stay in its result: the
   last round's second setup pass times them on legal places, but does not take
-  them out.
+  them out. run14e1's worst setup path (so25, -1.110 ns) runs through 12 of
+  them in series, 1.55 ns of buffer stages (ten `sg13g2_buf_1`), left by
+  the first round, since no second round ran.
 - The rounds' hold sessions (`flow/eco_hold.tcl`) load one corner alone, so
   the fast-corner sessions see no slow-corner setup. In `func` mode they are
   held to the outputs against `out_clk`, whose setup has the 5 ns output
@@ -185,7 +191,7 @@ test, and the commit that makes it names that reason.
   first round left 112 nets after its routing and 10 after its first antenna
   pass, each pass a detailed route over the die (18 min for the first); its
   second round left 21, then 2, then 1.
-- The drop analysis feeds the grid at the supply pins' Metal5 shapes (so24:
+- The drop analysis feeds the grid at the supply pins' Metal5 shapes (so25:
   six shapes a rail, at the pads), so in the electromigration check the bond
   pads carry the share of each rail's current that it puts there (the power
   document bounds the rest).
@@ -197,7 +203,7 @@ test, and the commit that makes it names that reason.
   on run12. With the corner margin kept out of routing, run12's repair needed
   no restart.
 - Mutants 20, 91 and 103 survive the mutants check on the RTL of commit
-  986440f. The synapse wrapper's read capture stuck enabled (20) gives the
+  642e587 (as on 986440f). The synapse wrapper's read capture stuck enabled (20) gives the
   same register contents as the original, because the kit's SRAM model
   changes its output only at the edge of a read and nothing samples the
   register before the first read (an assertion of that at the three sampling
@@ -224,9 +230,9 @@ test, and the commit that makes it names that reason.
   cleared by `spi_cs_n` high, tells edge 48 from the first edge after a frame
   cut at edge 47, and its clear must reach the request toggles after that
   edge's capture plus hold. The global-routing stage adds delay cells ahead of
-  the mark's clear pin on placement parasitics (one on run13, to +0.509 ns),
+  the mark's clear pin on placement parasitics (one on run14, to +0.622 ns),
   and no later stage times that path; the SPI clear-path check times it on the
-  final database with sign-off's extraction (run13e1: +0.602 ns at the fast
+  final database with sign-off's extraction (run14e1: +0.812 ns at the fast
   corner). The endpoints that the next frame rewrites before reading them
   (counter, read flag, MISO) and scan data inputs are left unjudged.
 - A stop boundary with `load_enable` already set marks the words in the
@@ -239,7 +245,8 @@ test, and the commit that makes it names that reason.
   run makes this case.
 - The placed database's utilization band is derived from run9's placement and
   run10's final database, two runs of the same netlist and outline. run13 grew
-  9.1 points from placement (46.7%) to its final database (55.8%) after one
+  9.1 points and run14 9.0 points from placement (46.7% and 46.8%) to their
+  final databases (55.8% each) after one
   round, so a placement inside the band can end outside the final band.
 - The RTL BIST fault bench plants stuck read bits in the kit's SRAM models
   and runs in the coverage and mutants checks; on a netlist the fault sweep
