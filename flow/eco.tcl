@@ -273,8 +273,11 @@ proc split_far_clock_sinks {max_reach group_reach} {
         set master [$inst getMaster]
         # The placement repair's wire buffers on a clock net count as tree buffers: on trial12fe3 wire58043, a
         # sg13g2_buf_16 of the in_clk tree at (1252, 798) um, drove the input port's capture registers 900 um west
-        # of it by the pads, which had 219 ps of clock slew at the typical corner (so16).
-        if {![regexp {^sg13g2_buf_} [$master getName]] || !([string match "clkbuf_*" [$inst getName]] || [string match "wire*" [$inst getName]])} continue
+        # of it by the pads, which had 219 ps of clock slew at the typical corner (so16). So do the balancing
+        # chains' buffers (clk_skew_buffer_*, flow/cts.tcl), which stand at the centre of a tree cell's own
+        # registers: on run14e1 clk_skew_buffer_1103, a sg13g2_buf_4, drove three registers across 982 um, lane
+        # 3's state_enable among them, at 252 ps of clock slew at the typical corner (so25; at most 150).
+        if {![regexp {^sg13g2_buf_} [$master getName]] || !([string match "clkbuf_*" [$inst getName]] || [string match "wire*" [$inst getName]] || [string match "clk_skew_buffer_*" [$inst getName]])} continue
         set leaf 1
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
@@ -377,9 +380,10 @@ proc split_far_clock_sinks {max_reach group_reach} {
 # engine path (issue_owner[1] into operand_b_q[3], -0.97 ns at sign-off). A rebuffer cell goes when it is in
 # series (its input net has no other load and its output net has one load and no port), and its driver and load
 # stand within max_span um, so that it repeats no long wire. The chain's first cell stays. This runs on the
-# routed database at a round's start, ahead of its extraction, since remove_buffers crashed in the global
-# router's removeNet in any session that had routed globally (trial12fe3); each net that a removal joins loses
-# its wires, and the round routes it with its changes.
+# routed database at a round's start, ahead of its extraction, and again once the round's changes are applied,
+# ahead of its global route, since remove_buffers crashed in the global router's removeNet in any session that
+# had routed globally (trial12fe3); each net that a removal joins loses its wires, and the round routes it with
+# its changes.
 proc remove_rebuffer_chains {max_span} {
     set block [ord::get_db_block]
     set span [expr {$max_span * [$block getDbUnitsPerMicron]}]
@@ -684,20 +688,6 @@ proc eco_connect {inst pin net} {
         $iterm connect [[ord::get_db_block] findNet $net]
     }
 }
-# Size a driver up, unless the round's changes removed it or already made it as large
-proc eco_size_up {name master} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-        puts "Size up: $name is gone after the repair, left"
-        return
-    }
-    set size_now [lindex [split [[$inst getMaster] getName] _] end]
-    set size_new [lindex [split $master _] end]
-    if {[string is integer -strict $size_now] && $size_now >= $size_new} return
-    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
-        error "Cell $name cannot take master $master"
-    }
-}
 # Put a 4x buffer beside a driver's pin that drives every load of its net
 proc eco_drive_buffer {name pin} {
     set block [ord::get_db_block]
@@ -774,14 +764,19 @@ proc repair_round {round} {
     set ::env(REPAIR_SIZE_UP) $build_dir/8_eco_${round}_size_up_changes.tcl
     # The setup size-ups timed on the extraction, applied last (see flow/eco_size.tcl)
     set ::env(REPAIR_SETUP_SIZES) $build_dir/8_eco_${round}_setup_sizes.tcl
-    file delete $changes $::env(REPAIR_SIZE_UP) $::env(REPAIR_SETUP_SIZES)
+    # The clock buffer size-ups for slow register clock edges, applied first (see flow/eco_size.tcl)
+    set ::env(REPAIR_CLOCK_SIZES) $build_dir/8_eco_${round}_clock_sizes.tcl
+    file delete $changes $::env(REPAIR_SIZE_UP) $::env(REPAIR_SETUP_SIZES) $::env(REPAIR_CLOCK_SIZES)
     exec openroad -no_init -threads 8 -exit flow/eco_size.tcl >@ stdout 2>@ stderr
     exec openroad -no_init -threads 8 -exit flow/eco_repair.tcl >@ stdout 2>@ stderr
     file delete $snapshot
 
     # Repair hold in each sign-off mode at its corners, a session a mode and corner (see flow/eco_hold.tcl)
     # An entry is a mode, repaired at the fast corner, or mode:corner.
-    set change_scripts [list $changes]
+    if {![file exists $::env(REPAIR_CLOCK_SIZES)]} {
+        error "The sizing session wrote no clock size-ups ($::env(REPAIR_CLOCK_SIZES))"
+    }
+    set change_scripts [list $::env(REPAIR_CLOCK_SIZES) $changes]
     set sessions [expr {[info exists ::env(REPAIR_HOLD_MODES)] ? $::env(REPAIR_HOLD_MODES) : "func shift shift:slow"}]
     foreach session $sessions {
         lassign [split $session :] mode corner
@@ -823,6 +818,11 @@ proc repair_round {round} {
         puts "Round $round: repair changes applied from $script"
     }
     split_clock_buffers
+    # Take out the series chains that this round's repair strung, so that no round leaves any: on run14's first
+    # round the worst path of its routes (so25, -1.110 ns) ran through 12 such cells (1.55 ns), which only a next
+    # round's start would have taken out
+    puts "Round $round: rebuffer chains of the round's repair"
+    remove_rebuffer_chains 100
     connect_supplies
 
     # Legalize only new and resized cells

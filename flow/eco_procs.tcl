@@ -13,6 +13,22 @@ proc read_corner_spefs {spef} {
     }
 }
 
+# Size a driver up, unless the round's changes removed it or already made it as large
+# The round applies the size-up scripts of its sessions with this, and the repair session the clock size-ups.
+proc eco_size_up {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        puts "Size up: $name is gone after the repair, left"
+        return
+    }
+    set size_now [lindex [split [[$inst getMaster] getName] _] end]
+    set size_new [lindex [split $master _] end]
+    if {[string is integer -strict $size_now] && $size_now >= $size_new} return
+    if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+        error "Cell $name cannot take master $master"
+    }
+}
+
 # Report timing and the electrical checks
 proc report_repair {label report} {
     puts "$label:"
@@ -472,4 +488,176 @@ proc size_setup_paths {margin max_moves max_trials} {
     puts [format "Setup sizing on the extraction: %d cells sized up in %d trials, worst slack %.3f ns, total %.3f ns, %d endpoints left" \
         $moves $trials [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}] [dict size $left]]
     return $moves
+}
+
+# Size up the clock buffers whose register clock pins have slow edges, timed on the extracted routes
+# Sign-off holds the clock slew at every register clock pin to 150 ps at the typical corner, which no repair of
+# the flow watches: repair_design works to the Liberty limits, and the rounds leave the clock cells alone. On
+# run14e1's extraction (so25) a slew at the slow corner was 1.50 to 1.71 times the typical one at every clock
+# pin over 100 ps there, and the 12 pins over 150 ps typical (206 to 252 ps) read 351 to 420 ps slow; the
+# limit here is 0.2 ns at the slow corner, about 120 ps typical, given in ns, the timer's unit here. Each pass sizes the buffer that drives a pin
+# over the limit to its next size; one already at sg13g2_buf_16 passes the step to the buffer that drives it.
+# A clock gate or any other driver is left and reported. Returns the names of the cells sized, with their masters.
+proc size_clock_drivers {limit passes} {
+    set block [ord::get_db_block]
+    set sized [dict create]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set wanted [dict create]
+        set over 0
+        foreach pin [get_pins -hierarchical */CLK] {
+            if {![get_property $pin is_register_clock]} continue
+            set edge [get_property $pin slew_max]
+            if {$edge eq "" || ![string is double -strict $edge] || $edge <= $limit} continue
+            incr over
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            # Walk up past buffers that are already as large as they come
+            while {$driver ne "NULL"} {
+                set inst [$driver getInst]
+                set name [[$inst getMaster] getName]
+                if {![regexp {^sg13g2_buf_([0-9]+)$} $name -> size]} {
+                    puts "Clock slew: [get_full_name $pin] at [format %.3f $edge] ns is driven by [$inst getName] ($name), left"
+                    set driver NULL
+                    break
+                }
+                if {$size < 16} break
+                set input [[$inst findITerm A] getNet]
+                set driver [expr {$input eq "NULL" ? "NULL" : [$input getFirstOutput]}]
+            }
+            if {$driver eq "NULL"} continue
+            dict set wanted [[$driver getInst] getName] $edge
+        }
+        puts "Clock slew pass $pass: $over register clock pins over [format %.3f $limit] ns, [dict size $wanted] buffers to size"
+        if {[dict size $wanted] == 0} break
+        dict for {name edge} $wanted {
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            regexp {^sg13g2_buf_([0-9]+)$} $master -> size
+            set larger [dict get {1 2 2 4 4 8 8 16} $size]
+            set cell [get_cells -of_objects [get_pins "$name/X"]]
+            sta::replace_cell_cmd $cell [lindex [get_lib_cells */sg13g2_buf_$larger] 0]
+            puts [format "Clock slew: %s from %s to sg13g2_buf_%d (worst sink %.3f ns)" $name $master $larger $edge]
+            dict set sized $name sg13g2_buf_$larger
+        }
+    }
+    return $sized
+}
+
+# Size up the clock buffers ahead of the latest registers, timed on the extracted routes
+# The project's clock-skew check holds the clk insertion delay at every register to 4.35 ns at the slow corner. On
+# run14e1's extraction (so25) only the clones of lane 2's state FIFO entry gates stood over it (4.42 to 4.57 ns),
+# behind a sg13g2_buf_8 of the tree's seventh level with a 0.23 ns edge and a sg13g2_buf_4 leaf 0.54 ns later;
+# those two, at their next sizes, took the latest register to 4.40 ns. For the latest register clock pin over
+# the limit (in ns, the timer's unit), each tree buffer on its clock path takes, in turn, its next size through
+# the timer; the trial that makes that pin the earliest stays, if it gains at least 5 ps and makes no register
+# later than the latest was. Clock gates are passed through, not sized, and so is a buffer with more than
+# max_registers registers below it, whose size-up would move a large part of the tree against the rest: on run14e1
+# the trials took clkbuf_0_clk_root, ahead of half the die. At most max_moves buffers change, so that the pass
+# repeats exactly. Returns the names of the cells sized, with their masters.
+proc registers_below {inst limit} {
+    set count 0
+    set queue [list [[$inst findITerm X] getNet]]
+    while {[llength $queue] && $count <= $limit} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set sink [$iterm getInst]
+            set master [$sink getMaster]
+            if {[$master findMTerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [$master getName] ne "sg13g2_slgcp_1"} {
+                incr count
+            } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
+                lappend queue [[$sink findITerm X] getNet]
+            } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
+                lappend queue [[$sink findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $count
+}
+proc size_late_clock_paths {limit max_moves {max_registers 400}} {
+    set block [ord::get_db_block]
+    set sized [dict create]
+    set clock_pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock]} {
+            lappend clock_pins $pin
+        }
+    }
+    set moves 0
+    set left [dict create]
+    while {$moves < $max_moves} {
+        # The latest register clock pin that no trial has failed at
+        set latest ""
+        set latest_arrival -1e30
+        set overall -1e30
+        foreach pin $clock_pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+            set overall [expr {max($overall, $arrival)}]
+            if {$arrival > $latest_arrival && ![dict exists $left [get_full_name $pin]]} {
+                set latest $pin
+                set latest_arrival $arrival
+            }
+        }
+        if {$latest eq "" || $latest_arrival <= $limit} break
+        # The tree buffers from the register up to the clock's root, through clock gates
+        set candidates {}
+        set net [[sta::sta_to_db_pin $latest] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_buf_([0-9]+)$} $master -> size]} {
+                if {$size < 16 && [registers_below $inst $max_registers] <= $max_registers} {
+                    lappend candidates [list [$inst getName] $master sg13g2_buf_[dict get {1 2 2 4 4 8 8 16} $size]]
+                }
+                set net [[$inst findITerm A] getNet]
+            } elseif {$master eq "sg13g2_slgcp_1"} {
+                set net [[$inst findITerm CLK] getNet]
+            } else {
+                break
+            }
+        }
+        set best ""
+        set best_gain 0.005
+        foreach candidate $candidates {
+            lassign $candidate name old larger
+            set cell [get_cells -of_objects [get_pins "$name/X"]]
+            sta::replace_cell_cmd $cell [lindex [get_lib_cells */$larger] 0]
+            set gain [expr {$latest_arrival - [get_property $latest arrival_max_rise]}]
+            set later 0
+            if {$gain > $best_gain} {
+                foreach pin $clock_pins {
+                    set arrival [get_property $pin arrival_max_rise]
+                    if {[string is double -strict $arrival] && abs($arrival) < 1e6 && $arrival > $overall + 0.0005} {
+                        set later 1
+                        break
+                    }
+                }
+            }
+            sta::replace_cell_cmd $cell [lindex [get_lib_cells */$old] 0]
+            if {$gain > $best_gain && !$later} {
+                set best $candidate
+                set best_gain $gain
+            }
+        }
+        if {$best eq ""} {
+            dict set left [get_full_name $latest] 1
+            puts [format "Clock insertion: no size-up gains at %s (%.3f ns)" [get_full_name $latest] $latest_arrival]
+            continue
+        }
+        lassign $best name old larger
+        sta::replace_cell_cmd [get_cells -of_objects [get_pins "$name/X"]] [lindex [get_lib_cells */$larger] 0]
+        dict set sized $name $larger
+        puts [format "Clock insertion: %s from %s to %s, %s from %.3f to %.3f ns" $name $old $larger \
+            [get_full_name $latest] $latest_arrival [expr {$latest_arrival - $best_gain}]]
+        incr moves
+    }
+    puts "Clock insertion: $moves buffers sized up, [dict size $left] registers left over [format %.3f $limit] ns"
+    return $sized
 }

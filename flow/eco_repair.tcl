@@ -25,6 +25,15 @@ foreach net [$block getNets] {
     }
 }
 remove_fillers
+# The clock size-ups of the round's sizing session (flow/eco_size.tcl) come first: the repair then times the clock
+# that the round builds, and its hold repair covers the registers whose clock they make earlier. The larger cells
+# are legalized alone, as the round legalizes them.
+if {[info exists ::env(REPAIR_CLOCK_SIZES)] && [file exists $::env(REPAIR_CLOCK_SIZES)]} {
+    set unsized [lindex [note_netlist] 0]
+    source $::env(REPAIR_CLOCK_SIZES)
+    legalize_new_cells $unsized 0
+}
+
 set_layer_adjustments
 global_route -congestion_iterations 50 -critical_nets_percentage 0
 # Nets that the extraction lacks (those that the round's start unrouted) take their estimates
@@ -55,7 +64,11 @@ set_case_analysis 0 [get_ports $test_port]
 # -0.41 ns and its routes read -1.44 ns, the second's -0.18 ns and -1.15 ns, on the same lane 2 reads of the
 # parameter bank.
 set setup_margin [expr {[info exists ::env(REPAIR_SETUP_MARGIN)] ? $::env(REPAIR_SETUP_MARGIN) : 0.05}]
-repair_reaching repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
+# The setup passes remove no buffers: on run14's second round a pass that had removed 20 stopped the session with
+# the incremental global route's edge usage below zero (GRT-0229, usage 65535), 19 minutes into the round. The
+# series chains, the buffers worth removing, are taken out at the round's start and after its changes (see
+# flow/eco.tcl).
+repair_reaching repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffer_removal -verbose
 
 # A second setup pass on legal places, timed as the routes will be
 # The first pass times its new cells where it put them, before legalization; the second sees them legalized
@@ -66,7 +79,7 @@ end_incremental_route
 estimate_with_kept_extraction $noted $::env(REPAIR_SPEF) $::env(REPAIR_STALE)
 report_repair "Round $round after the first setup pass, estimated" $::env(REPAIR_REPORTS)/8_eco_${round}_electrical_setup1.rpt
 global_route -start_incremental
-repair_reaching repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -verbose
+repair_reaching repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 -skip_buffer_removal -verbose
 repair_reaching repair_timing -hold -hold_margin 0.05 -max_utilization 75 -verbose
 
 # Legalize only new and resized cells

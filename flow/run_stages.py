@@ -85,12 +85,22 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build/roskilde_nsc"), help="build folder")
     parser.add_argument("--rtl", default=str(ROOT / "rtl"), help="RTL folder")
     parser.add_argument("--force", action="store_true", help="run every stage again")
+    parser.add_argument("--start", choices=list(STAGES),
+                        help="first stage to judge: the stages before it are taken as their outputs stand, whatever their inputs")
     arguments = parser.parse_args()
 
     build = Path(arguments.build).resolve()
     rtl = Path(arguments.rtl).resolve()
     (build / "logs").mkdir(parents=True, exist_ok=True)
+    names = list(STAGES)
+    if arguments.start and names.index(arguments.start) > names.index(arguments.last):
+        sys.exit(f"--start {arguments.start} comes after the last stage, {arguments.last}")
     for stage, setting in STAGES.items():
+        if arguments.start and names.index(stage) < names.index(arguments.start):
+            if not (build / setting["output"]).is_file():
+                sys.exit(f"{stage}: output {setting['output']} is missing, and --start {arguments.start} takes it as it stands")
+            print(f"{stage}: taken as it stands (--start {arguments.start})")
+            continue
         inputs = [path if isinstance(path, Path) else build / path for path in setting["inputs"]]
         if stage == "synth":
             inputs += sorted(rtl.glob("*.sv"))

@@ -7,6 +7,11 @@ set -eu
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(realpath -m "${1:-$root/build/eco_example}")
 period=${ECO_EXAMPLE_PERIOD:-2.2}
+# The example's register clock edges lie near 0.04 ns at the slow corner and its insertion delays far under the
+# design's, so the clock sizing's limits (0.2 ns and 4.25 ns on the design) are set among them, and round 1 must
+# size clock buffers for both
+clock_slew=0.038
+clock_insertion=0.1
 mkdir -p "$work"
 cd "$root"
 
@@ -29,7 +34,7 @@ rm -rf "$work/build"
 mkdir -p "$work/build"
 for round in 1 2; do
     if [ "$round" = 1 ]; then database=$routed; else database=$work/build/8_eco_1.odb; fi
-    ECO_ROUND=$round PERIOD=$period BUILD_DIR="$work/build" TEST_DB="$database" ECO_COPY="$work/eco_copy.tcl" \
+    ECO_ROUND=$round PERIOD=$period REPAIR_CLOCK_SLEW=$clock_slew REPAIR_CLOCK_INSERTION=$clock_insertion BUILD_DIR="$work/build" TEST_DB="$database" ECO_COPY="$work/eco_copy.tcl" \
         REPAIR_OPEN=tests/flow/eco_example_open.tcl REPAIR_TEST_PORT=reset REPAIR_HOLD_MODES=example \
         openroad -no_init -threads 4 -exit tests/flow/eco_example.tcl > "$work/round$round.log" 2>&1 \
         || { echo "FAIL: round $round stopped, see $work/round$round.log"; exit 1; }
@@ -40,6 +45,13 @@ for round in 1 2; do
 done
 grep -q "^eco_inst_create" "$work/build/8_eco_1_example_fast_changes.tcl" \
     || { echo "FAIL: round 1's fast-corner hold session added no cell"; exit 1; }
+
+grep -q "^eco_size_up clk" "$work/build/8_eco_1_clock_sizes.tcl" \
+    || { echo "FAIL: round 1 sized no clock buffer at a $clock_slew ns limit"; exit 1; }
+grep -q "^Clock insertion: clk" "$work/round1.log" \
+    || { echo "FAIL: round 1 sized no clock buffer for insertion at a $clock_insertion ns limit"; exit 1; }
+grep -q "^Round 1: repair changes applied from .*8_eco_1_clock_sizes.tcl" "$work/round1.log" \
+    || { echo "FAIL: round 1 applied no clock size-ups"; exit 1; }
 
 # The first round must improve setup
 before=$(grep -x -A1 "Round 1 before repair:" "$work/round1.log" | awk '/^worst slack max/ {print $4; exit}')
