@@ -273,9 +273,10 @@ repair_reaching repair_design
 # The placer's own repair leaves weak drivers on long nets, such as the integrator's state FIFO read select.
 repair_reaching repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 
-# Place in detail
+# Place in detail, and take out the repair's series chains (see remove_rebuffer_chains in flow/setup.tcl)
 legalize_placement
 optimize_mirroring
+remove_rebuffer_chains 100
 check_placement -verbose
 
 # Report placed timing

@@ -173,3 +173,70 @@ proc repair_reaching {args} {
     }
     error "[lindex $args 0] still stopped at cells that it could not legalize after 5 attempts"
 }
+
+# Take out series chains of the setup repair's buffers
+# repair_timing strings rebuffer cells in series at one point, where it times their short nets as nearly free;
+# legalized, they stand tens of um apart, and on trial12fe3 a chain of 35 sg13g2_buf_1 added 5 ns to lane 3's
+# engine path (issue_owner[1] into operand_b_q[3], -0.97 ns at sign-off). On run14's placement 173 of the
+# repair's 259 rebuffer cells stood in such chains, and taking them out took its legalized slack from -1.07 to
+# -0.39 ns. A rebuffer cell goes when it is in
+# series (its input net has no other load and its output net has one load and no port), and its driver and load
+# stand within max_span um, so that it repeats no long wire. The chain's first cell stays. This runs after the
+# placement's repair (flow/place.tcl), and on the routed database at a repair round's start, ahead of its
+# extraction, and again once the round's changes are applied, ahead of its global route (flow/eco.tcl), never in
+# a session that has routed globally, where remove_buffers crashed in the global router's removeNet
+# (trial12fe3); each net that a removal joins loses its wires, and the round routes it with its changes.
+proc remove_rebuffer_chains {max_span} {
+    set block [ord::get_db_block]
+    set span [expr {$max_span * [$block getDbUnitsPerMicron]}]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        if {[$input getITermCount] != 2 || [llength [$input getBTerms]] > 0} continue
+        if {[$output getITermCount] != 2 || [llength [$output getBTerms]] > 0} continue
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set load {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set load $iterm
+            }
+        }
+        lassign [$driver getAvgXY] ok dx dy
+        lassign [$load getAvgXY] ok lx ly
+        if {abs($dx - $lx) + abs($dy - $ly) > $span} continue
+        lappend names [$inst getName]
+    }
+    # remove_buffers with no name strips every buffer, the clock tree's too
+    if {[llength $names] == 0} {
+        puts "Rebuffer chains: none"
+        return 0
+    }
+    # The load that each chain ends on, whose net keeps the chain's first cell as its driver
+    set removing [dict create]
+    foreach name $names {
+        dict set removing $name 1
+    }
+    set loads {}
+    foreach name $names {
+        foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && ![dict exists $removing [[$iterm getInst] getName]]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    remove_buffers {*}$names
+    set unrouted 0
+    foreach iterm $loads {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    puts "Rebuffer chains: [llength $names] series cells removed, $unrouted joined nets unrouted"
+    return [llength $names]
+}
