@@ -211,75 +211,75 @@ or from the wrong corner or mode, and it is run again on planted faults.
      - ``roskilde_nsc.gds``
      - any
      - tape-out and the bond plan, with seal ring and density fill
-     - run14e1
+     - run16
    * - abstract
      - ``roskilde_nsc.lef``
      - any
      - outline and pins for a package or a system floorplan
-     - run14e1
+     - run16
    * - timing model
      - ``roskilde_nsc_slow_1p08V_125C.lib``
      - slow, 1.08 V, 125 C, pads at 3.0 V, ``func``
      - setup at the board or system
-     - run14e1
+     - run16
    * - timing model
      - ``roskilde_nsc_typ_1p20V_25C.lib``
      - typical, 1.20 V, 25 C, pads at 3.3 V, ``func``
      - typical timing
-     - run14e1
+     - run16
    * - timing model
      - ``roskilde_nsc_fast_1p32V_m40C.lib``
      - fast, 1.32 V, -40 C, pads at 3.6 V, ``func``
      - hold at the board or system
-     - run14e1
+     - run16
    * - netlist
      - ``roskilde_nsc.v``
      - any
      - gate-level simulation and equivalence
-     - run14e1
+     - run16
    * - physical netlist
      - ``roskilde_nsc_physical.v``
      - any
      - LVS and power analysis
-     - run14e1
+     - run16
    * - parasitics
      - ``roskilde_nsc_slow_1p08V_125C.spef``
      - slow, wire capacitance x 1.12
      - static timing at the slow corner
-     - run14e1
+     - run16
    * - parasitics
      - ``roskilde_nsc_typ_1p20V_25C.spef``
      - typical extraction
      - static timing at the typical corner
-     - run14e1
+     - run16
    * - parasitics
      - ``roskilde_nsc_fast_1p32V_m40C.spef``
      - fast, wire capacitance x 0.88
      - static timing at the fast corner
-     - run14e1
+     - run16
    * - constraints
      - ``roskilde_nsc_func.sdc``
      - ``func``
      - normal operation
-     - run14e1
+     - run16
    * - constraints
      - ``roskilde_nsc_bist.sdc``
      - ``bist``
      - memory BIST, the same constraints as ``func``
-     - run14e1
+     - run16
    * - constraints
      - ``roskilde_nsc_shift.sdc``
      - ``shift``
      - scan shift at 25 MHz
-     - run14e1
+     - run16
 
 The views in this table were written by ``flow/views.py``, the script that
-``make views`` runs, from run14e1's final database and GDS. run14e1 is run14's
-routes after the flow's first repair round, on the RTL of commit 642e587,
-taken through the final and GDS stages. The views check passed on every view,
-and its self-test caught every planted fault. run14e1 is not signed off, since
-its sign-off run so25 finds setup and hold misses and electrical and clock
-slew misses (see section Port timing at the pads), so these views serve
+``make views`` runs, from run16's final database and GDS. run16 is run14's
+routes after the repair stage's second round with the scripts of commit
+162f172, on the RTL of commit 642e587, taken through the final and GDS stages.
+The views check passed on every view, and its self-test caught every planted
+fault. run16 is not signed off, since its sign-off run so26 finds setup and
+hold misses (see section Port timing at the pads), so these views serve
 integration trials and not tape-out. They are made again from the database
 that the release run signs off.
 
@@ -341,35 +341,35 @@ die.
    * - ``in_valid``, ``in_data[17:0]``
      - ``in_clk``
      - input delay 4.5 ns maximum, 0 ns minimum
-     - setup +1.269 ns slow, +3.600 ns fast (``in_data[2]``); hold
-       +1.453 ns slow, +0.651 ns fast (``in_data[7]``)
+     - setup +1.265 ns slow, +3.600 ns fast (``in_data[2]``); hold
+       +1.511 ns slow (``in_data[8]``), +0.664 ns fast (``in_data[14]``)
    * - ``out_valid``, ``out_step``, ``out_data[17:0]``
      - ``out_clk``
      - output delay 5.0 ns maximum, 0 ns minimum
-     - setup +2.180 ns slow, +3.651 ns fast (``out_data[12]``); hold
+     - setup +2.181 ns slow, +3.652 ns fast (``out_data[12]``); hold
        +0.889 ns slow, +0.109 ns fast (``out_data[16]``)
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sck``
      - input delay 16.0 ns maximum, 0 ns minimum
-     - setup +19.288 ns slow, +22.039 ns fast (``spi_mosi``); hold
-       +1.486 ns slow, +0.476 ns fast (``spi_cs_n``)
+     - setup +19.253 ns slow, +22.029 ns fast (``spi_mosi``); hold
+       +1.451 ns slow, +0.463 ns fast (``spi_cs_n``)
    * - ``spi_miso``
      - ``spi_sck``
      - output delay 18.0 ns maximum, 0 ns minimum
-     - setup +14.677 ns slow, +18.670 ns fast; hold +6.117 ns slow,
-       +2.374 ns fast
+     - setup +14.665 ns slow, +18.664 ns fast; hold +6.128 ns slow,
+       +2.379 ns fast
    * - ``rst_n``
      - none
      - 10 ns maximum delay from the pad, no hold check
-     - +4.847 ns slow, +8.080 ns fast against the 10 ns bound
+     - +4.843 ns slow, +8.079 ns fast against the 10 ns bound
    * - in ``shift``, every input but ``clk``, ``test_mode`` and ``scan_en``,
        and every output but ``out_clk``
      - ``clk`` at 40 ns
      - input and output delay 10.0 ns maximum, 0 ns minimum
-     - inputs, setup +26.699 ns slow (``spi_mosi``), +28.656 ns fast
-       (``in_data[2]``), and hold +0.181 ns slow, +0.037 ns fast
-       (``in_data[7]``). Outputs, setup +20.927 ns slow, +25.925 ns fast
-       (``out_data[12]``), and hold +7.124 ns slow, +2.826 ns fast
+     - inputs, setup +26.652 ns slow (``spi_mosi``), +28.653 ns fast
+       (``in_data[2]``), and hold +0.246 ns slow (``in_data[8]``), +0.052 ns
+       fast (``in_data[14]``). Outputs, setup +20.936 ns slow, +25.928 ns
+       fast (``out_data[12]``), and hold +7.118 ns slow, +2.824 ns fast
        (``out_data[16]``)
    * - ``test_mode``, ``scan_en``
      - none
@@ -377,16 +377,15 @@ die.
      - not timed
 
 The margins are the worst slack of each group at the pads, measured on
-run14e1's final database by ``make port-margins``
+run16's final database by ``make port-margins``
 (``scripts/port_margins.sh``). It runs one OpenROAD session for each mode and
-corner, with that corner's sign-off extraction (so25's) and the mode's
+corner, with that corner's sign-off extraction (so26's) and the mode's
 sign-off constraints, board drivers and loads included. ``bist`` gives the
 same figures as ``func``. Every group passes at the slow and fast corners in
 every mode, although the inputs' hold margin in ``shift`` at the fast corner
-is only 0.037 ns. run14e1 is not signed off. Its sign-off run so25 finds setup
-short by 1.110 ns and hold by 0.035 ns, one fanout buffer and five SRAM
-outputs over their load limits and 12 clock pins over the clock slew limit. These are therefore the margins of that
-database, not of a release.
+is only 0.052 ns. run16 is not signed off. Its sign-off run so26 finds setup
+short by 0.684 ns and hold by 0.087 ns inside the core. These are therefore
+the margins of that database, not of a release.
 The typical corner was not run.
 The budgets and estimated margins of the design are derived in the
 Roskilde-NSC specification (section Timing budgets).

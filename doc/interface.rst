@@ -85,8 +85,8 @@ timed against ``clk`` at 25 MHz with 10 ns input and output delays. Hold
 ``test_mode`` and ``scan_en`` low in normal operation.
 
 The output port's margins against ``out_clk`` at its pads, into the 2.5 pF
-board load, were measured on run14e1 by ``make port-margins`` with so25's
-sign-off extraction. run14e1 is not signed off, since so25 finds setup and
+board load, were measured on run16 by ``make port-margins`` with so26's
+sign-off extraction. run16 is not signed off, since so26 finds setup and
 hold misses inside the core (see
 Integrating Roskilde-NSC, section Port timing at the pads).
 
@@ -98,8 +98,8 @@ Integrating Roskilde-NSC, section Port timing at the pads).
      - slow corner
      - fast corner
    * - setup against the 5.0 ns output delay
-     - +2.180 ns (``out_data[12]``)
-     - +3.651 ns (``out_data[12]``)
+     - +2.181 ns (``out_data[12]``)
+     - +3.652 ns (``out_data[12]``)
    * - hold against the 0 ns minimum output delay
      - +0.889 ns (``out_data[16]``)
      - +0.109 ns (``out_data[16]``)

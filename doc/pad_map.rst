@@ -35,7 +35,7 @@ edge.
      - Note
    * - die, seal ring included
      - 4,057 x 3,219 um
-     - 13.06 mm2, in run14e1
+     - 13.06 mm2, in run16
    * - bond pad metal
      - 70 x 70 um
      - ``bondpad_70x70``, Metal2 to TopMetal2
@@ -211,8 +211,8 @@ of order, a wrong cell or port, a bond pad or port pin away from its pad, an
 uneven pitch, a pad or anything but filler at a held site), and when it cannot
 read the constraints or the kit's pad views. ``make pad-map-self-test`` swaps two pads in a copy
 of the database and expects exactly that failure. The committed files were
-written by ``make pad-map`` from run14e1's final database, which is not signed
-off (its sign-off run so25 finds timing and electrical misses), and ``make
+written by ``make pad-map`` from run16's final database, which is not signed
+off (its sign-off run so26 finds setup and hold misses), and ``make
 pad-map-self-test`` passed on that database.
 
 

@@ -257,10 +257,10 @@ grid's own top metal, ring included, takes about 14% of the die on TopMetal1
 and 20% on TopMetal2. The dense parts of the die are the ring bands and the
 pad cells with their bond pads, which take no fill, and they are averaged with
 the core because the rule is global. The GDS stage measures the global density
-of each layer against these limits. run14e1's GDS with fill meets every
+of each layer against these limits. run16's GDS with fill meets every
 limit in the density check of ``make gds-self-test``, with 44.3% of TopMetal1
 and 43.7% of TopMetal2, and the same GDS without fill misses 213 of them.
-It also passes the sign-off DRC deck with its density rules (so25).
+It also passes the sign-off DRC deck with its density rules (so26).
 
 Burst workload
 ==============
@@ -268,7 +268,7 @@ Burst workload
 The sign-off power check runs the testbench's population burst run on the
 final netlist with extracted parasitics, over the busy window that the bench
 reports (``burst_start_ns`` to ``burst_end_ns``), and the drop analysis takes
-that power. In so25, the sign-off run on run14e1, the window ran from
+that power. In so26, the sign-off run on run16, the window ran from
 322,450 ns to 381,870 ns, 59.42 us or the 5,942 cycles of the burst step.
 
 .. list-table::
@@ -279,9 +279,9 @@ that power. In so25, the sign-off run on run14e1, the window ran from
      - Burst power
      - Source
    * - typical, 1.2 V, 25 C
-     - 110.19 mW (internal 74.9, switching 35.2, leakage 0.04; clock
-       34.6, macros 16.2, pads 14.2)
-     - sign-off power check on run14e1 (so25)
+     - 110.44 mW (internal 75.1, switching 35.3, leakage 0.04; clock
+       34.8, macros 16.2, pads 14.2)
+     - sign-off power check on run16 (so26)
    * - slow, 1.08 V, 125 C
      - not computed
      - the power check runs at the typical corner alone
@@ -289,20 +289,19 @@ that power. In so25, the sign-off run on run14e1, the window ran from
      - not computed
      - the power check runs at the typical corner alone
 
-Without the pads' own 14.2 mW the core draws 96.0 mW, 80.0 mA a rail, and
-100.0 mA at 1.25 times the burst load. That is under a third of the 0.31 A the
+Without the pads' own 14.2 mW the core draws 96.3 mW, 80.2 mA a rail, and
+100.3 mA at 1.25 times the burst load. That is under a third of the 0.31 A the
 grid was sized for.
 
 Measured results
 ================
 
-Every figure in this section is of run14e1 (run14's routes after the flow's
-first repair round, record ``run14_input_discard.rst`` in ``runs/``), from
-so25's drop analysis and power figure and from the electromigration check
-(``make electromigration``) on so25's current files. The grid is the one of
-the committed flow. run14e1 is not signed off: so25 finds setup short by
-1.110 ns and hold by 0.035 ns, one fanout buffer and five SRAM outputs over
-their load limits and 12 clock pins over the clock slew limit.
+Every figure in this section is of run16 (run14's routes after the repair
+stage's second round, record ``run16_repair_mends.rst`` in ``runs/``), from
+so26's drop analysis and power figure and from the electromigration check
+(``make electromigration``) on so26's current files. The grid is the one of
+the committed flow. run16 is not signed off: so26 finds setup short by
+0.684 ns and hold by 0.087 ns.
 
 .. list-table::
    :header-rows: 1
@@ -312,36 +311,36 @@ their load limits and 12 clock pins over the clock slew limit.
      - Result
      - Run
    * - static drop at burst power, the 6 VDD and 6 VSS pad pins as sources
-     - 0.53% of 1.2 V: VSS rises 6.34 mV, VDD drops 4.07 mV (limit 1.6% at
+     - 0.53% of 1.2 V: VSS rises 6.35 mV, VDD drops 4.06 mV (limit 1.6% at
        burst power, which is 2% at 1.25 times burst); scaled linearly to
        1.25 times burst, 7.9 mV or 0.66%
-     - so25
+     - so26
    * - every strap joined, every supply pin on the grid
      - pass
-     - so25 (grid)
+     - so26 (grid)
    * - worst Metal1 rail segment at 1.25 times burst
      - 26.8% of the DC limit, VSS rail at (1,447.3, 2,162.2) um
-     - electromigration on so25's current files
+     - electromigration on so26's current files
    * - vias and straps at 1.25 times burst
-     - every via under 3.7%, every strap under 8.2% (Metal5 at an SRAM, (2,895.4, 684.3) um), SRAM supply pins under 9.3%, the pad ring under 8.0%
-     - electromigration on so25's current files
+     - every via at most 3.7%, every strap at most 8.1% (Metal5 at an SRAM, (2,895.4, 684.3) um), SRAM supply pins at most 9.3%, the pad ring at most 8.0%
+     - electromigration on so26's current files
    * - share of each rail's current through the bond pads in that check
-     - 41% (40.8 mA of 100.0 on VDD, 40.9 of 100.0 on VSS)
-     - electromigration on so25's current files
+     - 41% (40.9 mA of 100.3 on VDD, 41.0 of 100.3 on VSS)
+     - electromigration on so26's current files
 
 The bond pads carry only part of each rail's current in the electromigration
 check because the drop analysis feeds the grid at the supply pins' Metal5
 shapes, so a pad connection is judged with that share and not with the whole
 current of its pad. The largest pad connection in the check carries 16.8 mA
 in ``u_pad_vss_west0``'s TopMetal1 at 6.2% of its limit; the whole
-100.0 mA of a rail through that one connection would be 37%, under the 70%
+100.3 mA of a rail through that one connection would be 37%, under the 70%
 target.
 
 Core supply pads
 ----------------
 
 From the electromigration check's summary of the largest current in each core
-supply pad and its bond pad, at 1.25 times burst (so25's current files).
+supply pad and its bond pad, at 1.25 times burst (so26's current files).
 
 .. list-table::
    :header-rows: 1
@@ -354,23 +353,23 @@ supply pad and its bond pad, at 1.25 times burst (so25's current files).
      - Pad cell's share of the DC limit
    * - ``u_pad_vdd_west0``
      - VDD
-     - 10.79
-     - 9.93
+     - 10.81
+     - 9.95
      - 4.0%
    * - ``u_pad_vdd_west1``
      - VDD
-     - 13.05
-     - 13.09
+     - 13.08
+     - 13.13
      - 4.8%
    * - ``u_pad_vdd_south0``
      - VDD
-     - 0.93
+     - 0.94
      - 1.02
      - 0.3%
    * - ``u_pad_vdd_north0``
      - VDD
-     - 5.02
-     - 3.38
+     - 5.03
+     - 3.39
      - 1.9%
    * - ``u_pad_vdd_north1``
      - VDD
@@ -379,18 +378,18 @@ supply pad and its bond pad, at 1.25 times burst (so25's current files).
      - 0.6%
    * - ``u_pad_vdd_east0``
      - VDD
-     - 13.29
-     - 12.22
+     - 13.33
+     - 12.26
      - 4.9%
    * - ``u_pad_vss_west0``
      - VSS
-     - 16.83
-     - 13.16
+     - 16.86
+     - 13.19
      - 6.2%
    * - ``u_pad_vss_south0``
      - VSS
-     - 6.02
-     - 3.84
+     - 6.03
+     - 3.85
      - 2.2%
    * - ``u_pad_vss_south1``
      - VSS
@@ -399,25 +398,25 @@ supply pad and its bond pad, at 1.25 times burst (so25's current files).
      - 0.3%
    * - ``u_pad_vss_north0``
      - VSS
-     - 4.94
-     - 3.80
+     - 4.95
+     - 3.81
      - 1.8%
    * - ``u_pad_vss_east0``
      - VSS
-     - 14.06
-     - 9.82
+     - 14.10
+     - 9.85
      - 5.2%
    * - ``u_pad_vss_east1``
      - VSS
-     - 13.11
-     - 9.83
+     - 13.15
+     - 9.86
      - 4.9%
 
 Worst item of each layer
 ------------------------
 
 From the electromigration check's worst item of each layer at 1.25 times
-burst (so25's current files). A share is of the layer's DC limit in the
+burst (so26's current files). A share is of the layer's DC limit in the
 technology LEF; the target is under 70%.
 
 .. list-table::
@@ -431,9 +430,9 @@ technology LEF; the target is under 70%.
    * - Metal1
      - 26.8%
      - grid wire
-     - 1,209,147
+     - 1,210,636
    * - Via1
-     - 1.6%
+     - 1.5%
      - via
      - 21,202
    * - Metal2
@@ -441,19 +440,19 @@ technology LEF; the target is under 70%.
      - grid wire
      - 42,416
    * - Via2
-     - 1.6%
+     - 1.5%
      - via
      - 21,202
    * - Metal3
-     - 11.2%
+     - 11.3%
      - pad connection
      - 43,190
    * - Via3
-     - 1.6%
+     - 1.5%
      - via
      - 21,202
    * - Metal4
-     - 11.2%
+     - 11.3%
      - pad connection
      - 57,622
    * - Via4
@@ -461,7 +460,7 @@ technology LEF; the target is under 70%.
      - via
      - 36,146
    * - Metal5
-     - 11.2%
+     - 11.3%
      - pad connection
      - 75,830
    * - TopVia1
@@ -473,7 +472,7 @@ technology LEF; the target is under 70%.
      - pad connection
      - 30,406
    * - TopVia2
-     - 3.0%
+     - 3.1%
      - via
      - 6,420
    * - TopMetal2
@@ -485,16 +484,16 @@ Drop map
 --------
 
 .. image:: drop_map.png
-   :alt: Static drop of VDD and rise of VSS over the die in so25
+   :alt: Static drop of VDD and rise of VSS over the die in so26
 
-``drop_map.png`` is generated by ``scripts/drop_map.py`` from so25's voltage
+``drop_map.png`` is generated by ``scripts/drop_map.py`` from so26's voltage
 files (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) and says so in its
 text chunks. The left panel is VDD's drop below 1.2 V, the right VSS's rise
 above 0 V, at the burst load, in 10 um pixels, each the worst node in it, on
-one scale from 0 mV (blue) to 6.34 mV (red); grey has no node (the SRAMs, the
-reserved corner and the pad ring). VDD's worst drop is 4.07 mV at
-(1,840.6, 1,735.0) um, at the south edge of lane 2's macro column, and VSS's
-worst rise 6.34 mV at (1,466.2, 2,161.8) um, beside a clock buffer of the
+one scale from 0 mV (blue) to 6.35 mV (red); grey has no node (the SRAMs, the
+reserved corner and the pad ring). VDD's worst drop is 4.06 mV at
+(1,843.2, 1,001.7) um, in the core's logic south of its centre, and VSS's
+worst rise 6.35 mV at (1,466.2, 2,161.8) um, beside a clock buffer of the
 register tree.
 
 Running the reports

@@ -524,3 +524,42 @@ next round's start takes out. Next steps, by class:
 - Run time: run14's stages through routing took 2 h 9 min and its first
   round 92 min on 14 threads; with the second round, final, GDS and sign-off
   a whole ``make signoff`` still adds up to about 6 hours.
+
+After run16
+-----------
+
+run14's losses were traced (``run16_repair_mends.rst``): its placement
+repair's rebuffer chains (mended by commit ca76660, judged through global
+routing on run17), the first round's chains, the second round's stop on the
+incremental route (GRT-0229), the balancing chains' far registers (clock
+slew) and lane 2's slow seventh-level clock net (insertion). run16, run14's
+routes after the mended second round, passes the clock slew and electrical
+limits and misses setup by 0.684 ns and hold by 0.087 ns (so26). Next
+steps, by class:
+
+- Setup: the worst endpoints, lane 0's engine index registers, capture on a
+  clock that arrives 0.39 ns before their launch clock, and neither round's
+  sizing nor repair gained on them; sizing the six buffers of their two gate
+  trees down to ``sg13g2_buf_1`` gained only 70 ps in the timer (on the
+  round's own extraction of run16). A delay cell ahead of each of their
+  clock gates, chosen on the extraction with its hold cost repaired in the
+  same round, is the next trial; lane 3's engine ``x_q`` and ``u_q``
+  (-0.52 ns) are the next group.
+- The repair session's setup passes read worse once their cells are legal in
+  every round so far (run16: -0.70 to -2.81 ns estimated); the global-routing
+  stage's repair runs without the rebuffering move for the same reason
+  (trial17). A repair session on run16's routes with its passes limited to
+  sizing, swaps, cloning and splits read -0.68 ns before and -0.66 ns after,
+  estimated, with hold repaired to +0.04 ns: a round with that setting is the
+  next trial for hold, and setup needs the clock move above.
+- Clock: a clock buffer's size-up makes the round route its nets again, and
+  the new route of ``clkbuf_7_61__f_clk_root``'s net was slower than the
+  first, which cost lane 2 its insertion gain and made the new hold misses.
+  Keeping the wires of a resized clock buffer's nets, or sizing only leaf
+  buffers, is the next step; a balance on the extracted tree in the repair
+  round remains the attempt for the register pairs.
+- Reproduction: run17 has the mended flow through global routing; its
+  detailed routing and rounds are next, so that a layout comes from one flow.
+- Run time: run16's round took 75 min on 14 threads; with final, GDS and
+  sign-off (so26 92 min) a whole ``make signoff`` still adds up to
+  about 6 hours.

@@ -567,6 +567,56 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 0
      - DRC and LVS pass; SIGNOFF OPEN (so25: slack, clocks, electrical)
      - final and GDS 13 min; so25 104 min
+   * - run14r2
+     - 642e587
+     - run14's first-round database through the flow's second round with the
+       scripts of commit 4d7438d (stopped: GRT-0229 in the repair session's
+       first setup pass, 19 min in; record ``run16_repair_mends.rst``)
+     - 93,981
+     - 1.44
+     - 4,057 x 3,219
+     - -0.693 after the round's setup sizing on its extraction; -0.620 in
+       the repair's first pass when it stopped
+     - -14.9 after the sizing
+     - not reached
+     - not reached
+     - not routed
+     - 19.6 min on 14 threads
+   * - run16
+     - 642e587
+     - run14's first-round database through the repair stage's second round
+       with the scripts of commit 162f172, then the final and GDS stages
+       (``run_stages.py gds --start final``); sign-off so26 (record
+       ``run16_repair_mends.rst``)
+     - 93,981
+     - 1.44
+     - 4,057 x 3,219
+     - -0.70 extracted before the round's repair, -0.68 on its own
+       extraction after it; -0.684 extracted, slow corner, sign-off
+       constraints (so26)
+     - -72.0 before, -90.25 after; -90.24 (333 endpoints, so26)
+     - -0.087 at 13 endpoints, every mode (fast, so26)
+     - 0
+     - DRC and LVS pass; SIGNOFF OPEN (so26: slack)
+     - round 74.6 min on 14 threads; final and GDS 14 min; so26 92 min
+   * - run17
+     - 642e587
+     - the flow of commit ca76660 on run14's netlist from the floorplan
+       through global routing; its detailed routing, started beside so26,
+       was stopped to keep memory for sign-off (record
+       ``run16_repair_mends.rst``)
+     - 93,981
+     - 1.44
+     - 4,057 x 3,219
+     - -0.39 after placement (173 chain cells taken out); -1.68 after the
+       tree stage; -2.33 after global routing, -1.12 at the stage's end
+     - -35.3; -330; -1,050, -403
+     - -0.41 after placement; -0.06 after the tree stage; -0.21 at the global
+       routing stage's end
+     - not routed in detail
+     - not routed in detail
+     - placement 12.6 min, clock trees 20.7 min, global routing 27.0 min on
+       4 threads
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -598,6 +648,6 @@ trial12fe6's final databases. The seventh to ninth rounds, so21 and so22 on
 the ninth's result (trial12fe9), trial16's second round with its clock tree on
 its routes, and trial17 are recorded in ``trial12fe9_signoff.rst``;
 ``trial12fe9_final.png`` shows trial12fe9's final database.
-The rows of frozen13, run13, run13e1, run14 and run14e1 name their records;
-``run13e1_final.png`` and ``run14e1_final.png`` show run13e1's and run14e1's
-final databases.
+The rows of frozen13, run13, run13e1, run14, run14e1, run14r2, run16 and
+run17 name their records; ``run13e1_final.png``, ``run14e1_final.png`` and
+``run16_final.png`` show run13e1's, run14e1's and run16's final databases.

@@ -10,79 +10,92 @@ around its exact arrival time. Recorded spikes enter as virtual sources on the
 input port, and model spikes leave on the output port. The die holds 12 SRAM
 macros, a 69-pad ring and one flat level, `roskilde_nsc`.
 
-![Final database of run14e1 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/run14e1_final.png)
+![Final database of run16 (bond pads, macros, power grid, signal routes and the reserved northeast corner)](runs/run16_final.png)
 
-**The design is not signed off.** The layout is run14e1, made anew from the
-RTL of commit 642e587, which mends the input port's discard after the RTL
-freeze (see RTL freeze; record in `runs/run14_input_discard.rst`): run14 is
-the flow of commit 642e587 from synthesis through detailed routing and the
-flow's first repair round, and run14e1 is that database taken through the
-final and GDS stages by the stage runner's commands. The flow's second repair
-round was not run on it, so a clean `make signoff`, which runs both rounds,
-does not make run14e1, and no `make signoff` from a clean checkout has run
-whole. The sign-off run so25 ran on run14e1 from the checkout of commit
-30312d7 and ended SIGNOFF OPEN: 27 groups passed (DRC, LVS, routing,
-antenna, grid, the static drop, power, equivalence, the RTL comparison, the
-gate-level bench, the die goal and the function checks among them), and
-slack, clocks and electrical failed with their rows in `signoff/pending`:
-setup -1.110 ns at the slow corner in `func` and `bist` (329 endpoints, TNS
--68.96 ns), hold -0.035 ns at two scan data inputs, one fanout buffer and five
-SRAM outputs over their load limits, and a clock slew of 252 ps at 12 pins (at
-most 150). `runs/signoff.csv` is so25's record.
+**The design is not signed off.** The layout is run16, made from the RTL of
+commit 642e587, which mends the input port's discard after the RTL freeze
+(see RTL freeze): run14's routes (the flow of commit 642e587 from synthesis
+through detailed routing and the first repair round) taken through the repair
+stage's second round with the mended scripts of commit 162f172, then through
+the final and GDS stages by `flow/run_stages.py gds --start final`. The round
+ran by the stage's own command, since the stage runner would have run the
+first round again for its changed scripts, so a clean `make signoff` does not
+make run16, and no `make signoff` from a clean checkout has run whole. The
+sign-off run so26 ran on run16 from the checkout of commit ca76660 (92 min)
+and ended SIGNOFF FAIL: 27 groups passed (DRC, LVS, routing, antenna, grid, the
+static drop, power, equivalence, the RTL comparison, the gate-level bench, the
+die goal and the function checks among them); every item of the clocks and
+electrical groups passed, clock slew and loads included, and the two groups
+failed only on their pending rows, under which nothing failed any more and
+which are removed; and slack failed with its row in `signoff/pending`: setup
+-0.684 ns at the slow corner in `func` and `bist` (333 endpoints, TNS
+-90.24 ns) and hold -0.087 ns at 13 endpoints at the fast corner in every
+mode. `runs/signoff.csv` is so26's record; the record of the run, its
+trials and the flow's mends is `runs/run16_repair_mends.rst`.
 
-run14e1 misses setup by more than run13e1 (-0.226 ns on the RTL before the
-mend): run14's placement and trees started 0.6 to 0.7 ns worse, and its worst
-path runs through a chain of 12 `rebuffer` cells that the first round strung
-and that only the next round's start takes out (see Known weaknesses). On
-run14e1 the project's SPI clear-path check passes (+0.812 ns at the fast
-corner), and the clock-skew check fails on the flow's balanced tree (insertion 4.57 ns in lane 2, at most
-4.35; register pairs up to 1,002 ps apart in the lanes and 686 ps in the
-shared cell), while the SRAM clock pins stand within +298 ps of their
-registers (at most 300). `runs/burndown.rst` gives the next step for each
-open class. The supply connection made by script on run13e1
-(`eco/run13e1_connect_supplies.tcl`) is kept for that
-record: it runs at commit b7aa120 on run13e1's database and stays outside
-the build and CI. run14e1 needs none, since the flow connects the SPI clear
-delay cell's supplies itself from that commit on.
+Of the figures of run13e1, the layout of the RTL before the mend (so24:
+setup -0.226 ns, hold -0.005 ns, clock slew 231 ps, insertion 4.417 ns,
+register pairs 802 ps), run16 betters the clock slew alone and misses the
+others. Against run14e1 (so25), the first round's
+database, it gains setup (-0.684 against -1.110 ns), the clock slew (pass
+against 252 ps) and the electrical limits (pass against one fanout buffer and
+five SRAM outputs over), and loses total setup slack (-90.24 against
+-68.96 ns), hold (-0.087 against -0.035 ns), and in the project's clock-skew
+check insertion (4.576 against 4.568 ns), lane 2's register pairs (1,013
+against 1,002 ps) and lane 2's state SRAM clock pin (+337 ps, over 300,
+against +298 ps). The worst setup endpoints, lane 0's engine index
+registers, are those of the first round's start: their capture clock, behind
+their clock gates, arrives 0.39 ns before their launch clock, and no sizing
+or repair move gained on them. The round's clock sizing took lane 2's latest
+register from 4.568 to 4.391 ns in the timer on the extraction, but the round
+routes a resized cell's nets again, and the new route of the seventh-level
+`clkbuf_7_61__f_clk_root` net (0.353 pF against 0.317) made the stages of its
+leaves slower (`clkbuf_leaf_137_clk_root` 0.569 ns against 0.538 ns on
+run14e1, `clkbuf_leaf_138_clk_root` 0.661 ns): that gave the gain back and made
+lane 2's ring-accumulator registers under it later (`ring_write_address[3]`
+at 4.576 ns), which is where the new hold misses are. `runs/burndown.rst`
+gives the next step for each open class. The supply connection made by script on run13e1
+(`eco/run13e1_connect_supplies.tcl`) is kept for that record: it runs at
+commit b7aa120 on run13e1's database and stays outside the build and CI.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Chip cycles a neuron update, M = 1 | at most 2 | 2 | bench run workload, commit 30312d7 (so25) |
-| Cycles a synapse event, spread traffic | at most 1 | 0.7226 | bench run workload, commit 30312d7 (so25) |
-| Crossing to first ring write | at most 14 cycles | 13 | bench run latency, commit 30312d7 (so25) |
-| Population burst step | at most 10,000 cycles | 5,942 | bench run burst, commit 30312d7 (so25) |
-| Bench runs | all pass, under 40 s together | 16 of 16 bench items (11 runs); the BIST fault bench and the flush probe bench pass in the coverage check; about 30 s together | sign-off bench and coverage checks, commit 30312d7 (so25); times from a serial run of the same benches with the flow running beside them |
-| Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit 30312d7 (so25) |
-| Mutants caught, control logic | 14 of 20 | 18 of 20 (survivors 91 and 103, argued equivalent under Known weaknesses; one more proved equivalent) | sign-off mutants check, commit 30312d7 (so25) |
-| Routing | no open or short, signals up to Metal5 | pass on run14e1; run14's detailed routing and its first round's routing ended with no violation | sign-off routing check on run14e1 (so25) |
-| Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit 30312d7 (so25) |
-| Standard cells | about 94,000 planned, 188,000 allowed | 93,981 | sign-off size check on run14's synthesized netlist (so25) |
-| Die area | at most 13,100,000 um2 | 13,059,483 um2 (4,057 x 3,219 um), pass | sign-off goals check on run14e1 (so25) |
-| Setup WNS after placement, func, slow | within 0.5 ns of the period | -1.07 ns (pass) | run14's placement stage |
-| Setup WNS after global routing, func, slow | no negative slack | -1.44 ns at the stage's end (miss; -2.30 ns after global routing) | run14's global-route stage |
-| Setup and hold in every mode, extracted | no negative slack | run14e1, one repair round: setup -1.110 ns at the slow corner in `func` and `bist` (329 of 33,547 endpoints, TNS -68.96 ns), hold -0.035 ns at the fast corner at two scan data inputs in lane 2 in every mode (miss) | sign-off slack check on run14e1 (so25) |
-| Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +2.180 and +3.651 ns, hold +0.889 and +0.109 ns; `shift` input hold +0.037 ns at the fast corner (`in_data[7]`) | port margins on run14e1 with so25's parasitics |
-| SPI clear paths against the capture | no negative hold slack through the clear arcs in `func` and `bist` | +0.812 ns at the fast corner, +2.339 ns at the slow corner | SPI clear-path check on run14e1 with so25's parasitics |
-| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run14e1 (so25) |
-| Netlist equal to the RTL | proved | pass (124 of 48,111 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on run14e1 (so25) |
-| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run14e1's final netlists; the sweep from 20 power-up states passes (`latency` and `resets`, 20 of 20 each) | sign-off gatesim check on run14e1 (so25), gate-level sweep on so25's bench |
-| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.53% (6.34 mV) at burst power against 1.6%; burst power 110.19 mW | sign-off ir, power and grid checks on run14e1 (so25) |
-| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: no item at or over 70% of its DC limit; worst Metal1 rail 26.8%, every via under 3.7%, worst pad connection 11.2% (Metal3 to Metal5 at `u_pad_vdd_west1`) | electromigration check on so25's current files, run14e1 |
-| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run14e1 (so25) |
-| SRAM clock pins against their registers | within 300 ps | run14e1: up to +298 ps at the slow corner (pass), +256 ps typical, +221 ps fast | clock skew check on run14e1 with so25's parasitics |
-| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | run14e1 at the slow corner: pairs up to -1,002 ps in lane 2, +684 ps in lane 1, +557 ps in lane 0, +406 ps in lane 3 and +686 ps in the shared cell (miss); insertion up to 4.568 ns in lane 2 (miss) | clock skew check on run14e1 with so25's parasitics |
-| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 252 ps at 12 of 14,797 clock pins (miss, worst lane 3's `state_enable`); `shift` port skew 0.425 ns (pass) | sign-off clocks check on run14e1 (so25) |
-| Electrical (slew, load, fanout) | no miss at any corner | run14e1: load over the limit at `fanout66446/X` (334.7 fF at the slow corner, 302.8 fF typical; at most 300) and at five SRAM outputs at the slow corner (lane 0's synapse `A_DOUT[27]` 68.5 fF, at most 64, the worst), in every mode (miss); no slew or fanout miss | sign-off electrical check on run14e1 (so25) |
-| Scan shift through every chain | all four chains | pass, 3,699 or 3,700 flops each | scan shift simulation on run14e1's final netlist |
-| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on run14e1's final netlist |
-| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | utilization 55.8% (miss, in `signoff/pending`); every other target passes; run14's placed database 46.8% (pass, band 43.7 to 47.0%) | floorplan check on run14e1's final database and run14's placed database |
-| No unknown control output after reset | none | none, and no unknown control register (1,402 control flops) | four-state reset simulation on the RTL of commit 642e587 and on run14e1's final netlist |
-| Antennas | none | pass | sign-off antenna check on run14e1 (so25) |
-| Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on run14e1's GDS; without its fill run14e1's GDS misses 213 limits | sign-off drc check on run14e1 (so25), fill density self-test on run14e1's GDS |
-| DRC | clean | pass on run14e1's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run14e1 (so25) |
-| LVS | clean | pass on run14e1, the macros and pads as black boxes | sign-off lvs check on run14e1 (so25) |
+| Chip cycles a neuron update, M = 1 | at most 2 | 2 | bench run workload, commit ca76660 (so26) |
+| Cycles a synapse event, spread traffic | at most 1 | 0.7226 | bench run workload, commit ca76660 (so26) |
+| Crossing to first ring write | at most 14 cycles | 13 | bench run latency, commit ca76660 (so26) |
+| Population burst step | at most 10,000 cycles | 5,942 | bench run burst, commit ca76660 (so26) |
+| Bench runs | all pass, under 40 s together | 16 of 16 bench items (11 runs); the BIST fault bench and the flush probe bench pass in the coverage check; about 30 s together | sign-off bench and coverage checks, commit ca76660 (so26); times from a serial run of the same benches with the flow running beside them |
+| Mutants caught, all modules | 26 of 30 | 29 of 30 (survivor 20) | sign-off mutants check, commit ca76660 (so26) |
+| Mutants caught, control logic | 14 of 20 | 18 of 20 (survivors 91 and 103, argued equivalent under Known weaknesses; one more proved equivalent) | sign-off mutants check, commit ca76660 (so26) |
+| Routing | no open or short, signals up to Metal5 | pass on run16; run14's detailed routing and both rounds' routing ended with no violation | sign-off routing check on run16 (so26) |
+| Coverage, lines and branches | 90% | 99.65% and 99.53% (99.6% and 99.4% by the main bench alone) | sign-off coverage check, commit ca76660 (so26) |
+| Standard cells | about 94,000 planned, 188,000 allowed | 93,981 | sign-off size check on run14's synthesized netlist (so26) |
+| Die area | at most 13,100,000 um2 | 13,059,483 um2 (4,057 x 3,219 um), pass | sign-off goals check on run16 (so26) |
+| Setup WNS after placement, func, slow | within 0.5 ns of the period | -1.07 ns (pass); -0.39 ns with the placement's chain removal (run17, flow of commit ca76660) | run14's and run17's placement stages |
+| Setup WNS after global routing, func, slow | no negative slack | -1.44 ns at the stage's end (miss; -2.30 ns after global routing); run17: -1.12 ns (miss; -2.33 ns after global routing) | run14's and run17's global-route stages |
+| Setup and hold in every mode, extracted | no negative slack | run16, both repair rounds: setup -0.684 ns at the slow corner in `func` and `bist` (333 of 33,547 endpoints, TNS -90.24 ns), hold -0.087 ns at the fast corner at 13 endpoints in lane 2 in every mode, -0.037 ns typical (miss) | sign-off slack check on run16 (so26) |
+| Port margins at the pads | no negative slack in any mode | every port group passes at the slow and fast corners; output port setup +2.181 and +3.652 ns, hold +0.889 and +0.109 ns; `shift` input hold +0.052 ns at the fast corner (`in_data[14]`) | port margins on run16 with so26's parasitics |
+| SPI clear paths against the capture | no negative hold slack through the clear arcs in `func` and `bist` | +0.801 ns at the fast corner, +2.308 ns at the slow corner | SPI clear-path check on run16 with so26's parasitics |
+| Netlist equal to the synthesized one | proved | pass | sign-off equiv check on run16 (so26) |
+| Netlist equal to the RTL | proved | pass (124 of 48,111 compare points rest on 20,000 random cycles, as the check notes) | sign-off rtl check on run16 (so26) |
+| Bench on the routed netlist | every run from every start | 22 of 22 items pass on the synthesized and run16's final netlists; the sweep from 20 power-up states passes (`latency` and `resets`, 20 of 20 each) | sign-off gatesim check on run16 (so26), gate-level sweep on so26's bench |
+| Static IR drop at 1.25 x burst | within the limit | pass, with the supply pads as sources: 0.53% (6.35 mV) at burst power against 1.6%; burst power 110.44 mW | sign-off ir, power and grid checks on run16 (so26) |
+| Electromigration at 1.25 x burst | under 70% of the DC limits | pass: no item at or over 70% of its DC limit; worst Metal1 rail 26.8%, every via at most 3.7%, worst pad connection 11.3% (Metal3 to Metal5 at `u_pad_vdd_west1`) | electromigration check on so26's current files, run16 |
+| Constraints (sdc, constrained, exceptions) | no miss | pass | sign-off run on run16 (so26) |
+| SRAM clock pins against their registers | within 300 ps | run16: lane 2's state SRAM +337 ps at the slow corner (miss), +281 ps typical, +241 ps fast | clock skew check on run16 with so26's parasitics |
+| Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | run16 at the slow corner: pairs up to -1,013 ps in lane 2, +558 ps in lane 0, -493 ps in lane 1, -521 ps in lane 3 and +678 ps in the shared cell (miss); insertion up to 4.576 ns in lane 2 (miss) | clock skew check on run16 with so26's parasitics |
+| Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 116 ps at most at the typical corner (pass, lane 1's `product_y_overflow`); `shift` port skew 0.428 ns (pass) | sign-off clocks check on run16 (so26) |
+| Electrical (slew, load, fanout) | no miss at any corner | pass in every mode at every corner | sign-off electrical check on run16 (so26) |
+| Scan shift through every chain | all four chains | pass, 3,699 or 3,700 flops each | scan shift simulation on run16's final netlist |
+| BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on run16's final netlist |
+| Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | utilization 55.9% (miss, in `signoff/pending`); every other target passes; run14's placed database 46.8% (pass, band 43.7 to 47.0%) | floorplan check on run16's final database and run14's placed database |
+| No unknown control output after reset | none | none, and no unknown control register (1,402 control flops) | four-state reset simulation on the RTL of commit 642e587 and on run16's final netlist |
+| Antennas | none | pass | sign-off antenna check on run16 (so26) |
+| Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on run16's GDS; without its fill run16's GDS misses 213 limits | sign-off drc check on run16 (so26), fill density self-test on run16's GDS |
+| DRC | clean | pass on run16's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run16 (so26) |
+| LVS | clean | pass on run16, the macros and pads as black boxes | sign-off lvs check on run16 (so26) |
 
 ## What is closed and what is open
 
@@ -103,33 +116,39 @@ register-pair skew by lane, electromigration, fill density, the pad map and
 the SPI clear paths through the clear arcs, each with a planted fault. The
 size class is closed at 93,981 of 188,000 cells.
 
-run14e1 (run14's routes after the flow's first repair round, RTL of commit
+run16 (run14's routes after the mended second repair round, RTL of commit
 642e587) is the current layout. On it the DRC, LVS, routing, antenna,
-placement, crossings, constraints, grid, drop, power, equivalence, RTL and
-gate-level bench checks of sign-off pass, and so do the project's scan shift,
-BIST, BIST fault sweep, four-state reset, fill density self-test, views,
-pad map, SPI clear-path, port-margin, electromigration and gate-level sweep
-checks. The die area, the size class and the pad, macro, chain and layer
-targets hold. The hand-off views, the pad map, the port margins and the
-power document's figures are of run14e1.
+placement, crossings, constraints, grid, drop, power, equivalence, RTL,
+gate-level bench, clock slew and electrical checks of sign-off pass, and so
+do the project's scan shift, BIST, BIST fault sweep, four-state reset, fill
+density self-test, views, pad map, SPI clear-path, port-margin,
+electromigration and gate-level sweep checks. The die area, the size class
+and the pad, macro, chain and layer targets hold. The hand-off views, the pad
+map, the port margins and the power document's figures are of run16.
 
 Open (each miss with its figure is in `signoff/pending`):
-- Timing and electrical on run14e1, one repair round: setup -1.110 ns
-  (329 endpoints), hold -0.035 ns at two scan data inputs, one fanout buffer
-  and five SRAM outputs over their load limits, and the clock slew at 12
-  pins. The flow's second round, whose start takes out the first round's
-  rebuffer chains, was not run on run14.
-- Utilization (the project's floorplan check): 55.8% in run14e1's final
+- Timing on run16: setup -0.684 ns (333 endpoints, TNS -90.24 ns), lane 0's
+  engine index registers the worst, whose capture clock arrives 0.39 ns
+  before their launch clock; hold -0.087 ns at 13 endpoints at the fast
+  corner, under lane 2's rerouted seventh-level clock net. Both are worse than
+  run13e1's (so24), and hold and total setup slack worse than run14e1's.
+- Utilization (the project's floorplan check): 55.9% in run16's final
   database against 52% +/- 2. run14's placement read 46.8%, inside the placed
-  band, and grew 9.0 points to the final database, more than the 6.3 to 7.0
+  band, and grew 9.1 points to the final database, more than the 6.3 to 7.0
   points from which the placed band is derived.
-- Clock skew (the project's check) on run14e1: insertion 4.568 ns in lane 2
-  (at most 4.35), register pairs up to 1,002 ps apart in the lanes and 686 ps
-  in the shared cell; the SRAM clock pins pass at up to +298 ps.
-- Reproduction and run time: run14e1 took one round where the flow runs two,
-  so a clean `make signoff` does not make it, and a whole `make signoff` from
-  a clean checkout has not run. run14's stages through detailed routing took
-  2 h 9 min and its first round 92 min.
+- Clock skew (the project's check) on run16: insertion 4.576 ns in lane 2
+  (at most 4.35), register pairs up to 1,013 ps apart in lane 2 and 678 ps
+  in the shared cell, and lane 2's state SRAM clock pins +337 ps from their
+  registers (at most 300), each worse than on run13e1 and run14e1.
+- The flow's mends since run14 (commits 162f172 and ca76660) are judged on
+  run16's round and on run17, the flow from placement through global routing
+  (-1.12 ns at the stage's end against run14's -1.44 ns); no layout has been
+  made by them from synthesis to the final database.
+- Reproduction and run time: run16 took run14's first round with the scripts
+  of commit 642e587 and its second with those of commit 162f172, so a clean
+  `make signoff` does not make it, and a whole `make signoff` from a clean
+  checkout has not run. run14's stages through detailed routing took 2 h 9 min,
+  its first round 92 min and run16's second round 75 min.
 - Release 1.0: not made (`doc/release_notes.rst`).
 
 ## RTL freeze
@@ -168,15 +187,25 @@ test, and the commit that makes it names that reason.
   off-track pins (DRT-1010), and nets that keep their pins can be routed
   again and longer (trial12fe3's third round: 4,870 nets, 1.71 pF in all),
   which the repair times on their old extraction.
-- repair_timing strings `rebuffer` cells in series (trial12fe3: chains of up
-  to 35 `sg13g2_buf_1`, 5 ns on lane 3's engine path). `remove_buffers`
-  crashes in any session that has routed globally, so the chains come out of
-  the routed database at the start of the next round (190 cells from
-  trial12fe3), and the chains of a stage's last round stay in its result: the
-  last round's second setup pass times them on legal places, but does not take
-  them out. run14e1's worst setup path (so25, -1.110 ns) runs through 12 of
-  them in series, 1.55 ns of buffer stages (ten `sg13g2_buf_1`), left by
-  the first round, since no second round ran.
+- repair_timing strings `rebuffer` cells in series at one point, where it
+  times their short nets as nearly free (trial12fe3: chains of up to 35
+  `sg13g2_buf_1`, 5 ns on lane 3's engine path; run14's placement: 173 of its
+  repair's 259 rebuffer cells). Since commits 162f172 and ca76660 the chains
+  come out after the placement's legalization and, in each repair round, at
+  its start and again once its changes are applied (`remove_rebuffer_chains`
+  in `flow/setup.tcl`), so that no round leaves any; `remove_buffers` crashes
+  in any session that has routed globally, so the global-routing stage's
+  repairs keep theirs until the first round. The repair session's setup
+  passes still read worse once their new cells are legal (run16's second
+  round: -0.70 ns before, -2.81 ns estimated after them); with the chains
+  taken out, the round's routes read -0.68 ns, no better than its start.
+- The rounds' clock sizing (commit 162f172) times each size-up on the
+  round's extraction, wires unchanged, but the round routes a resized cell's
+  nets again: on run16 the new route of `clkbuf_7_61__f_clk_root`'s net
+  (0.353 pF against 0.317) took back the 0.18 ns that the sizing had gained
+  for lane 2's latest register in the timer, and made the ring accumulator's
+  registers under it later, which gave the hold misses of so26. The repair
+  session times the resized clock buffers' nets on their old extraction.
 - The rounds' hold sessions (`flow/eco_hold.tcl`) load one corner alone, so
   the fast-corner sessions see no slow-corner setup. In `func` mode they are
   held to the outputs against `out_clk`, whose setup has the 5 ns output
@@ -191,7 +220,7 @@ test, and the commit that makes it names that reason.
   first round left 112 nets after its routing and 10 after its first antenna
   pass, each pass a detailed route over the die (18 min for the first); its
   second round left 21, then 2, then 1.
-- The drop analysis feeds the grid at the supply pins' Metal5 shapes (so25:
+- The drop analysis feeds the grid at the supply pins' Metal5 shapes (so26:
   six shapes a rail, at the pads), so in the electromigration check the bond
   pads carry the share of each rail's current that it puts there (the power
   document bounds the rest).
@@ -232,7 +261,7 @@ test, and the commit that makes it names that reason.
   edge's capture plus hold. The global-routing stage adds delay cells ahead of
   the mark's clear pin on placement parasitics (one on run14, to +0.622 ns),
   and no later stage times that path; the SPI clear-path check times it on the
-  final database with sign-off's extraction (run14e1: +0.812 ns at the fast
+  final database with sign-off's extraction (run16: +0.801 ns at the fast
   corner). The endpoints that the next frame rewrites before reading them
   (counter, read flag, MISO) and scan data inputs are left unjudged.
 - A stop boundary with `load_enable` already set marks the words in the
@@ -330,6 +359,8 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 Each flow stage saves its database (`1_synth.odb` to `9_final.odb`) and runs
 again only when the content of its inputs changes. The stages pin their thread
 count (4, and 14 for detailed routing and the repair rounds), so a run repeats exactly.
+`python3 flow/run_stages.py LAST --start FIRST --build DIR` takes the stages
+before FIRST as their outputs stand, whatever their inputs.
 
 ## Layout of the repository
 
