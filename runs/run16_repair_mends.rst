@@ -199,8 +199,10 @@ The chains were run14's loss at placement, and the mend takes run14's
 placement past run13's. The trees then lose as much as run14's did: the
 tree stage's worst endpoints are clock-skewed engine paths in lanes 1 and 3,
 and global routing ends 0.32 ns better than run14 and 0.13 ns worse than
-run13. run17's detailed routing and first round were started beside
-sign-off so26 at the lowest priority.
+run13. run17's detailed routing, started beside sign-off so26 at the lowest
+priority, was stopped 41 minutes in, when the memory available on the machine
+fell to about 1 GB, and started again from the global-routing database once
+so26's heaviest steps were over; it had not ended at this record's commit.
 
 Sign-off so26
 -------------

@@ -603,8 +603,8 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - 642e587
      - the flow of commit ca76660 on run14's netlist from the floorplan
        through global routing; its detailed routing, started beside so26,
-       was stopped to keep memory for sign-off (record
-       ``run16_repair_mends.rst``)
+       was stopped to keep memory for sign-off and started again, and had
+       not ended at this row's commit (record ``run16_repair_mends.rst``)
      - 93,981
      - 1.44
      - 4,057 x 3,219

@@ -275,8 +275,8 @@ test, and the commit that makes it names that reason.
 - The placed database's utilization band is derived from run9's placement and
   run10's final database, two runs of the same netlist and outline. run13 grew
   9.1 points and run14 9.0 points from placement (46.7% and 46.8%) to their
-  final databases (55.8% each) after one
-  round, so a placement inside the band can end outside the final band.
+  final databases (55.8% each) after one round, and run16 9.1 points (55.9%)
+  after two, so a placement inside the band can end outside the final band.
 - The RTL BIST fault bench plants stuck read bits in the kit's SRAM models
   and runs in the coverage and mutants checks; on a netlist the fault sweep
   (`scripts/bist_netlist_sim.sh --fault-sweep`) plants one stuck read bit in
