@@ -119,8 +119,8 @@ spi-clear: final
 	scripts/spi_clear_timing.sh $(FLOW_BUILD)/9_final.odb build/signoff/roskilde_nsc/parasitics build/spi_clear
 	scripts/spi_clear_timing.sh --self-test $(FLOW_BUILD)/9_final.odb build/spi_clear_self_test
 
-# The repair stage's two rounds on the kit's small example, and the same at a 10 ns clock with nothing to repair, where
-# the check must fail
+# The repair stage's two rounds and the closing stage on the kit's small example, and the same at a 10 ns clock with
+# nothing to repair, where the check must fail
 .PHONY: eco-example
 eco-example:
 	tests/flow/eco_example.sh build/eco_example

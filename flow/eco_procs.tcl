@@ -29,6 +29,19 @@ proc eco_size_up {name master} {
     }
 }
 
+# Count the violators of a report_check_types report
+proc count_violators {report} {
+    set count 0
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {\(VIOLATED\)} $line]} {
+            incr count
+        }
+    }
+    close $stream
+    return $count
+}
+
 # Report timing and the electrical checks
 proc report_repair {label report} {
     puts "$label:"
@@ -37,14 +50,7 @@ proc report_repair {label report} {
     report_worst_slack -min
     report_tns -min
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-    set violations 0
-    set stream [open $report]
-    foreach line [split [read $stream] "\n"] {
-        if {[regexp {\(VIOLATED\)} $line]} {
-            incr violations
-        }
-    }
-    close $stream
+    set violations [count_violators $report]
     puts "$label: $violations slew, load and fanout violations (report $report)"
     return [expr {$violations > 0 || [sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
 }
@@ -297,6 +303,13 @@ proc size_up_extracted_violators {report script} {
         # The report prints names plain; the database escapes the brackets of instance names
         set slash [string last / $name]
         set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+        if {$slash >= 0 && $inst eq "NULL"} {
+            # In a hierarchical database (the kit's small example) the report names a cell without its module
+            set sta_pin [get_pins -quiet $name]
+            if {$sta_pin ne ""} {
+                set inst [sta::sta_to_db_inst [$sta_pin instance]]
+            }
+        }
         if {$slash < 0 || $inst eq "NULL"} {
             # A port or a pad's own pin
             if {[$block findBTerm $name] ne "NULL"} continue
@@ -328,8 +341,10 @@ proc size_up_extracted_violators {report script} {
     # load: on trial12fe6 it found lane 1's state macro driving 64.2 fF from A_DOUT[38] (at most 64) where the
     # repair's check found no miss, and the A_MEN edges of lanes 0 and 3 at 0.596 and 0.601 ns against 0.595.
     # A macro input whose edge, or a macro output whose net load, comes within 3% of the macro's limit has
-    # its driver sized up, or buffered, like a miss. The limits are the SRAM liberty's: max_transition 0.6 ns
-    # on the inputs, max_capacitance 0.064 pF on the outputs, at every corner.
+    # its driver sized up, or buffered, like a miss. The limits used here are 0.6 ns on the inputs, about the
+    # slow view's max_transition (0.5952 ns), and the views' max_capacitance of 0.064 pF on the outputs; the
+    # typical and fast views hold the inputs to 0.476 and 0.38 ns, which only the report above judges, at the
+    # fast corner that the session loads (see flow/close_check.tcl for the closing stage's margin).
     set near 0.97
     set macro_edge_limit 0.6
     set macro_load_limit 0.064e-12

@@ -1,7 +1,7 @@
 # Roskilde-NSC final views
 
 source flow/setup.tcl
-open_stage $build_dir/8_eco.odb
+open_stage $build_dir/8_close.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 file mkdir $build_dir/reports

@@ -2,9 +2,9 @@
 
 FLOW_BUILD ?= build/roskilde_nsc
 
-.PHONY: synth floorplan scan pdn place cts grt route eco1 eco final gds check-floorplan
+.PHONY: synth floorplan scan pdn place cts grt route eco1 eco close final gds check-floorplan
 
-synth floorplan scan pdn place cts grt route eco1 eco final gds:
+synth floorplan scan pdn place cts grt route eco1 eco close final gds:
 	python3 flow/run_stages.py $@ --build $(FLOW_BUILD)
 
 check-floorplan: place

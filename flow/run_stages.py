@@ -15,7 +15,7 @@ THREADS = 4
 ROUTE_THREADS = 14
 CONSTRAINTS = sorted((ROOT / "constraints").glob("*.sdc"))
 SETUP = [ROOT / "flow/setup.tcl", ROOT / "flow/layer_rc.tcl"]
-ECO = [ROOT / f"flow/{name}.tcl" for name in ("eco", "eco_procs", "eco_repair", "eco_hold", "eco_size", "extract")] + [ROOT / "flow/spef_merge.py"]
+ECO = [ROOT / f"flow/{name}.tcl" for name in ("eco", "eco_procs", "eco_route", "eco_repair", "eco_hold", "eco_size", "extract")] + [ROOT / "flow/spef_merge.py"]
 
 STAGES = {
     "synth": {"inputs": [ROOT / "flow/config.mk", *CONSTRAINTS], "output": "1_synth.odb"},
@@ -31,7 +31,9 @@ STAGES = {
              "output": "8_eco_1.odb", "script": "eco", "environment": {"ECO_ROUND": "1"}},
     "eco": {"inputs": ["8_eco_1.odb", *ECO, *SETUP, *CONSTRAINTS],
             "output": "8_eco.odb", "environment": {"ECO_ROUND": "2"}},
-    "final": {"inputs": ["8_eco.odb", ROOT / "flow/final.tcl", *SETUP, *CONSTRAINTS], "output": "9_final.odb"},
+    "close": {"inputs": ["8_eco.odb", ROOT / "flow/close.tcl", ROOT / "flow/close_check.tcl", *ECO, *SETUP, *CONSTRAINTS],
+              "output": "8_close.odb"},
+    "final": {"inputs": ["8_close.odb", ROOT / "flow/final.tcl", *SETUP, *CONSTRAINTS], "output": "9_final.odb"},
     "gds": {"inputs": ["9_final.def", ROOT / "flow/gds.py"], "output": "roskilde_nsc.gds"},
 }
 
@@ -65,7 +67,7 @@ def run_synthesis(build, rtl, log):
 def run_openroad(stage, build, log):
     setting = STAGES[stage]
     script = setting.get("script", stage)
-    threads = ROUTE_THREADS if script in ("route", "eco") else THREADS
+    threads = ROUTE_THREADS if script in ("route", "eco", "close") else THREADS
     command = ["openroad", "-no_init", "-threads", str(threads), "-exit", str(ROOT / f"flow/{script}.tcl")]
     environment = dict(os.environ, BUILD_DIR=str(build), **setting.get("environment", {}))
     with open(log, "w") as stream:

@@ -1,6 +1,7 @@
 #!/bin/sh
-# Run the repair stage's two rounds on the kit's small example, and fail unless both end with a routed design
-# and the first round's setup improves. Usage: tests/flow/eco_example.sh [work folder]
+# Run the repair stage's two rounds and the closing stage on the kit's small example, and fail unless each ends
+# with a routed design, the first round's setup improves and the closing stage mends planted load misses.
+# Usage: tests/flow/eco_example.sh [work folder]
 # ECO_EXAMPLE_PERIOD sets the example's clock in ns (2.2 unless set); at 10 ns nothing is left to
 # repair, and the check fails, as it must.
 set -eu
@@ -65,4 +66,23 @@ awk -v b="$before" -v a="$after" 'BEGIN {exit !(a > b)}' \
 for round in 1 2; do
     grep "^Round $round: \|^After round $round" "$work/round$round.log"
 done
-echo "PASS: both rounds routed; setup $before to $after ns in round 1"
+
+# The closing stage on round 2's routes, with a planted 0.25 ns slew limit on every pin: its first check must find
+# drivers to change, apply and route them, its last check must find fewer misses at the limit than its first,
+# and the stage must end with its database
+CLOSE_OPEN=tests/flow/close_example_open.tcl CLOSE_TEST_PORT=reset PERIOD=$period BUILD_DIR="$work/build" \
+    openroad -no_init -threads 4 -exit flow/close.tcl > "$work/close.log" 2>&1 \
+    || { echo "FAIL: the closing stage stopped, see $work/close.log"; exit 1; }
+drivers=$(awk '/^Closing pass 1: [0-9]+ drivers/ {print $4; exit}' "$work/close.log")
+[ -n "$drivers" ] && [ "$drivers" -gt 0 ] \
+    || { echo "FAIL: the closing stage's first check found no driver under the planted limit"; exit 1; }
+grep -q "^Closing pass 1: size-ups and buffers applied" "$work/close.log" \
+    || { echo "FAIL: the closing stage applied no size-up"; exit 1; }
+grep -q "^Closed routes written" "$work/close.log" \
+    || { echo "FAIL: the closing stage wrote no database"; exit 1; }
+first=$(awk '/^Closing check at the limits: [0-9]+ / {print $6; exit}' "$work/close.log")
+last=$(awk '/^Closing check at the limits: [0-9]+ / {n = $6} END {print n}' "$work/close.log")
+[ -n "$first" ] && [ -n "$last" ] && [ "$last" -lt "$first" ] \
+    || { echo "FAIL: the closing stage left $last misses at the planted limit of $first"; exit 1; }
+grep "^Closing \|^Closed " "$work/close.log"
+echo "PASS: both rounds and the closing stage routed; setup $before to $after ns in round 1"
