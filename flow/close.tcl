@@ -8,7 +8,8 @@
 #     (flow/close_check.tcl), with the wires 5% heavier than the extraction for a margin;
 #   - stops when that check finds no driver to change and no antenna miss is left;
 #   - gives the antenna misses their diodes, or splits the nets that keep a miss beside their diodes
-#     (repair_antennas_ahead), sizes up or buffers the drivers of the check's misses, legalizes the new and
+#     (repair_antennas_ahead), sizes up or buffers the drivers of the check's slew and load misses, splits the
+#     nets over the fanout limit (close_split_fanout, and split_clock_buffers for clock nets), legalizes the new and
 #     resized cells alone, routes the changed nets and those of ports, pads and SRAMs, and repairs the new
 #     routes' antennas in up to four passes (route_changes, flow/eco_route.tcl).
 # A last check reports what is left at the limits and with the margin, and check_antennas what is left of the
@@ -51,12 +52,63 @@ proc close_check {label} {
     set count 0
     set stream [open $::env(CLOSE_SIZE_UP)]
     foreach line [split [read $stream] "\n"] {
-        if {[regexp {^eco_(size_up|drive_buffer) } $line]} {
+        if {[regexp {^(eco_size_up|eco_drive_buffer|close_split_fanout) } $line]} {
             incr count
         }
     }
     close $stream
     return $count
+}
+
+# Split a signal net over its fanout limit (eight, Liberty's, on the design)
+# Its loads, in order of x, go in equal groups of at most limit, each to a 4x buffer at the group's centre, fed
+# from the net; the driver then drives the buffers and any port. A clock net is left to split_clock_buffers.
+proc close_split_fanout {name pin limit} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        puts "Fanout split: $name is gone, left"
+        return
+    }
+    set output [$inst findITerm $pin]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} return
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] + [llength [$net getBTerms]] <= $limit} return
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 0]
+            incr sum_y [lindex $member 1]
+        }
+        set index 0
+        while {[$block findInst fanout_split_$index] ne "NULL" || [$block findNet fanout_split_net_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] fanout_split_$index]
+        set driven [odb::dbNet_create $block fanout_split_net_$index]
+        $driven setSigType SIGNAL
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $driven
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $driven
+        }
+    }
+    puts "Fanout split: $name/$pin drove [llength $loads] loads, now $groups buffers"
 }
 
 # Count the antenna misses of the database as it stands
@@ -93,7 +145,8 @@ for {set pass 1} {$pass <= $passes + 1} {incr pass} {
     set guides [save_guides]
     set noted [note_routes]
     source $build_dir/${label}_size_up.tcl
-    puts "Closing pass $pass: size-ups and buffers applied from $build_dir/${label}_size_up.tcl"
+    puts "Closing pass $pass: size-ups, buffers and fanout splits applied from $build_dir/${label}_size_up.tcl"
+    split_clock_buffers
     connect_supplies
     route_changes $label "Closing pass $pass" $noted $guides 4
     file delete $build_dir/${label}_routed.odb

@@ -7,7 +7,8 @@
 #   CLOSE_MARGIN_REPORT  with every wire's resistance and capacitance raised by CLOSE_MARGIN more (1.05 unless set),
 #                        for the difference between this extraction and sign-off's; the drivers of these misses
 #                        are written to CLOSE_SIZE_UP as eco_size_up and eco_drive_buffer lines (see
-#                        size_up_extracted_violators in flow/eco_procs.tcl), which the stage applies.
+#                        size_up_extracted_violators in flow/eco_procs.tcl), and the drivers over the fanout
+#                        limit as close_split_fanout lines, which the stage applies.
 # The limits are the Liberty views' of each corner; an SRAM input's edge is held to 0.38 ns at the fast corner
 # and 0.5952 ns at the slow one. test_mode is left free, so that the edges of the test multiplexers' selects and
 # of the scan paths, which the shift mode times, are checked beside the functional ones. The last line gives
@@ -68,4 +69,38 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(CL
 set near [count_violators $::env(CLOSE_MARGIN_REPORT)]
 puts "Closing check with wires $margin times heavier: $near violations (report $::env(CLOSE_MARGIN_REPORT))"
 set drivers [size_up_extracted_violators $::env(CLOSE_MARGIN_REPORT) $::env(CLOSE_SIZE_UP)]
+
+# The drivers over the fanout limit, whose nets the stage splits (close_split_fanout in flow/close.tcl)
+set block [ord::get_db_block]
+set section ""
+set splits {}
+set stream [open $::env(CLOSE_MARGIN_REPORT)]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
+    if {$section ne "fanout"} continue
+    if {![regexp {^(\S+)\s+([0-9]+)\s+[0-9]+\s+(-?[0-9]+\s+)?\(VIOLATED\)} $line -> name limit]} continue
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+        # In a hierarchical database (the kit's small example) the report names a cell without its module
+        set sta_pin [get_pins -quiet $name]
+        if {$sta_pin ne ""} {
+            set inst [sta::sta_to_db_inst [$sta_pin instance]]
+        }
+    }
+    if {$inst eq "NULL"} {
+        error "The electrical report names pin $name, which the design lacks"
+    }
+    if {[string match PAD* [[$inst getMaster] getType]]} continue
+    lappend splits [list close_split_fanout [$inst getName] [string range $name [expr {$slash + 1}] end] $limit]
+}
+close $stream
+set out [open $::env(CLOSE_SIZE_UP) a]
+foreach split $splits {
+    puts $out $split
+}
+close $out
+puts "Drivers over the fanout limit, their nets to split: [llength $splits]"
+set drivers [expr {$drivers + [llength $splits]}]
 puts "Closing check result: $misses at the limits, $near with the margin, $drivers drivers to size up or buffer"

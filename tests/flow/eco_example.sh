@@ -67,17 +67,19 @@ for round in 1 2; do
     grep "^Round $round: \|^After round $round" "$work/round$round.log"
 done
 
-# The closing stage on round 2's routes, with a planted 0.25 ns slew limit on every pin: its first check must find
-# drivers to change, apply and route them, its last check must find fewer misses at the limit than its first,
-# and the stage must end with its database
+# The closing stage on round 2's routes, with a planted 0.25 ns slew limit on every pin and a fanout limit of 4: its
+# first check must find drivers to change and nets to split, apply and route them, its last check must find fewer
+# misses at the limits than its first, and the stage must end with its database
 CLOSE_OPEN=tests/flow/close_example_open.tcl CLOSE_TEST_PORT=reset PERIOD=$period BUILD_DIR="$work/build" \
     openroad -no_init -threads 4 -exit flow/close.tcl > "$work/close.log" 2>&1 \
     || { echo "FAIL: the closing stage stopped, see $work/close.log"; exit 1; }
 drivers=$(awk '/^Closing pass 1: [0-9]+ drivers/ {print $4; exit}' "$work/close.log")
 [ -n "$drivers" ] && [ "$drivers" -gt 0 ] \
     || { echo "FAIL: the closing stage's first check found no driver under the planted limit"; exit 1; }
-grep -q "^Closing pass 1: size-ups and buffers applied" "$work/close.log" \
+grep -q "^Closing pass 1: size-ups, buffers and fanout splits applied" "$work/close.log" \
     || { echo "FAIL: the closing stage applied no size-up"; exit 1; }
+grep -q "^Fanout split: .* now [0-9]* buffers" "$work/close.log" \
+    || { echo "FAIL: the closing stage split no net over the planted fanout limit"; exit 1; }
 grep -q "^Closed routes written" "$work/close.log" \
     || { echo "FAIL: the closing stage wrote no database"; exit 1; }
 first=$(awk '/^Closing check at the limits: [0-9]+ / {print $6; exit}' "$work/close.log")

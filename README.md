@@ -108,7 +108,8 @@ L, each clock gate copied per cluster of its registers, SRAM clock pins trimmed
 to their registers, the forwarded clock on one leaf with its ungated
 registers, the registers balanced within each cell of the L), global and
 detailed routing with antenna repair and filler, the repair rounds on the
-extracted routes (with setup size-ups timed on the extraction), final views, a
+extracted routes (with setup size-ups timed on the extraction), a closing
+stage for the slew, load and antenna misses of the last round's routes, final views, a
 GDS with seal ring and density fill, and the hand-off views (`make views`).
 The project's own checks are written: scan shift, four-state reset and BIST
 simulations on a netlist, the floorplan targets, clock skew with insertion and
@@ -323,6 +324,19 @@ test, and the commit that makes it names that reason.
 - The drivers that the extracted routes show over their limits are sized up
   after the repair sessions' own changes, so those sessions time the old
   drivers.
+- The closing stage (`flow/close.tcl`) mends a slew or load miss only by
+  sizing up the driver or, where the driver has no larger size, by a 4x
+  buffer beside it, and a fanout miss by 4x buffers over groups of the loads
+  taken in order of x (clock nets by the rounds' clock buffer split, which
+  holds them to eight); it runs at most two passes, each a detailed route of
+  the changed nets and of every net of a port, pad or SRAM pin. What the
+  passes leave stays for sign-off. On the
+  kit's small example a buffer put beside a weak driver (`_165_/_130_/Y`)
+  made that edge slower (0.27 to 0.34 ns under the planted 0.25 ns limit):
+  legalization placed the buffer 53 um from the pin, and the next pass put a
+  second buffer behind the first. Its check reads the
+  flow's own extraction, scaled as sign-off scales it per corner, with every
+  wire 5% heavier for a margin, and does not run sign-off's extraction.
 - The electromigration target stops after its check fails, so its planted
   fault runs only by hand on a failing design. In the check the bond pads
   carry the share of each rail's current that the drop analysis puts on the
@@ -342,8 +356,8 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 | `make bench` | the lock, design and bench checks of the sign-off command |
 | `make unit` | the unit benches of the blocks |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement into `build/roskilde_nsc` |
-| `make final` | the clock trees, global and detailed routing, the two repair rounds on the extracted routes and the final views, after `place` |
-| `make eco-example` | both repair rounds on the kit's small example routed by the stock flow, which must pass at a 2.2 ns clock and fail at 10 ns, where nothing is left to repair |
+| `make final` | the clock trees, global and detailed routing, the two repair rounds on the extracted routes, the closing stage and the final views, after `place` |
+| `make eco-example` | both repair rounds and the closing stage on the kit's small example routed by the stock flow, which must pass at a 2.2 ns clock (the closing stage must lower the misses of a planted 0.25 ns slew limit) and fail at 10 ns, where nothing is left to repair |
 | `make gds` | the GDS with seal ring and density fill |
 | `make views` | the hand-off views in `build/roskilde_nsc/views`: GDS, abstract, netlists, and timing models, parasitics and constraints by corner and mode, each checked |
 | `make signoff` | everything above from a clean checkout, the whole `signoff run` with the project's own checks on the layout beside it, then those that read its results |
@@ -358,7 +372,7 @@ Yosys, Verilator, Icarus Verilog, KLayout's Python module and Python 3.
 
 Each flow stage saves its database (`1_synth.odb` to `9_final.odb`) and runs
 again only when the content of its inputs changes. The stages pin their thread
-count (4, and 14 for detailed routing and the repair rounds), so a run repeats exactly.
+count (4, and 14 for detailed routing, the repair rounds and the closing stage), so a run repeats exactly.
 `python3 flow/run_stages.py LAST --start FIRST --build DIR` takes the stages
 before FIRST as their outputs stand, whatever their inputs.
 
