@@ -70,8 +70,32 @@ set near [count_violators $::env(CLOSE_MARGIN_REPORT)]
 puts "Closing check with wires $margin times heavier: $near violations (report $::env(CLOSE_MARGIN_REPORT))"
 set drivers [size_up_extracted_violators $::env(CLOSE_MARGIN_REPORT) $::env(CLOSE_SIZE_UP)]
 
-# The drivers over the fanout limit, whose nets the stage splits (close_split_fanout in flow/close.tcl)
+# A buffer of the largest size that still misses drives a long wire: it takes a 16x repeater halfway to its loads
+# in place of a 4x buffer beside it. In a trial of the stage on run18's detailed routes such a 4x buffer beside
+# place45835 (sg13g2_buf_16) took lane 0's synapse SRAM input A_DIN[14] from 0.40 ns at the fast corner with the
+# margin (at most 0.38) to 0.84 ns at the slow corner (at most 0.5952).
 set block [ord::get_db_block]
+set stream [open $::env(CLOSE_SIZE_UP)]
+set lines [split [read $stream] "\n"]
+close $stream
+set repeaters 0
+set out [open $::env(CLOSE_SIZE_UP) w]
+foreach line $lines {
+    if {[regexp {^eco_drive_buffer } $line] && [llength $line] == 3} {
+        set inst [$block findInst [lindex $line 1]]
+        if {$inst ne "NULL" && [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+            set line [list eco_drive_buffer [lindex $line 1] [lindex $line 2] sg13g2_buf_16 1]
+            incr repeaters
+        }
+    }
+    if {$line ne ""} {
+        puts $out $line
+    }
+}
+close $out
+puts "Repeaters halfway to the loads of buffers of the largest size: $repeaters"
+
+# The drivers over the fanout limit, whose nets the stage splits (close_split_fanout in flow/close.tcl)
 set section ""
 set splits {}
 set stream [open $::env(CLOSE_MARGIN_REPORT)]

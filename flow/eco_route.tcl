@@ -574,8 +574,9 @@ proc eco_connect {inst pin net} {
         $iterm connect [[ord::get_db_block] findNet $net]
     }
 }
-# Put a 4x buffer beside a driver's pin that drives every load of its net
-proc eco_drive_buffer {name pin} {
+# Put a 4x buffer (or master) beside a driver's pin that drives every load of its net, or with midway set, halfway
+# from the pin to the centre of the loads
+proc eco_drive_buffer {name pin {master sg13g2_buf_4} {midway 0}} {
     set block [ord::get_db_block]
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -590,7 +591,24 @@ proc eco_drive_buffer {name pin} {
         incr index
     }
     lassign [$output getAvgXY] ok x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] drive_buffer_$index]
+    if {$midway} {
+        # Halfway from the pin to the centre of its loads
+        set sum_x 0
+        set sum_y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            lassign [$iterm getAvgXY] ok load_x load_y
+            incr sum_x $load_x
+            incr sum_y $load_y
+            incr loads
+        }
+        if {$loads > 0} {
+            set x [expr {($x + $sum_x / $loads) / 2}]
+            set y [expr {($y + $sum_y / $loads) / 2}]
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] drive_buffer_$index]
     set driven [odb::dbNet_create $block drive_net_$index]
     $driven setSigType [$net getSigType]
     $buffer setLocation $x $y

@@ -326,7 +326,8 @@ test, and the commit that makes it names that reason.
   drivers.
 - The closing stage (`flow/close.tcl`) mends a slew or load miss only by
   sizing up the driver or, where the driver has no larger size, by a 4x
-  buffer beside it, and a fanout miss by 4x buffers over groups of the loads
+  buffer beside it (a 16x repeater halfway to the loads where the driver is
+  already the largest buffer), and a fanout miss by 4x buffers over groups of the loads
   taken in order of x (clock nets by the rounds' clock buffer split, which
   holds them to eight); it runs at most two passes, each a detailed route of
   the changed nets and of every net of a port, pad or SRAM pin. What the
