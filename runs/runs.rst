@@ -616,7 +616,41 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - not routed in detail
      - not routed in detail
      - placement 12.6 min, clock trees 20.7 min, global routing 27.0 min on
-       4 threads
+       4 threads; its detailed routing (0 violations), both rounds, final
+       and GDS ended after this row was first written, and its databases
+       were not kept: run17 was not signed off
+   * - run18
+     - 642e587
+     - the flow of commit 6de8a20 from synthesis on, to the second repair
+       round; its closing stage is that of commit 86fecd2 (record
+       ``run18_closing_stage.rst``)
+     - 93,981
+     - 1.44
+     - 4,057 x 3,219
+     - -0.39 after placement; -1.12 at the global routing stage's end;
+       -1.26 after round 1 on its own extraction
+     - -35.3; -403.4; -226.8
+     - -0.41 after placement; -0.21 at the global routing stage's end; -0.09
+       after round 1
+     - 0
+     - detailed routing 0 violations
+     - synthesis 1.8 min, placement 12.3 min, clock trees 17.6 min, global
+       routing 27.3 min, detailed routing 58.9 min, round 1 112.8 min
+   * - run18t
+     - 642e587
+     - trial of the closing stage of commit 6d15253 on run18's detailed
+       routes (``8_route.odb``), beside run18's first round (record
+       ``run18_closing_stage.rst``); stopped in its second pass
+     - 93,981
+     - 1.44
+     - 4,057 x 3,219
+     - not timed (no repair round)
+     - not timed
+     - not timed
+     - 0
+     - antenna misses 99 nets before, 0 after the first pass
+     - check and first pass about 2 h on 6 threads at the lowest priority
+       beside run18
 
 Records: ``run0_first_synthesis.rst``, ``run1_first_placement.rst``,
 ``run3_booth_placement.rst``, ``run5_engine_trials.rst``,
@@ -648,6 +682,6 @@ trial12fe6's final databases. The seventh to ninth rounds, so21 and so22 on
 the ninth's result (trial12fe9), trial16's second round with its clock tree on
 its routes, and trial17 are recorded in ``trial12fe9_signoff.rst``;
 ``trial12fe9_final.png`` shows trial12fe9's final database.
-The rows of frozen13, run13, run13e1, run14, run14e1, run14r2, run16 and
-run17 name their records; ``run13e1_final.png``, ``run14e1_final.png`` and
+The rows of frozen13, run13, run13e1, run14, run14e1, run14r2, run16,
+run17, run18 and run18t name their records; ``run13e1_final.png``, ``run14e1_final.png`` and
 ``run16_final.png`` show run13e1's, run14e1's and run16's final databases.

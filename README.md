@@ -33,6 +33,19 @@ which are removed; and slack failed with its row in `signoff/pending`: setup
 mode. `runs/signoff.csv` is so26's record; the record of the run, its
 trials and the flow's mends is `runs/run16_repair_mends.rst`.
 
+A clean `make signoff` at commit 6de8a20, which runs the whole flow, fails
+sign-off's antenna check (one net on Metal4 at a clock gate copy's `GATE`
+pin, ratio 248.61 against 200) and electrical check (a fanout buffer driving
+329.1 fF against 300 at the slow corner, lane 2's synapse SRAM input
+`A_DIN[53]` at 0.3952 ns against the fast view's 0.38 ns, and three more
+items): the repair stage's last round left the misses of its own new routes.
+The flow now ends the rounds with a closing stage (`flow/close.tcl`) that
+checks the routes with a margin and mends those slew, load, fanout and
+antenna misses (record `runs/run18_closing_stage.rst`). run18, the flow from
+synthesis, is in its second round at this commit; its closing stage, final
+database and sign-off have not run, so no layout made with the closing stage
+has been signed off, and the two checks stay open for the flow's own result.
+
 Of the figures of run13e1, the layout of the RTL before the mend (so24:
 setup -0.226 ns, hold -0.005 ns, clock slew 231 ps, insertion 4.417 ns,
 register pairs 802 ps), run16 betters the clock slew alone and misses the
@@ -87,12 +100,12 @@ commit b7aa120 on run13e1's database and stays outside the build and CI.
 | SRAM clock pins against their registers | within 300 ps | run16: lane 2's state SRAM +337 ps at the slow corner (miss), +281 ps typical, +241 ps fast | clock skew check on run16 with so26's parasitics |
 | Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | run16 at the slow corner: pairs up to -1,013 ps in lane 2, +558 ps in lane 0, -493 ps in lane 1, -521 ps in lane 3 and +678 ps in the shared cell (miss); insertion up to 4.576 ns in lane 2 (miss) | clock skew check on run16 with so26's parasitics |
 | Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 116 ps at most at the typical corner (pass, lane 1's `product_y_overflow`); `shift` port skew 0.428 ns (pass) | sign-off clocks check on run16 (so26) |
-| Electrical (slew, load, fanout) | no miss at any corner | pass in every mode at every corner | sign-off electrical check on run16 (so26) |
+| Electrical (slew, load, fanout) | no miss at any corner | pass in every mode at every corner on run16; a clean `make signoff` at commit 6de8a20 fails it (329.1 fF against 300 at `fanout66429/X`, slow corner; 0.3952 ns against 0.38 at lane 2's synapse `A_DIN[53]`, fast corner; three more items) | sign-off electrical check on run16 (so26); the flow's result at commit 6de8a20 |
 | Scan shift through every chain | all four chains | pass, 3,699 or 3,700 flops each | scan shift simulation on run16's final netlist |
 | BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on run16's final netlist |
 | Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | utilization 55.9% (miss, in `signoff/pending`); every other target passes; run14's placed database 46.8% (pass, band 43.7 to 47.0%) | floorplan check on run16's final database and run14's placed database |
 | No unknown control output after reset | none | none, and no unknown control register (1,402 control flops) | four-state reset simulation on the RTL of commit 642e587 and on run16's final netlist |
-| Antennas | none | pass | sign-off antenna check on run16 (so26) |
+| Antennas | none | pass on run16; a clean `make signoff` at commit 6de8a20 fails it (`net66516`, Metal4, ratio 248.61 against 200) | sign-off antenna check on run16 (so26); the flow's result at commit 6de8a20 |
 | Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on run16's GDS; without its fill run16's GDS misses 213 limits | sign-off drc check on run16 (so26), fill density self-test on run16's GDS |
 | DRC | clean | pass on run16's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run16 (so26) |
 | LVS | clean | pass on run16, the macros and pads as black boxes | sign-off lvs check on run16 (so26) |
@@ -150,6 +163,11 @@ Open (each miss with its figure is in `signoff/pending`):
   `make signoff` does not make it, and a whole `make signoff` from a clean
   checkout has not run. run14's stages through detailed routing took 2 h 9 min,
   its first round 92 min and run16's second round 75 min.
+- Antenna and electrical on the flow's own result: a clean `make signoff`
+  at commit 6de8a20 failed both; the closing stage (commits 6d15253,
+  783d421, 86fecd2) is judged on the kit's small example and in a trial on
+  run18's detailed routes (antenna misses 99 nets to 0 in one pass), and
+  has not run on a second round's result or been signed off.
 - Release 1.0: not made (`doc/release_notes.rst`).
 
 ## RTL freeze
