@@ -92,7 +92,43 @@ rounds' scripts of commits 6d15253 to 86fecd2 differ from 6de8a20's only in
 where their procedures stand, in a comment, in a shared count of violators,
 in a name lookup that acts only on a hierarchical database and in
 ``eco_drive_buffer``'s optional arguments, which the rounds do not pass; the
-stage runner would run the rounds again for the changed files, so the closing
-stage is run on run18 with ``--start close``. At this record's commit run18
-is in its second round; its closing stage, final database and sign-off have
-not run.
+stage runner would run the rounds again for the changed files, so the closing,
+final and GDS stages ran on run18 from the checkout of commit 82b0487 with
+``run_stages.py gds --start close``.
+
+The second round (79.9 min) ended at -0.57 ns, TNS -102.34 ns and hold
+-0.03 ns on its own extraction, with the misses that the clean make showed:
+its antenna passes went from 9 nets to 2 to 1, and its electrical report
+listed ``fanout66429/X`` at 0.33 pF (at most 0.30), lane 2's synapse
+``A_DIN[53]`` at 0.40 ns at the fast corner (at most 0.38), fanouts of 13 and
+10 at ``place37593/X`` and ``fanout66421/X`` and of 14 and 9 at the clock
+buffers ``clkbuf_7_95__f_clk_root`` and ``clkbuf_7_61__f_clk_root``, beside
+the 22 output pads.
+
+The closing stage (71.5 min on 14 threads) found 28 items at the limits and 30
+with the margin, 8 drivers to change and the one antenna net. Its first pass
+put a 16x repeater halfway from ``place45599`` (an ``sg13g2_buf_16``) to
+``A_DIN[53]``'s loads, sized ``fanout66429`` from ``sg13g2_buf_1`` to
+``sg13g2_buf_2`` and ``wire66422`` from ``sg13g2_buf_8`` to
+``sg13g2_buf_16``, buffered a synapse SRAM output near its load limit, split
+the two signal nets and the two clock nets over the fanout limit, and gave
+the antenna net two diodes; its routes left no antenna miss, and its second
+check found only the 22 output pads at the limits. One SRAM output within 3%
+of its load limit started a second pass, whose route left one antenna net,
+cleared by one antenna pass. The last check left the 22 output pads at the
+limits; with the margin, lane 0's ring SRAM output ``B_DOUT[7]`` as well (0.07 pF as
+the report rounds it, against 0.064 pF; three drivers to change); no antenna
+miss.
+
+Sign-off on run18's final database, antenna and electrical groups only
+(``signoff run ... --only antenna,electrical``, 10 min)::
+
+    PASS  antenna      1 of 1 items passed, 115 s
+            note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of bondpad_70x70, sg13g2_IOPadOut30mA
+    PASS  electrical   28 of 28 items passed, 496 s
+            note: 22 listed pad pins face the board: their load is held to their delay tables' range, and their slew is not judged
+    SIGNOFF PARTIAL roskilde_nsc (not signed off): 2 passed; not run: lock, design, bench, ...
+
+No other group ran on run18: its timing, clocks, DRC, LVS and the rest are
+not judged, so run18 is not a signed-off layout, and run16 (so26) stays the
+layout that the documents describe.

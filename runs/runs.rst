@@ -621,21 +621,26 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
        were not kept: run17 was not signed off
    * - run18
      - 642e587
-     - the flow of commit 6de8a20 from synthesis on, to the second repair
-       round; its closing stage is that of commit 86fecd2 (record
+     - the flow of commit 6de8a20 from synthesis through the second repair
+       round, then the closing, final and GDS stages from the checkout of
+       commit 82b0487 (``run_stages.py gds --start close``); sign-off's
+       antenna and electrical groups only (record
        ``run18_closing_stage.rst``)
      - 93,981
      - 1.44
      - 4,057 x 3,219
      - -0.39 after placement; -1.12 at the global routing stage's end;
-       -1.26 after round 1 on its own extraction
-     - -35.3; -403.4; -226.8
+       -1.26 after round 1 and -0.57 after round 2 on their own extraction
+     - -35.3; -403.4; -226.8; -102.3
      - -0.41 after placement; -0.21 at the global routing stage's end; -0.09
-       after round 1
+       after round 1, -0.03 after round 2
      - 0
-     - detailed routing 0 violations
+     - detailed routing 0 violations; sign-off antenna and electrical pass
+       (the other groups not run)
      - synthesis 1.8 min, placement 12.3 min, clock trees 17.6 min, global
-       routing 27.3 min, detailed routing 58.9 min, round 1 112.8 min
+       routing 27.3 min, detailed routing 58.9 min, round 1 112.8 min, round
+       2 79.9 min, closing stage 71.5 min, final 2.4 min; antenna and
+       electrical sign-off 10 min
    * - run18t
      - 642e587
      - trial of the closing stage of commit 6d15253 on run18's detailed

@@ -41,10 +41,15 @@ pin, ratio 248.61 against 200) and electrical check (a fanout buffer driving
 items): the repair stage's last round left the misses of its own new routes.
 The flow now ends the rounds with a closing stage (`flow/close.tcl`) that
 checks the routes with a margin and mends those slew, load, fanout and
-antenna misses (record `runs/run18_closing_stage.rst`). run18, the flow from
-synthesis, is in its second round at this commit; its closing stage, final
-database and sign-off have not run, so no layout made with the closing stage
-has been signed off, and the two checks stay open for the flow's own result.
+antenna misses (record `runs/run18_closing_stage.rst`). run18, the flow of
+commit 6de8a20 from synthesis through the second round, showed the same
+misses on its own extraction (`fanout66429/X` at 0.33 pF, `A_DIN[53]` at
+0.40 ns at the fast corner, one antenna net); its closing stage, run from the
+checkout of commit 82b0487, left only the 22 output pads at their limits and
+no antenna miss, and sign-off's antenna and electrical groups, run alone on
+run18's final database, pass (1 of 1 and 28 of 28 items). No other sign-off
+group has run on run18, so it is not a signed-off layout, and run16 stays
+the layout that the figures below describe.
 
 Of the figures of run13e1, the layout of the RTL before the mend (so24:
 setup -0.226 ns, hold -0.005 ns, clock slew 231 ps, insertion 4.417 ns,
@@ -100,12 +105,12 @@ commit b7aa120 on run13e1's database and stays outside the build and CI.
 | SRAM clock pins against their registers | within 300 ps | run16: lane 2's state SRAM +337 ps at the slow corner (miss), +281 ps typical, +241 ps fast | clock skew check on run16 with so26's parasitics |
 | Register pairs in a lane or the shared cell, insertion delay | within 300 ps; at most 4.35 ns | run16 at the slow corner: pairs up to -1,013 ps in lane 2, +558 ps in lane 0, -493 ps in lane 1, -521 ps in lane 3 and +678 ps in the shared cell (miss); insertion up to 4.576 ns in lane 2 (miss) | clock skew check on run16 with so26's parasitics |
 | Clock slew and `shift` port skew | at most 150 ps at the typical corner; at most 1.2 ns | clock slew 116 ps at most at the typical corner (pass, lane 1's `product_y_overflow`); `shift` port skew 0.428 ns (pass) | sign-off clocks check on run16 (so26) |
-| Electrical (slew, load, fanout) | no miss at any corner | pass in every mode at every corner on run16; a clean `make signoff` at commit 6de8a20 fails it (329.1 fF against 300 at `fanout66429/X`, slow corner; 0.3952 ns against 0.38 at lane 2's synapse `A_DIN[53]`, fast corner; three more items) | sign-off electrical check on run16 (so26); the flow's result at commit 6de8a20 |
+| Electrical (slew, load, fanout) | no miss at any corner | pass in every mode at every corner on run16; without the closing stage the flow's result fails it (329.1 fF against 300 at `fanout66429/X`, slow corner; 0.3952 ns against 0.38 at lane 2's synapse `A_DIN[53]`, fast corner; three more items); pass on run18 with the closing stage (28 of 28 items) | sign-off electrical check on run16 (so26) and, alone, on run18's final database |
 | Scan shift through every chain | all four chains | pass, 3,699 or 3,700 flops each | scan shift simulation on run16's final netlist |
 | BIST on the netlist | pass on all 12 macros, and each macro with a stuck read bit fails alone | 12 of 12; fault sweep 12 of 12 | BIST simulation and fault sweep on run16's final netlist |
 | Utilization, keep-outs, pads, macros, chains, layers | as planned, final utilization 52% +/- 2 | utilization 55.9% (miss, in `signoff/pending`); every other target passes; run14's placed database 46.8% (pass, band 43.7 to 47.0%) | floorplan check on run16's final database and run14's placed database |
 | No unknown control output after reset | none | none, and no unknown control register (1,402 control flops) | four-state reset simulation on the RTL of commit 642e587 and on run16's final netlist |
-| Antennas | none | pass on run16; a clean `make signoff` at commit 6de8a20 fails it (`net66516`, Metal4, ratio 248.61 against 200) | sign-off antenna check on run16 (so26); the flow's result at commit 6de8a20 |
+| Antennas | none | pass on run16; without the closing stage the flow's result fails it (`net66516`, Metal4, ratio 248.61 against 200); pass on run18 with the closing stage | sign-off antenna check on run16 (so26) and, alone, on run18's final database |
 | Fill density of the final GDS | every layer within the kit's limits | pass in the sign-off DRC deck's density rules on run16's GDS; without its fill run16's GDS misses 213 limits | sign-off drc check on run16 (so26), fill density self-test on run16's GDS |
 | DRC | clean | pass on run16's GDS with fill and seal ring, main rules and density; the kit's extra rules left out, as at a release of this size | sign-off drc check on run16 (so26) |
 | LVS | clean | pass on run16, the macros and pads as black boxes | sign-off lvs check on run16 (so26) |
@@ -164,10 +169,12 @@ Open (each miss with its figure is in `signoff/pending`):
   checkout has not run. run14's stages through detailed routing took 2 h 9 min,
   its first round 92 min and run16's second round 75 min.
 - Antenna and electrical on the flow's own result: a clean `make signoff`
-  at commit 6de8a20 failed both; the closing stage (commits 6d15253,
-  783d421, 86fecd2) is judged on the kit's small example and in a trial on
-  run18's detailed routes (antenna misses 99 nets to 0 in one pass), and
-  has not run on a second round's result or been signed off.
+  at commit 6de8a20 failed both. With the closing stage (commits 6d15253,
+  783d421, 86fecd2) both pass on run18, where sign-off ran only those two
+  groups; the stage's last check still read lane 0's ring SRAM output
+  `B_DOUT[7]` over its limit with the 5% margin (0.07 pF as the report rounds
+  it, against 0.064 pF), and
+  run18's timing, clocks, DRC, LVS and the rest are not judged.
 - Release 1.0: not made (`doc/release_notes.rst`).
 
 ## RTL freeze
