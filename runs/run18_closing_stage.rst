@@ -129,6 +129,17 @@ Sign-off on run18's final database, antenna and electrical groups only
             note: 22 listed pad pins face the board: their load is held to their delay tables' range, and their slew is not judged
     SIGNOFF PARTIAL roskilde_nsc (not signed off): 2 passed; not run: lock, design, bench, ...
 
-No other group ran on run18: its timing, clocks, DRC, LVS and the rest are
-not judged, so run18 is not a signed-off layout, and run16 (so26) stays the
+Then the clocks and slack groups alone (``--only clocks,slack``, 21 min)::
+
+    OPEN  slack        52 of 57 items passed, 434 s
+            fail setup/func/slow_1p08V_125C: -0.57345 ns (at least 0), ...issue_owner[0]$_DFF_PN0_/Q to ...head_index_q[7]$_DFF_PN0_/D; 366 of 33547 endpoints miss, by 102.3 ns in all [open: ...]
+            fail hold/func/fast_1p32V_m40C: -0.002313 ns (at least 0), ...ring_accumulator.data_address_q[8]$_DFF_PN0_/Q to ...u_state.read_data_q[21]$_DFF_P_/SCD; 1 of 33149 endpoints miss [open: ...]
+    PASS  clocks       27 of 27 items passed, 758 s
+    figures: period_ns=10 setup_slack_ns=-0.57345 hold_slack_ns=-0.002337
+
+The slack misses fall under the pending slack row (setup and hold of the
+same kind as run16's, -0.573 against -0.684 ns and -0.002 against
+-0.087 ns). No other group ran on run18: its DRC, LVS, routing, power, drop,
+equivalence and the rest are not judged, and the project's own checks did not
+run on it, so run18 is not a signed-off layout, and run16 (so26) stays the
 layout that the documents describe.

@@ -47,9 +47,12 @@ misses on its own extraction (`fanout66429/X` at 0.33 pF, `A_DIN[53]` at
 0.40 ns at the fast corner, one antenna net); its closing stage, run from the
 checkout of commit 82b0487, left only the 22 output pads at their limits and
 no antenna miss, and sign-off's antenna and electrical groups, run alone on
-run18's final database, pass (1 of 1 and 28 of 28 items). No other sign-off
-group has run on run18, so it is not a signed-off layout, and run16 stays
-the layout that the figures below describe.
+run18's final database, pass (1 of 1 and 28 of 28 items). Its clocks group
+passes too (27 of 27), and its slack group is open on the pending row (setup
+-0.573 ns at 366 endpoints, hold -0.002 ns at one). No other sign-off group
+and none of the project's own checks has run on run18, so it is not a
+signed-off layout, and run16 stays the layout that the figures below
+describe.
 
 Of the figures of run13e1, the layout of the RTL before the mend (so24:
 setup -0.226 ns, hold -0.005 ns, clock slew 231 ps, insertion 4.417 ns,
