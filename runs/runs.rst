@@ -635,12 +635,13 @@ otherwise. Cells are standard cells after synthesis without the ABC buffers.
      - -0.41 after placement; -0.21 at the global routing stage's end; -0.09
        after round 1, -0.03 after round 2
      - 0
-     - detailed routing 0 violations; sign-off antenna and electrical pass
-       (the other groups not run)
+     - detailed routing 0 violations; sign-off antenna, electrical and
+       clocks pass, slack open (setup -0.573 ns, 366 endpoints; hold
+       -0.002 ns, one endpoint); the other groups not run
      - synthesis 1.8 min, placement 12.3 min, clock trees 17.6 min, global
        routing 27.3 min, detailed routing 58.9 min, round 1 112.8 min, round
        2 79.9 min, closing stage 71.5 min, final 2.4 min; antenna and
-       electrical sign-off 10 min
+       electrical sign-off 10 min, clocks and slack 21 min
    * - run18t
      - 642e587
      - trial of the closing stage of commit 6d15253 on run18's detailed
